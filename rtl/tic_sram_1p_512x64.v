@@ -1,0 +1,39 @@
+module tic_sram_1p_512x64 (
+  input  wire          clk,
+  input  wire          cs,
+  input  wire          we,
+  input  wire [8:0] addr,
+  input  wire [63:0] wdata,
+  input  wire [63:0] wmask,
+  output reg  [63:0] rdata
+);
+
+  wire [63:0] dout;
+
+  // A_DLY tied high and BIST port tied off, per the macro datasheet
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+    .A_CLK      (clk),
+    .A_MEN      (cs),
+    .A_WEN      (cs & we),
+    .A_REN      (cs & ~we),
+    .A_ADDR     (addr),
+    .A_DIN      (wdata),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       (wmask),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR({9{1'b0}}),
+    .A_BIST_DIN ({64{1'b0}}),
+    .A_BIST_BM  ({64{1'b0}})
+  );
+
+  // read data registered next to the pins
+  always @(posedge clk) begin
+    rdata <= dout;
+  end
+
+endmodule
