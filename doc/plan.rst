@@ -35,9 +35,9 @@ Channel estimate
 
 In the first pass each burst's channel is estimated for each branch by correlation with the 16 middle training symbols:
 
-``h_m[l] = (sum over k = 0..15 of s[66+k] * r_m[66+k+l] + 8) >>> 4``,  l = 0 to 3.
+``h_m[l] = sat_16((sum over k = 0..15 of s[66+k] * r_m[66+k+l] + 8) >>> 4)``,  l = 0 to 3.
 
-The result fits 16 bits.
+The sum needs 21 bits, and the result reaches +32768 only for a full-scale burst in step with the training.
 The channel is kept for all passes of the block.
 
 Residual covariance and combiner
@@ -156,3 +156,137 @@ Passes
 Pass 1 runs the channel estimate, the combiner from the training residual and the equalizer on each burst, then the decoder.
 Each later pass runs the regeneration, the combiner from the regeneration residual and the equalizer on each burst, then the decoder.
 The number of passes is the configuration's pass count; the decoded bits of the last pass are sent.
+
+Architecture
+------------
+
+The design is one flat level, ``clinker_tic``.
+Two hard engines would not fit the 1.3:1 outline at 62% utilization together with the 300 x 300 um keep-out, and the whole design fits one sign-off level on this machine.
+The engines stay separate modules (``u_engine0``, ``u_engine1``) and are placed as mirrored copies.
+The parameter ``ENGINES`` (1 or 2, default 2) sets their number.
+
+============== ========= ==================================================================
+Unit           Clock     Function
+============== ========= ==================================================================
+tic_rx         fe_clk    header check, nominal packet length, pairing of words into slots, status slot, write pointer
+tic_landing    both      write and read pointers of the 512-slot landing FIFO, Gray-coded across the clocks
+tic_dispatch   clk       packet framing by count, configuration registers and loaded flags, engine choice, block load, cut handling
+tic_engine     clk       one per engine, units below
+tic_outbuf     clk       output buffer arbitration, one 128-word slot per engine
+tic_tx         clk       output stream, skid register, slot release
+============== ========= ==================================================================
+
+Inside each engine:
+
+================== ===============================================================================
+Unit               Function
+================== ===============================================================================
+tic_engine_ctrl    pass sequencer and schedule
+tic_chest          channel estimate and training residual, per burst and branch
+tic_ls             residual covariance and least-squares combiner weights
+tic_irc            combined signal, combined channel and their scale
+tic_eq_bm          equalizer branch metrics
+tic_eq_acs         equalizer forward and backward recursions and extrinsic LLRs
+tic_interleave     coded position to LLR store address (3GPP TS 45.003, section 4.1.4)
+tic_dec_acs        decoder forward and backward recursions, decoded-bit and coded-bit LLRs
+tic_puncture       CS-2 and CS-3 puncturing as an address sequence (3GPP TS 45.003, section 5.1)
+tic_regen          soft symbols, regenerated signal and residual
+================== ===============================================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``tic_sram_*``, ``tic_clock_gate`` around ``sg13g2_slgcp_1``, ``tic_sync``, ``tic_reset_sync``).
+
+Memories
+--------
+
+Every SRAM's read data is registered at once: a DOUT pin feeds one flip-flop and nothing else, so a read takes two cycles from address to data.
+``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs to 0, and bit masks are driven only where a partial write is needed.
+
+============================= ================================ ========= ======================================================
+Instance                      Macro                            Owner     Contents
+============================= ================================ ========= ======================================================
+u_engineN/u_sample0, 1        RM_IHPSG13_1P_512x64_c2_bm_bist  engine    one branch each, two sample times a word, burst b at words 78b to 78b+77
+u_engineN/u_llr               RM_IHPSG13_2P_512x16_c2_bm_bist  engine    coded bit k: equalizer extrinsic in [15:8], decoder extrinsic in [7:0]
+u_engineN/u_metric0, 1, 2     RM_IHPSG13_1P_512x64_c2_bm_bist  engine    forward metrics per trellis step and what the backward pass needs with them
+u_landing0, u_landing1        RM_IHPSG13_2P_512x32_c2_bm_bist  top       landing slots, port A written on fe_clk, port B read on clk
+u_outbuf                      RM_IHPSG13_1P_256x32_c2_bm_bist  top       two 128-word output slots
+============================= ================================ ========= ======================================================
+
+The sample stores serve the load, the channel estimate, the combiner and the regenerator, each of which needs one word every second cycle.
+Even cycles go to the estimate and the equalizer's combiner, odd cycles to the load and the regenerator.
+The decoder's backward pass reads its channel LLRs with the forward metrics from the metric stores, so it only writes the LLR store (two writes a step, one per port), and its forward pass makes two reads a step.
+The equalizer reads its a-priori LLRs on port A in the forward pass and writes extrinsics on port A in the backward pass, while the regenerator reads on port B.
+They never meet on one address because they work on different bursts and coded bit k lies in burst k mod 4.
+
+Metric widths
+-------------
+
+Path metrics are 10-bit modulo values, which is exact as long as two paths that merge at a state differ by less than 512.
+The equalizer's branch metric saturates at 127 with the a-priori term included, so merging paths differ by at most 4 x 127 = 508 in every pass.
+For this reason the extrinsic is formed from the channel term directly, never as a posterior LLR minus the a-priori one, which could reach 635.
+The decoder's channel LLRs are clamped to 63, and its merging paths differ by at most 7 x 63 = 441 (the code's weight-7 error event).
+
+The LLR units do not work modulo 1024.
+They subtract state 0's metric first, which is exact because each spread is under 512, and then sum and compare in 12-bit signed values (bound 511 + 127 + 511 = 1,149 for the equalizer, 511 + 126 + 511 for the decoder).
+This costs one pipeline stage.
+Summing in the modulo domain instead fails on a clean, saturated burst, where the sums span 889 and a good bit gets the wrong sign.
+
+Engine schedule
+---------------
+
+A block is processed burst by burst wherever the dependence allows.
+The load of burst b+1 overlaps the estimate and first equalization of burst b.
+In later passes the regeneration and least-squares update of burst b+1 overlap the equalization of burst b.
+The decoder needs all four bursts and overlaps nothing, and an engine starts its last decoder pass only when its output slot is free.
+
+============================================================================== =======
+Phase (CS-3, three passes, stream at full rate)                                Cycles
+============================================================================== =======
+configuration copy                                                             24
+load and estimate of burst 0 (a burst arrives in 384 cycles at full rate)      444
+equalizer, 4 bursts x (148 forward + 148 backward + 20 fill), three passes     3,792
+waiting for bursts 1 to 3 in pass 1, 3 x (384 - 316)                           204
+decoder, 338 forward + 338 backward + 30 fill, three passes                    2,118
+regeneration and update of burst 0 ahead of passes 2 and 3                     400
+total, header accepted to last output word written                             6,982
+============================================================================== =======
+
+The requirement is 8,000 cycles, which leaves about 1,000 cycles (12%) for control overhead.
+At 6,982 cycles an engine finishes a block every 54.5 us, so two engines give 36,600 blocks a second against the 28,800 that 576 timeslots need (one block each per 20 ms).
+A source that paces a block's words more slowly lengthens pass 1 by the same time.
+
+Timing budget
+-------------
+
+The budgets hold at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, a setup uncertainty of 0.235 ns on ``clk`` and 0.29 ns on ``fe_clk``, and a hold uncertainty of 0.05 ns.
+A scan flip-flop costs about 0.18 ns against a plain one.
+
+======================= ====================================================== ===================================================================
+Path                    Budget at 7.8125 ns                                    Plan
+======================= ====================================================== ===================================================================
+SRAM read               clock to DOUT 6.4 to 6.86 ns (7.21 ns with OCV)        DOUT registers within 50 um of the pins, macro clock pins lead the register tree by 0.9 to 1.0 ns
+SRAM inputs             setup up to 0.97 ns, hold up to 1.10 ns at slow        driven from flip-flops, the lead plus clock-to-output (0.35 ns) covers hold, at most 1,000 delay cells for the rest
+ACS loops               10-bit modulo add, compare and select                  about 4.5 ns with a fast adder, nothing else in the loop
+LLR units               16 or 32 sums and two or six min trees                 three pipeline stages
+multipliers             16 x 16 (combiner, least squares), 12 x 8 (regen)      registered in and out, 16 x 16 with one inner stage
+crossings               Gray pointers and reset levels                         ``set_max_delay`` 7.8 ns with ``-ignore_clock_latency`` and ``set_false_path -hold``
+ports                   45% of the period on ``s_axis``, 40% on ``m_axis``     every port registered next to its pin except ``m_axis_tready`` (about 4.5 ns left)
+======================= ====================================================== ===================================================================
+
+The lead of the macro clock pins exists only once the clock tree is built.
+The constraints used before the tree therefore give every macro clock pin the planned lead as ideal latency and drop it when clocks are propagated.
+Without it, placement timing misses the lead and the worst 1,000 endpoints, mostly DOUT registers, fall outside the 5% correlation window.
+
+Resets and modes
+----------------
+
+Core flip-flops reset asynchronously and leave reset synchronously through ``tic_reset_sync``.
+The front-end domain has no asynchronous reset on any flip-flop that feeds the write pointer or the landing buffers' port A, because a reset edge in mid-cycle could load part of a pointer update or disturb a RAM write.
+It is cleared synchronously from ``fe_rst_n`` through ``tic_sync``.
+Each reset pin clears only its own domain; the other domain sees it as a synchronized level and reacts at its own clock edge.
+The interface document gives each reset's effect at the ports.
+
+The minimum reset length of 160 ns covers, for ``rst_n``: the core synchronizer (two ``clk`` cycles), the level's synchronizer into ``fe_clk`` (three ``fe_clk`` edges), the write pointer clear (one edge) and its return through the Gray synchronizer (three ``clk`` edges), 75 ns in all.
+For ``fe_rst_n`` it covers the receiver's synchronizer and the core's view of the reset, which must settle on the frozen write pointer, about 60 ns.
+
+In ``test_mode`` the core reset synchronizer passes the raw reset and the clock gates' test enable is ``scan_en``.
+The scan mode ``shift`` runs both clock ports at 25 MHz.

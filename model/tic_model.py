@@ -134,7 +134,7 @@ def channel_estimate(samples, known):
                 sample_i, sample_q = samples[m][66 + k + l]
                 acc_i += s * sample_i
                 acc_q += s * sample_q
-            taps.append(((acc_i + 8) >> 4, (acc_q + 8) >> 4))
+            taps.append((sat((acc_i + 8) >> 4, 16), sat((acc_q + 8) >> 4, 16)))
         h.append(taps)
     return h
 
