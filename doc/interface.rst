@@ -124,16 +124,17 @@ Bits        Output header field
 =========== =================================================================
 
 Output packets leave in the order in which the engines finish them, which need not be the order of the blocks: the tag identifies the block.
-When both engines have a finished packet waiting, the one that finished first is sent first, and engine 0's on a tie.
-``m_axis_tvalid`` stays high from the first to the last word of a packet as long as ``m_axis_tready`` is high, and no word is sent twice or skipped whatever ``m_axis_tready`` does.
+When two engines have a finished packet waiting, the one that finished first is sent first, and engine 0's on a tie.
+No word is sent twice or skipped, whatever ``m_axis_tready`` does.
+``m_axis_tvalid`` can fall for a cycle between two words of a packet, because the engines' writes into the output buffer take priority over the transmitter's reads.
 
 Engines and throughput
 ----------------------
 
-Two engines process blocks independently.
-A block starts on an idle engine as soon as its header has been read from the landing buffer, engine 0 being chosen when both are idle.
-When both are busy, the block waits in the landing buffer, which holds 512 slots of two words, and ``s_axis_tready`` falls once it is full.
-An engine takes up to 8,000 ``clk`` cycles from the start of a block sent without gaps to the last word of its output packet written into the output buffer, with three passes (the plan derives the schedule).
+The parameter ``ENGINES`` of ``clinker_tic`` gives the number of engines, 1 (the default, as built) or 2, which process blocks independently.
+A block starts on an idle engine as soon as its header has been read from the landing buffer, the lowest-numbered idle engine being chosen.
+When every engine is busy, the block waits in the landing buffer, which holds 512 slots of two words, and ``s_axis_tready`` falls once it is full.
+An engine takes at most 8,000 ``clk`` cycles from the start of a block sent without gaps to the last word of its output packet written into the output buffer, with three passes (the plan derives the schedule).
 A source that sends a block's words more slowly lengthens the first pass by the same time.
 
 The testbench measures the figure ``block_cycles`` at the ports: for each block, the ``clk`` cycles from the later of its header transfer on ``s_axis`` and the previous output packet of the same engine to the first word of its own output packet on ``m_axis``, with ``m_axis_tready`` high.

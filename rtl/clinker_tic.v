@@ -1,5 +1,5 @@
 module clinker_tic #(
-  parameter ENGINES = 2
+  parameter ENGINES = 1
 ) (
   input  wire        clk,
   input  wire        fe_clk,
