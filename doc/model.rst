@@ -56,7 +56,7 @@ block fields         ``tag``, ``scheme_field`` (header value), ``scheme`` (decod
 ``decoder``          ``channel`` (2N mother-code LLRs, 0 where left out), ``extrinsic`` (456, by k), ``decoded`` (N - 4)
 burst, every pass    ``h`` [m][l], ``e`` (residual pairs [e0, e1]: n = 64 to 86 in pass 1, n = 3 to 147 later), ``R00``, ``R11``, ``Ra``, ``Rb``, ``D``, ``A0``, ``A1``, ``t``, ``A``, ``C``, ``a``, ``b``, ``lstar``, ``p``, ``v``, ``u``, ``q``, ``w``
 burst, every pass    ``y`` and ``ys`` (n = 0 to 147), ``g``, ``gs``, ``f`` (n = 64 to 86), ``P``, ``S``, ``apriori`` (La by symbol position n), ``le_by_position`` (114, by coded position j), ``k_by_position``
-burst, later passes  ``soft`` (soft symbols by n), ``h12``, ``d`` [m] (n = 3 to 147)
+burst, later passes  ``soft`` (soft symbols by n), ``h_previous`` and ``e_previous`` (channel and residual of the first regeneration), ``hard`` (ternary symbols), ``c`` [m][l], ``h12``, ``d`` [m] (n = 3 to 147); every pass also ``G``
 with ``--metrics``   burst: ``bmc`` [n][2x + c], ``alpha`` [n][state] and ``beta`` [n][state], both after symbol n. Decoder: ``alpha`` and ``beta`` [i][state], both before step i (N + 1 entries)
 ==================== =============================================================================================
 
@@ -128,7 +128,7 @@ The tests run with ``python3 -m unittest discover -s model`` in about 25 s.
 ================================= ===================================================================================================
 Test                              Check
 ================================= ===================================================================================================
-``TurboGain``                     on 150 interference-limited blocks, passes 2 and 3 each leave at least 3 fewer erroneous blocks than pass 1
+``TurboGain``                     on 150 interference-limited blocks, passes 2 and 3 each leave fewer bit errors and fewer erroneous blocks than pass 1
 ``CleanSaturate``                 ``clean_saturate`` block: extrinsics saturated, every decoded bit right with an LLR magnitude of 100 or more
 ``AprioriSaturate``               ``apriori_saturate`` block: a-priori LLRs saturated in passes 2 and 3, no ACS compare of either recursion sees candidates 512 or more apart, bits right in every pass
 ``Interleaver``                   the inverse mapping (k mod 8 and k mod 57) against the forward mapping for all 456 coded bits
@@ -148,9 +148,11 @@ Scheme      Bit errors,  pass 2       pass 3       Block errors,  pass 2        
             pass 1                                 pass 1
 =========== ============ ============ ============ ============== ============== ==============
 CS-1        0            0            0            0 of 50        0              0
-CS-2        175          144          160          6 of 50        3              4
-CS-3        393          482          435          11 of 50       9              8
-All         568          626          595          17 of 150      12             12
+CS-2        87           57           5            2 of 50        1              1
+CS-3        190          113          112          4 of 50        1              1
+All         277          170          117          6 of 150       2              2
 =========== ============ ============ ============ ============== ============== ==============
 
-The later passes correct blocks that pass 1 left with a few errors, but they add errors to blocks that stay wrong, so the bit errors over all blocks do not fall.
+Two points of the arithmetic decide this gain.
+The channel correction of the later passes removes the error of the 16-symbol channel estimate from the residual, which would otherwise lie along the desired signal's spatial direction and make the combiner cancel part of the desired signal.
+The metric shift of 6 in the first pass and 5 later keeps the LLRs near 1/8 of a natural-log unit; with a shift of 4 they were about three times too large, most of them saturated, and the later passes added more bit errors than they removed (568, 626 and 595 bit errors on the same blocks).

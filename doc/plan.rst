@@ -38,7 +38,7 @@ In the first pass each burst's channel is estimated for each branch by correlati
 ``h_m[l] = sat_16((sum over k = 0..15 of s[66+k] * r_m[66+k+l] + 8) >>> 4)``,  l = 0 to 3.
 
 The sum needs 21 bits, and the result reaches +32768 only for a full-scale burst in step with the training.
-The channel is kept for all passes of the block.
+The later passes correct it (section "Regeneration").
 
 Residual covariance and combiner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -81,10 +81,12 @@ Their scale is set from the combined training residual:
 
 - ``f[n] = (y[n] - sum over l = 0..3 of g[l]*s[n-l]) >>> 16``, n = 64 to 86,
 - ``P = sum over n of (fI^2 + fQ^2)``,
-- ``S = (lead(P) + 21) >> 1``,
+- ``G`` is the OR of ``x`` for each non-negative part of ``g[0]`` to ``g[3]`` and ``~x`` for each negative one,
+- ``S = max((lead(P) + 21) >> 1, lead(G) - 8)``,
 - ``ys[n] = sat_12(y[n] >>> S)`` and ``gs[l] = sat_12(g[l] >>> S)``.
 
-This puts the noise of ``ys`` at about 8 to 16 LSB in each part, so that one unit of the branch metric below is about 1/8 of a natural-log unit.
+The first term puts the noise of ``ys`` at about 8 to 16 LSB in each part.
+The second keeps every part of ``gs`` under 512, so that the expected samples and a noiseless ``ys`` fit 12 bits; it takes effect only at a high signal-to-noise ratio, where the training residual alone would leave ``ys`` saturated.
 
 Equalizer
 ~~~~~~~~~
@@ -93,9 +95,11 @@ The equalizer is an 8-state Max-Log-MAP detector in the cost (minimum) domain.
 The state after symbol n is ``(c[n], c[n-1], c[n-2])``, numbered ``4*c[n] + 2*c[n-1] + c[n-2]``.
 The transition from state ``(c[n-1], c[n-2], c[n-3])`` with bit ``c[n]`` has the expected sample ``z = sum over l = 0..3 of gs[l]*s[n-l]`` and the channel term
 
-``bmc = min(127, ((ysI[n] - zI)^2 + (ysQ[n] - zQ)^2) >> 4)``.
+``bmc = min(127, ((ysI[n] - zI)^2 + (ysQ[n] - zQ)^2) >> k)``, with ``k = 6`` in the first pass and ``k = 5`` in later passes.
 
-Clamping each difference to a magnitude of 63 before squaring gives the same value.
+Clamping each difference to a magnitude of 127 before squaring gives the same value.
+With these shifts one unit of the branch metric, and of every LLR, is about 1/8 of a natural-log unit, which the soft-symbol table assumes.
+The first pass takes the larger shift because its scale comes from the training residual, to which the channel estimate is fitted, so that P underestimates the noise there.
 The a-priori term for the coded bit at position n is ``ca = max(0, -La)`` for ``c[n] = 0`` and ``max(0, La)`` for ``c[n] = 1``, where La is the decoder's extrinsic for that bit from the previous pass (0 in the first pass, at the stealing flags, and wherever no a-priori exists).
 The branch metric is ``bm = min(127, bmc + ca)``, except that a transition whose ``c[n]`` contradicts a known bit (tail or training) has ``bm = 127``.
 
@@ -140,21 +144,33 @@ The decoded bits' LLRs of the last pass go to the output packet.
 Regeneration
 ~~~~~~~~~~~~
 
-Before each pass after the first, the desired signal of each burst is regenerated from soft symbols.
-A coded bit's soft symbol is the soft-symbol table's entry ``Ld[7:2]``, taken as an unsigned index 0 to 63, where Ld is the decoder's extrinsic from the previous pass.
+Before each pass after the first, the desired signal of each burst is regenerated from soft symbols, the burst's channel is corrected, and the signal is regenerated again with the corrected channel.
+
+A coded bit's soft symbol ``sh[n]`` is the soft-symbol table's entry ``Lp[7:2]``, taken as an unsigned index 0 to 63, where ``Lp = sat_8s(Ld + Le)``, and Ld and Le are the decoder's and the equalizer's extrinsics of the bit from the previous pass.
 Known bits have soft symbol 127 for bit 0 and -127 for bit 1, and the stealing flags 0.
-With ``h12_m[l] = h_m[l] >>> 4``:
+The equalizer's a-priori LLR stays the decoder's extrinsic Ld alone.
+
+With ``h12_m[l] = h_m[l] >>> 4``, a regeneration is
 
 - ``d_m[n] = (sum over l = 0..3 of h12_m[l]*sh[n-l] + 4) >>> 3``,
-- ``e_m[n] = sat_16(r_m[n] - d_m[n])``,  n = 3 to 147,
+- ``e_m[n] = sat_16(r_m[n] - d_m[n])``,  n = 3 to 147.
 
-and e is the residual from which the combiner is recomputed for the burst's next equalization.
+The first regeneration uses the channel kept from the previous pass.
+Its residual is correlated with the ternary symbols ``t[n]``, which are 1 for ``sh[n] >= 64``, -1 for ``sh[n] <= -65`` and 0 otherwise:
+
+- ``c_m[l] = sum over n = 3..147 of t[n-l]*e_m[n]``,  l = 0 to 3, in 24-bit accumulators,
+- ``h_m[l] = sat_16(h_m[l] + ((7*c_m[l] + 512) >>> 10))``.
+
+The factor 7/1024 is close to 1/145, one over the number of terms.
+The corrected channel replaces h for the rest of the block, including the reference tap, ``p``, ``g`` and ``f`` of the pass.
+The second regeneration uses it, and its residual e is the one from which the combiner is recomputed.
+The channel from 16 training symbols alone leaves its error times the symbols in the residual, along the desired signal's spatial direction, and the combiner then partly cancels the desired signal; the correction over the whole burst removes most of that error.
 
 Passes
 ~~~~~~
 
 Pass 1 runs the channel estimate, the combiner from the training residual and the equalizer on each burst, then the decoder.
-Each later pass runs the regeneration, the combiner from the regeneration residual and the equalizer on each burst, then the decoder.
+Each later pass runs the regeneration with the channel correction, the combiner from the regeneration residual and the equalizer on each burst, then the decoder.
 The number of passes is the configuration's pass count; the decoded bits of the last pass are sent.
 
 Architecture

@@ -51,15 +51,17 @@ def output_llrs(words):
 
 
 class TurboGain(unittest.TestCase):
-    def test_later_passes_fix_blocks(self):
+    def test_later_passes_lower_bit_errors(self):
         bit_errors, block_errors = turbo_figures()
         total_blocks = [sum(block_errors[s][p] for s in block_errors) for p in range(3)]
         total_bits = [sum(bit_errors[s][p] for s in bit_errors) for p in range(3)]
         print(f"\nseed {TURBO_SEED}, {TURBO_BLOCKS} blocks: bit errors {bit_errors} {total_bits}, "
               f"block errors {block_errors} {total_blocks}", file=sys.stderr)
-        self.assertGreater(total_blocks[0], 0)
-        self.assertLessEqual(total_blocks[1], total_blocks[0] - 3)
-        self.assertLessEqual(total_blocks[2], total_blocks[0] - 3)
+        self.assertGreater(total_bits[0], 0)
+        self.assertLess(total_bits[1], total_bits[0])
+        self.assertLess(total_bits[2], total_bits[0])
+        self.assertLess(total_blocks[1], total_blocks[0])
+        self.assertLess(total_blocks[2], total_blocks[0])
 
 
 class CleanSaturate(unittest.TestCase):

@@ -19,6 +19,8 @@ TRAINING_START = 61
 TRAINING_LENGTH = 26
 MODULO = 1024
 HALF = 512
+FIRST_METRIC_SHIFT = 6
+LATER_METRIC_SHIFT = 5
 
 
 # integer helpers
@@ -220,16 +222,20 @@ def combine(samples, h, w, known):
         model_q = sum(g[l][1] * symbol(known[n - l]) for l in range(4))
         f.append(((y[n][0] - model_i) >> 16, (y[n][1] - model_q) >> 16))
     power = sum(fi * fi + fq * fq for fi, fq in f)
-    shift = (lead(power) + 21) >> 1
+    spread = 0
+    for gi, gq in g:
+        for part in (gi, gq):
+            spread |= part if part >= 0 else ~part
+    shift = max((lead(power) + 21) >> 1, lead(spread) - 8)
 
     ys = [(sat(yi >> shift, 12), sat(yq >> shift, 12)) for yi, yq in y]
     gs = [(sat(gi >> shift, 12), sat(gq >> shift, 12)) for gi, gq in g]
-    return {"y": y, "g": g, "f": f, "P": power, "S": shift, "ys": ys, "gs": gs}
+    return {"y": y, "g": g, "f": f, "P": power, "G": spread, "S": shift, "ys": ys, "gs": gs}
 
 
 # equalizer
 
-def equalize(ys, gs, known, apriori, monitor=None):
+def equalize(ys, gs, known, apriori, monitor=None, metric_shift=FIRST_METRIC_SHIFT):
     """apriori[n] is La at symbol n (0 where none). Returns the extrinsic per
     symbol position (coded positions only) and the metrics."""
     expect = []
@@ -247,7 +253,7 @@ def equalize(ys, gs, known, apriori, monitor=None):
         bmc = []
         for zi, zq in expect:
             di, dq = yi - zi, yq - zq
-            bmc.append(min(127, (di * di + dq * dq) >> 4))
+            bmc.append(min(127, (di * di + dq * dq) >> metric_shift))
         la = apriori[n]
         cost = (max(0, -la), max(0, la))
         bm = [min(127, bmc[i] + cost[i & 1]) for i in range(16)]
@@ -464,14 +470,37 @@ def decode(equalizer_extrinsic, scheme, monitor=None):
 
 # regeneration
 
-def soft_symbols(known, burst, decoder_extrinsic, table):
+def soft_symbols(known, burst, decoder_extrinsic, equalizer_extrinsic, table):
     soft = [0] * SYMBOLS
     for n in range(SYMBOLS):
+        k = BIT_AT[burst][n]
         if known[n] is not None:
             soft[n] = 127 if known[n] == 0 else -127
-        elif BIT_AT[burst][n] is not None:
-            soft[n] = table[(decoder_extrinsic[BIT_AT[burst][n]] & 0xFF) >> 2]
+        elif k is not None:
+            posterior = clamp(decoder_extrinsic[k] + equalizer_extrinsic[k], 127)
+            soft[n] = table[(posterior & 0xFF) >> 2]
     return soft
+
+
+def channel_update(h, soft, residual):
+    hard = [0 if -64 <= x < 64 else 1 if x > 0 else -1 for x in soft]
+    c = []
+    new = []
+    for m in range(2):
+        sums = []
+        taps = []
+        for l in range(4):
+            acc_i = acc_q = 0
+            for n in range(3, SYMBOLS):
+                ei, eq = residual[n - 3][m]
+                acc_i += hard[n - l] * ei
+                acc_q += hard[n - l] * eq
+            sums.append((acc_i, acc_q))
+            taps.append((sat(h[m][l][0] + ((7 * acc_i + 512) >> 10), 16),
+                         sat(h[m][l][1] + ((7 * acc_q + 512) >> 10), 16)))
+        c.append(sums)
+        new.append(taps)
+    return {"hard": hard, "c": c, "h": new}
 
 
 def regenerate(samples, h, soft):
@@ -512,20 +541,31 @@ def run_block(samples, scheme, training, passes, table, trace=None, monitor=None
     known = known_bits(training)
     h = [channel_estimate(samples[b], known) for b in range(BURSTS)]
     decoder_extrinsic = None
+    equalizer_extrinsic = None
     decoded_per_pass = []
 
     for number in range(1, passes + 1):
+        previous_extrinsic = equalizer_extrinsic
         equalizer_extrinsic = [0] * CODED_BITS
         pass_trace = {"pass": number, "bursts": []}
         for b in range(BURSTS):
-            burst_trace = {"burst": b, "h": [pairs(h[b][m]) for m in range(2)]}
+            burst_trace = {"burst": b}
             if number == 1:
                 residual = training_residual(samples[b], h[b], known)
                 apriori = [0] * SYMBOLS
+                metric_shift = FIRST_METRIC_SHIFT
             else:
-                soft = soft_symbols(known, b, decoder_extrinsic, table)
+                soft = soft_symbols(known, b, decoder_extrinsic, previous_extrinsic, table)
+                first = regenerate(samples[b], h[b], soft)
+                update = channel_update(h[b], soft, first["e"])
+                burst_trace["h_previous"] = [pairs(h[b][m]) for m in range(2)]
+                burst_trace["e_previous"] = [[list(e0), list(e1)] for e0, e1 in first["e"]]
+                burst_trace["hard"] = update["hard"]
+                burst_trace["c"] = [pairs(update["c"][m]) for m in range(2)]
+                h[b] = update["h"]
                 regen = regenerate(samples[b], h[b], soft)
                 residual = regen["e"]
+                metric_shift = LATER_METRIC_SHIFT
                 apriori = [0] * SYMBOLS
                 for n, k in enumerate(BIT_AT[b]):
                     if k is not None:
@@ -536,7 +576,7 @@ def run_block(samples, scheme, training, passes, table, trace=None, monitor=None
             cov = covariance(residual)
             weights = solve(cov, h[b])
             combined = combine(samples[b], h[b], weights["w"], known)
-            eq = equalize(combined["ys"], combined["gs"], known, apriori, monitor)
+            eq = equalize(combined["ys"], combined["gs"], known, apriori, monitor, metric_shift)
             le = []
             for j in range(114):
                 k = deinterleave(b, j)
@@ -544,6 +584,7 @@ def run_block(samples, scheme, training, passes, table, trace=None, monitor=None
                 le.append(equalizer_extrinsic[k])
 
             if trace is not None:
+                burst_trace["h"] = [pairs(h[b][m]) for m in range(2)]
                 burst_trace["e"] = [[list(e0), list(e1)] for e0, e1 in residual]
                 burst_trace.update(cov)
                 burst_trace.update(weights)
@@ -551,6 +592,7 @@ def run_block(samples, scheme, training, passes, table, trace=None, monitor=None
                 burst_trace["g"] = pairs(combined["g"])
                 burst_trace["f"] = pairs(combined["f"])
                 burst_trace["P"] = combined["P"]
+                burst_trace["G"] = combined["G"]
                 burst_trace["S"] = combined["S"]
                 burst_trace["ys"] = pairs(combined["ys"])
                 burst_trace["gs"] = pairs(combined["gs"])
