@@ -1,0 +1,46 @@
+# How each tool of the flow is invoked. The only place that names them.
+#
+#   synthesis          gatesyn  (tools/synth.tcl)
+#   place and route    laypnr   (OpenROAD's command line and Tcl; ORFS runs it as OPENROAD_EXE)
+#   simulation         poppy
+#   equivalence        eqcheck
+#
+# Include after setting ROOT (the repository). Runs are pinned to FLOW_CPUS, and
+# no run takes more than FLOW_THREADS threads.
+
+FLOW_THREADS ?= 6
+FLOW_CPUS    ?= 0-5
+PIN          := taskset -c $(FLOW_CPUS)
+
+# --- synthesis ----------------------------------------------------------------
+SYNTH_TOOL   := gatesyn
+SYNTH_TCL := $(ROOT)/tools/synth.tcl
+# Runs tools/synth.tcl; it takes its inputs from SYNTH_* in the environment.
+SYNTH_CMD     = $(PIN) $(SYNTH_TOOL) $(SYNTH_TCL)
+SYNTH_VERSION = $(SYNTH_TOOL) --version
+
+# --- place and route ------------------------------------------------------------
+PNR_EXE      := /usr/local/bin/laypnr
+PNR_CMD       = $(PIN) $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit
+PNR_VERSION   = $(PNR_EXE) -version
+# The tool's own settings, sourced by flow/config.mk's hooks (tools/hooks/).
+PNR_HOOK_SETTINGS := $(ROOT)/tools/hooks/pnr_settings.tcl
+# The tool's own make variables in ORFS: normal effort; the flow's own margins
+# (flow/techsetup.py) steer timing, not the tool's sign-off aim.
+export PNR_EFFORT ?= normal
+
+# --- simulation -----------------------------------------------------------------
+SIM_TOOL     := poppy
+# $(SIM_CMD) -f FILES.f --top TB --seed N: compiles and runs, exits 1 on $error.
+SIM_CMD       = $(PIN) $(SIM_TOOL) sim
+SIM_VERSION   = $(SIM_TOOL) --version
+
+# --- equivalence ----------------------------------------------------------------
+EQUIV_TOOL   := eqcheck
+# $(EQUIV_CMD) JOB: proves a netlist equal to the RTL; only exit 0 passes.
+EQUIV_CMD     = $(PIN) $(EQUIV_TOOL) --config
+EQUIV_VERSION = $(EQUIV_TOOL) --version
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
