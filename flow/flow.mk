@@ -1,0 +1,181 @@
+# Clinker-TIC flow, included by the top Makefile:
+#
+#   make tech        technology set-up from the installed kit (flow/techsetup.py)
+#   make synth       synthesis                              -> synth/clinker_tic.v
+#   make floorplan   outline, macros, pins, scan swap, grid  -> floorplan/clinker_tic.odb, .def
+#   make place       global placement, scan stitch, repair,
+#                    detailed placement                      -> place/clinker_tic.odb, .def
+#   make timing      slow-corner timing of the placement     -> place/timing.rpt
+#   make check-place           the placed design against the floorplan and scan targets
+#   make check-place-selftest  the same check must fail a layout with one macro flipped
+#   make flow-clean  removes $(FLOW_BUILD)
+#
+# All results lie under FLOW_BUILD (default build/).
+#
+# A stage is redone when the content of its inputs changes, not their dates: each
+# stage has a stamp in $(FLOW_BUILD)/stamps holding a hash of its inputs (files and
+# settings), rewritten only when the hash differs. Later stages (CTS, route, GDS)
+# follow the same pattern: a stamp over the previous stage's database and their
+# own scripts, an ORFS do-<stage> call, and a copy of the database and DEF.
+
+FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ROOT       ?= $(FLOW_ROOT)
+FLOW_BUILD ?= $(ROOT)/build
+include $(ROOT)/tools/tools.mk
+
+B         := $(FLOW_BUILD)
+STAMPS    := $(B)/stamps
+ORFS_WORK := $(B)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/clinker_tic/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/ihp-sg13g2/clinker_tic/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/clinker_tic/base
+PDK_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+-include $(B)/tech/tech.mk
+-include $(B)/tech/margins.mk
+
+# The RTL: every file of rtl/, one module each (RTL_FILES may name a stand-in).
+RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
+SDC_FUNC  := $(ROOT)/constraints/clinker_tic_func.sdc
+SDC_SHIFT := $(ROOT)/constraints/clinker_tic_shift.sdc
+SRAMS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+             RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LEFS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
+TECH_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Stage margins in the environment of each stage's tools (read by the SDC).
+stage_env = CLINKER_STAGE=$(1) CLINKER_MARGIN_clk=$(MARGIN_$(1)_clk) CLINKER_MARGIN_fe_clk=$(MARGIN_$(1)_fe_clk)
+
+# $(call stamp,NAME,FILES,SETTINGS): the hash of the files' content and the settings.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ cat $(2) | sha256sum; printf '%s\n' '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1); then rm -f $(STAMPS)/$(1).new; \
+	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); echo "flow: inputs of $(1) changed"; fi
+endef
+
+# $(call orfs,STAGE,TARGETS): ORFS's dependency-free do- targets, with the stage's margins
+orfs = cd $(ORFS_WORK) && env $(call stage_env,$(1)) $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_BUILD=$(B) WORK_HOME=$(ORFS_WORK) $(2)
+
+# $(call pnr_def,ODB,DEF): a DEF of a saved database, by the place-and-route tool
+pnr_def = IN_DB=$(1) OUT_DEF=$(2) $(PNR_CMD) $(ROOT)/flow/write_def.tcl > $(2).log 2>&1
+
+.PHONY: tech synth floorplan place timing flow-clean FORCE
+FORCE:
+
+################################################################################
+# technology set-up
+################################################################################
+TECH_INPUTS := $(ROOT)/flow/techsetup.py $(SLOW_LIBS) $(CELL_LEF) $(SRAM_LEFS) \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk \
+               $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+tech: $(B)/tech/tech.mk
+$(STAMPS)/tech: FORCE
+	$(call stamp,tech,$(TECH_INPUTS),)
+$(B)/tech/tech.mk $(B)/tech/margins.mk &: $(STAMPS)/tech
+	python3 $(ROOT)/flow/techsetup.py $(B)/tech
+
+################################################################################
+# synthesis
+################################################################################
+SYNTH_NETLIST := $(B)/synth/clinker_tic.v
+SYNTH_PARAMS  ?=
+SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FUNC) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
+                 $(B)/tech/dont_use_synth.txt $(B)/tech/margins.mk $(SLOW_LIBS) $(SRAM_SLOW_LIBS)
+
+synth: $(SYNTH_NETLIST)
+$(STAMPS)/synth: $(B)/tech/tech.mk FORCE
+	$(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_PARAMS) $(RTL_FILES))
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(B)/synth
+	@echo "flow: synthesis -> $@"
+	env $(call stage_env,synth) SYNTH_TOP=clinker_tic SYNTH_RTL="$(RTL_FILES)" SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	  SYNTH_LIB=$(SLOW_LIBS) SYNTH_MACRO_LIBS="$(SRAM_SLOW_LIBS)" \
+	  SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE=$(B)/tech/dont_use_synth.txt \
+	  SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$@.tmp.v \
+	  $(SYNTH_CMD) > $(B)/synth/synth.log 2>&1 || { tail -20 $(B)/synth/synth.log; exit 1; }
+	@for f in results.txt cells.txt paths.txt registers.tsv; do mv $@.tmp.$$f $(B)/synth/clinker_tic.$$f; done
+	@mv $@.tmp.v $@
+	@grep -E "^(cells|registers|area|worst slack)" $(B)/synth/clinker_tic.results.txt
+
+################################################################################
+# floorplan: outline, macro rows, keep-out, pins, scan swap, power grid
+################################################################################
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/floorplan.tcl \
+                   $(ROOT)/flow/scan.tcl $(ROOT)/flow/pdn.tcl $(wildcard $(ROOT)/flow/hooks/*.tcl) \
+                   $(ROOT)/tools/tools.mk $(wildcard $(ROOT)/tools/hooks/*.tcl) \
+                   $(B)/tech/tech.mk $(B)/tech/margins.mk $(B)/tech/tracks.tcl $(B)/tech/layer_rc.tcl
+
+floorplan: $(B)/floorplan/clinker_tic.def
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),)
+$(B)/floorplan/clinker_tic.def: $(STAMPS)/floorplan
+	@mkdir -p $(ORFS_WORK) $(B)/floorplan
+	@echo "flow: floorplan (log: $(ORFS_LOGS))"
+	$(call orfs,place,do-yosys do-1_synth do-floorplan) > $(B)/floorplan/orfs.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(B)/floorplan/orfs.log | tail -20; exit 1; }
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(B)/floorplan/clinker_tic.odb
+	$(call pnr_def,$(B)/floorplan/clinker_tic.odb,$@)
+	@grep -h "^floorplan:\|^scan:\|^rows:" $(ORFS_LOGS)/2_*.log
+
+################################################################################
+# placement: global placement, scan stitch, repair, detailed placement
+################################################################################
+PLACE_INPUTS = $(B)/floorplan/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/scan.tcl $(ROOT)/flow/place.tcl \
+               $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
+
+# Setup repair on the placement (ORFS's optional 3_6 step) before the report.
+PLACE_REPAIR_TIMING ?= 1
+PLACE_SETTINGS = PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING)
+
+place: $(B)/place/clinker_tic.def
+$(STAMPS)/place: $(B)/floorplan/clinker_tic.def FORCE
+	$(call stamp,place,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+$(B)/place/clinker_tic.def: $(STAMPS)/place
+	@echo "flow: placement (log: $(ORFS_LOGS))"
+	@mkdir -p $(B)/place
+	cp $(B)/floorplan/clinker_tic.odb $(ORFS_RESULTS)/2_floorplan.odb
+	$(call orfs,place,do-place $(if $(filter 1,$(PLACE_REPAIR_TIMING)),do-3_6_place_repair_timing)) > $(B)/place/orfs.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(B)/place/orfs.log | tail -20; exit 1; }
+	cp $(ORFS_RESULTS)/$(if $(filter 1,$(PLACE_REPAIR_TIMING)),3_6_place_repair_timing,3_place).odb $(B)/place/clinker_tic.odb
+	$(call pnr_def,$(B)/place/clinker_tic.odb,$@)
+	cp $(ORFS_RESULTS)/scan_chains.txt $(B)/place/scan_chains.txt
+	@grep -h "^scan:" $(ORFS_LOGS)/3_*.log
+
+################################################################################
+# timing of the placement: slow corner, scan flops, clock gates, OCV, uncertainty
+################################################################################
+TIMING_INPUTS = $(B)/place/clinker_tic.odb $(ROOT)/flow/report_timing.tcl $(SDC_FUNC) $(B)/tech/layer_rc.tcl
+
+timing: $(B)/place/timing.rpt
+$(STAMPS)/timing: $(B)/place/clinker_tic.def FORCE
+	$(call stamp,timing,$(TIMING_INPUTS),)
+$(B)/place/timing.rpt: $(STAMPS)/timing
+	env $(call stage_env,place) IN_DB=$(B)/place/clinker_tic.odb SDC=$(SDC_FUNC) LIBS="$(SLOW_LIBS) $(SRAM_SLOW_LIBS)" \
+	  RC=$(B)/tech/layer_rc.tcl OUT=$@.tmp $(PNR_CMD) $(ROOT)/flow/report_timing.tcl > $(B)/place/timing.log 2>&1 \
+	  || { tail -20 $(B)/place/timing.log; exit 1; }
+	@mv $@.tmp $@
+	@awk '/^Startpoint/{exit} {print}' $@
+
+flow-clean:
+	rm -rf $(B)
+
+################################################################################
+# checks of the placed design against the floorplan and scan targets
+################################################################################
+.PHONY: check-place
+check-place: $(B)/place/clinker_tic.def
+	python3 $(ROOT)/checks/check_floorplan.py $< --config $(ROOT)/flow/config.mk
+
+# The check must fail on a bad layout: one macro of row M0 flipped to R0.
+.PHONY: check-place-selftest
+check-place-selftest: $(B)/place/clinker_tic.def
+	sed 's/^\(    - u_engine0\.u_sample0\.u_mem RM_IHPSG13_\S* + \(FIXED\|FIRM\|PLACED\) ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' $< > $(B)/place/flipped.def
+	@if cmp -s $< $(B)/place/flipped.def; then echo "selftest: no macro flipped"; exit 1; fi
+	@if python3 $(ROOT)/checks/check_floorplan.py $(B)/place/flipped.def --config $(ROOT)/flow/config.mk; then \
+	  echo "selftest: the check passed a flipped macro"; exit 1; else echo "selftest: the check failed the flipped macro, as it must"; fi

@@ -1,0 +1,8 @@
+# PRE_GLOBAL_PLACE_TCL: placement settings beyond config.mk's variables.
+# The place-and-route tool's own settings come from tools/ (PNR_HOOK_SETTINGS).
+if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTINGS)]} {
+  source $::env(PNR_HOOK_SETTINGS)
+}
+# SRAM DOUT registers next to their pins, held while the placer runs.
+source $::env(CLINKER_FLOW)/place.tcl
+clinker::place::hold_sram_registers

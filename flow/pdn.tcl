@@ -1,0 +1,56 @@
+# Power grid of Clinker-TIC (ORFS PDN_TCL).
+#
+# Standard cells: Metal1 rails on the rows, TopMetal1 (vertical) and TopMetal2
+# (horizontal) straps over the core, a TopMetal1/TopMetal2 ring, with vias from the
+# rails straight up to TopMetal1.
+# Macros: the SRAMs bring VDD!, VDDARRAY! and VSS! up as vertical Metal4 pins; a
+# macro grid crosses them with horizontal Metal5 straps, tied up to TopMetal1.
+# The keep-out has no rows (flow/hooks/rows.tcl), so no rails, and no macro, so no
+# Metal5: only TopMetal1 and TopMetal2 cross it.
+
+####################################
+# global connections
+####################################
+add_global_connection -net {VDD} -pin_pattern {^VDD$} -power
+add_global_connection -net {VDD} -pin_pattern {^VDD!$}
+add_global_connection -net {VDD} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net {VSS} -pin_pattern {^VSS$} -ground
+add_global_connection -net {VSS} -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+####################################
+# standard-cell grid
+####################################
+define_pdn_grid -name {grid} -voltage_domains {CORE} -pins {TopMetal1 TopMetal2}
+add_pdn_ring -grid {grid} -layers {TopMetal1 TopMetal2} -widths {5.0} -spacings {2.0} \
+  -core_offsets {4.5} -connect_to_pads
+add_pdn_stripe -grid {grid} -layer {Metal1} -width {0.44} -pitch {7.56} -offset {0} -followpins \
+  -extend_to_core_ring
+add_pdn_stripe -grid {grid} -layer {TopMetal1} -width {2.200} -pitch {75.6} -offset {13.600} \
+  -extend_to_core_ring
+add_pdn_stripe -grid {grid} -layer {TopMetal2} -width {2.200} -pitch {75.6} -offset {13.600} \
+  -extend_to_core_ring
+add_pdn_connect -grid {grid} -layers {Metal1 TopMetal1}
+add_pdn_connect -grid {grid} -layers {TopMetal1 TopMetal2}
+
+####################################
+# SRAM grid: Metal5 across the Metal4 supply pins
+####################################
+# Strap pairs every 15 um from 3 um above the macro's edge: the lowest pairs cross
+# VDD!'s periphery pins (0-38 um), all cross VSS! and VDDARRAY!.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match RM_IHPSG13_* [$master getName]]} {
+    lappend srams [$master getName]
+  }
+}
+define_pdn_grid -macro -name {sram} -cells [lsort -unique $srams] -voltage_domains {CORE} \
+  -halo {1.0 1.0}
+add_pdn_stripe -grid {sram} -layer {Metal5} -width {1.6} -spacing {2.0} -pitch {15.0} -offset {3.0}
+add_pdn_connect -grid {sram} -layers {Metal4 Metal5}
+add_pdn_connect -grid {sram} -layers {Metal5 TopMetal1}
+
+# (ORFS runs pdngen after this file)
