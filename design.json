@@ -60,15 +60,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=schemes",
-      "+test=backpressure",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=5",
       "+test=malformed",
       "+test=core_reset",
+      "+test=core_reset +seed=4",
       "+test=fe_reset",
-      "+test=sweep",
+      "+test=fe_reset +seed=6",
+      "+test=sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=sweep +seed=7",
       "+test=paced"
     ]
   },

@@ -135,7 +135,7 @@ The parameter ``ENGINES`` of ``clinker_tic`` gives the number of engines, 1 (the
 A block starts on an idle engine as soon as its header has been read from the landing buffer, the lowest-numbered idle engine being chosen.
 When every engine is busy, the block waits in the landing buffer, which holds 512 slots of two words, and ``s_axis_tready`` falls once it is full.
 An engine takes at most 8,000 ``clk`` cycles from the start of a block sent without gaps to the last word of its output packet written into the output buffer, with three passes (the plan derives the schedule).
-A source that sends a block's words more slowly lengthens the first pass by the same time.
+A source that sends a block's words more slowly lengthens the first pass by at most the same time.
 
 The testbench measures the figure ``block_cycles`` at the ports: for each block, the ``clk`` cycles from the later of its header transfer on ``s_axis`` and the previous output packet of the same engine to the first word of its own output packet on ``m_axis``, with ``m_axis_tready`` high.
 The measurement includes the receiver's clock crossing and the transmitter's start, a few cycles in all.
@@ -157,7 +157,7 @@ Reset                    Effect
                          Blocks in the engines and in the landing buffer are lost without an output packet.
 ``fe_rst_n`` (front end) Clears the receiver, which then starts at the next word as a header, and holds ``s_axis_tready`` low.
                          The landing buffer's write pointer and its contents are kept.
-                         The packet that the reset cut is ended at the last slot written before the reset: a cut block is processed and its output header carries the error flag, and a cut configuration packet is applied up to the cut and clears its loaded flag.
+                         The packet that the reset cut is ended at the last slot written before the reset: a cut block is processed, with zero samples after the cut, and its output header carries the error flag, and a cut configuration packet is applied up to the cut, the entries after it keeping their values, and clears its loaded flag.
                          Blocks already complete in the landing buffer or in the engines finish normally.
                          After the reset the receiver accepts no word until the landing buffer is empty.
 Both                     The design starts empty, as after power-up.

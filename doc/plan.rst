@@ -268,7 +268,7 @@ total, header accepted to last output word written                             6
 
 The requirement is 8,000 cycles, which leaves about 1,000 cycles (12%) for control overhead.
 At 6,982 cycles an engine finishes a block every 54.5 us, so two engines give 36,600 blocks a second against the 28,800 that 576 timeslots need (one block each per 20 ms).
-A source that paces a block's words more slowly lengthens pass 1 by the same time.
+A source that paces a block's words more slowly lengthens pass 1 by at most the same time.
 
 Timing budget
 -------------

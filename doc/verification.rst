@@ -1,0 +1,111 @@
+Clinker-TIC verification
+========================
+
+The testbench ``tb/tic_tb.sv`` (top ``tic_tb``) drives ``clinker_tic`` at its ports alone.
+It sends the input streams of the reference model's cases in ``tests/cases`` on ``s_axis`` and checks every output word on ``m_axis`` against the model's expected packets.
+One run is chosen by ``+test=NAME``.
+A run ends with the line ``BENCH PASS`` when every check passed and every expected packet arrived, and otherwise prints each failed check and ends with ``BENCH FAIL``.
+
+Cases
+-----
+
+A case is a pair of files written by the reference model.
+``NAME.stream.hex`` holds one input word a line, with ``tlast`` in bit 32, and ``NAME.expect.hex`` holds the expected output packets in block order, with the engine bit at 0.
+The testbench splits the stream into packets at each ``tlast`` and pairs the k-th block packet with the k-th expected packet, checking that the two agree in tag and coding scheme.
+A case is configured when it sends all three configuration packets, without a length error, before its first block, and it can then follow any other case without a reset.
+A case that is not configured is sent only after a core reset.
+
+==================== ======================================================================
+Case                 Content
+==================== ======================================================================
+workload             configuration and 8 blocks of mixed coding schemes, 3 passes
+passes               configuration and 9 blocks, pass count 1, 2 and 3 set between blocks
+single_cs1 to _cs3   configuration and one block of CS-1, CS-2 or CS-3
+noconfig             one block without configuration (reset values, loaded = 0)
+malformed            early and late ``tlast``, an unknown type, a short table packet, pass count 0 and an invalid coding scheme, each followed by good blocks
+clean_saturate       configuration and one block that saturates the channel LLRs
+apriori_saturate     configuration and one block that saturates the a-priori LLRs
+==================== ======================================================================
+
+Before a block is sent its tag is replaced by one of the testbench's own, and the expected header is given the same tag.
+An output packet therefore names exactly one block of the run, even where a case is sent more than once.
+
+Stream source and sink
+----------------------
+
+The source offers each word as soon as the previous one is taken, unless the run inserts gaps.
+It is reset with ``fe_rst_n``: ``s_axis_tvalid`` falls with the reset, the rest of the packet being sent is dropped, and the next packet's header is offered in the first ``fe_clk`` cycle after the release.
+A core reset does not reset the source, so a packet cut by it continues after the release.
+The sink drives ``m_axis_tready`` high, or at random with a given probability, with long stalls in the backpressure run.
+
+Output checks
+-------------
+
+An output packet is matched to its block by tag.
+Its header must equal the expected header in every bit but the engine bit, and each of its words must equal the expected word.
+The packet has ``1 + ceil(N/4)`` words for N LLRs, with ``tlast`` on the last one only.
+
+The testbench takes the number of engines from ``+engines=N``, 1 by default as the design is built, and no block may report a higher engine.
+A block whose header was taken while every earlier block had left (or had been lost) found every engine idle and must report engine 0.
+With two engines, a block whose header was taken while exactly one other block was open must report the other engine when that block's packet left more than 4,096 cycles after the header with no output stall in between, because its engine was then still busy when the header was read.
+The blocks of one engine leave in the order in which they were sent.
+
+A core reset loses every block whose header was taken before the reset was released and whose packet had not left when it fell, together with any packet partly sent at that moment.
+Such a block must not come out afterwards.
+A block cut by a front-end reset is checked by its header alone, with the error flag set, and its LLRs must lie in -127 to 127 with zero padding.
+
+Port rules
+----------
+
+The following rules are checked at every clock edge of every run.
+
+=========================================== ===========================================================================
+Rule                                        Check
+=========================================== ===========================================================================
+``s_axis_tready`` after a reset falls       low from the fourth ``fe_clk`` edge after ``rst_n`` or ``fe_rst_n`` falls, for as long as that reset is held
+``m_axis_tvalid`` during a core reset       low at every ``clk`` edge while ``rst_n`` is low
+``m_axis`` hold                             ``tvalid``, ``tdata`` and ``tlast`` unchanged at the edge after one where ``tvalid`` was high and ``tready`` low
+gaps inside a packet                        ``tvalid`` low for at most one edge at a time between two words of a packet, two with two engines
+known outputs                               ``s_axis_tready``, ``m_axis_tvalid`` and, while valid, ``m_axis_tdata`` and ``m_axis_tlast`` are 0 or 1 after the first release (four-state simulation)
+end of run                                  every expected packet out, no packet unfinished, ``m_axis_tvalid`` low and ``s_axis_tready`` high
+progress                                    a run fails after 40,000 ``clk`` cycles without a word taken on either port while work is left, and after ``+max_cycles`` cycles in all
+=========================================== ===========================================================================
+
+During the power-up reset the first ``clk`` edge is not judged, because from a random start a flip-flop whose reset was already low sees no edge and clears only at that clock edge.
+
+Block cycles
+------------
+
+For each block, ``block_cycles`` counts the ``clk`` cycles from the later of its header transfer on ``s_axis`` and the first word of the previous output packet of the same engine, to the first word of its own output packet, with ``m_axis_tready`` held high.
+The workload run prints the largest value over its blocks as ``FIGURE block_cycles N``.
+The paced run sends the same CS-3 block twice, first without gaps and then with one idle cycle before every fourth payload word and a gap of 200 ``fe_clk`` cycles in the third burst.
+The pacing delay is the difference in the time from header to last word between the two, in ``clk`` cycles, and ``block_cycles`` of the paced block may exceed that of the first by at most this delay plus 16 cycles.
+
+Runs
+----
+
+The clock period of ``clk`` comes from ``+period_ns``, and ``fe_clk`` runs at 9.615 ns unless ``+fe_period_ns`` is given.
+``+seed=N`` sets the clock phases, the tags, the reset times and the sink's pattern.
+Each run begins with both resets held low together for 200 ns (160 ns in the sweep).
+
+============ ============================== =========================== ========================================
+Run          Plus-arguments                 Interface rule              What is checked
+============ ============================== =========================== ========================================
+workload     ``+test=workload``             engines and throughput      the workload case at full rate, with blocks queued in the landing buffer while every engine is busy. It prints ``block_cycles`` and gives the activity for power.
+schemes      ``+test=schemes``              configuration, passes       passes, single_cs1 to single_cs3 and both saturation cases back to back, so that configuration packets arrive while earlier blocks are in the engines
+backpressure ``+test=backpressure +seed=N`` output stream               passes, single_cs3 and single_cs1 with ``m_axis_tready`` random at 50 % and stalls of 2,000 to 6,000 cycles. The landing buffer must fill.
+malformed    ``+test=malformed``            length errors, loaded flags the malformed case
+core_reset   ``+test=core_reset +seed=N``   core reset                  a core reset in the third workload block (at least two blocks lost, and the next block, without configuration, reports loaded 0), one inside an output packet, and one with the input idle, followed in the first cycle by a configured case
+fe_reset     ``+test=fe_reset +seed=N``     front-end reset             front-end resets, with the source, of a block waiting in a full landing buffer, of a block in a part-filled buffer with every engine busy (no word may be taken before an engine is free for it), of a block with the engines idle, and of a table packet (the next block reports loaded 0)
+sweep        ``+test=sweep +seed=N``        reset length and release    16 rounds of a core, a front-end and a combined reset of 160 ns, during a block's transfer or its processing, released in a different eighth of the ``fe_clk`` and ``clk`` periods each time and followed by a block offered in the first cycle
+paced        ``+test=paced``                engines and throughput      a paced block against the same block sent without gaps
+============ ============================== =========================== ========================================
+
+The sweep run is meant to start from a random state of the design, set by the simulator's own option for random initial values.
+``+rounds=N`` changes the number of rounds and ``+verbose`` prints every block taken, every packet out and every reset release.
+
+Not checked at the ports
+------------------------
+
+The order of two finished packets waiting at once (the earlier finish first, engine 0 on a tie) and the single request per cycle on the sample stores are internal and are not checked by this testbench.
+The landing buffer is only required to take at least 1,000 words of a block before ``s_axis_tready`` falls with every engine busy.
