@@ -259,6 +259,7 @@ module tic_eq_acs (
     .rst_n        (rst_n),
     .gs           (gs),
     .backward     (backward),
+    .first_pass   (first_reg),
     .in_valid     (backward ? read_valid_2 : ys_valid),
     .in_pos       (backward ? read_pos_2 : ys_pos),
     .in_ys_i      (backward ? m_rdata[103:92] : ys_i),

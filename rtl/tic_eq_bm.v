@@ -3,6 +3,7 @@ module tic_eq_bm (
   input  wire         rst_n,
   input  wire [95:0]  gs,
   input  wire         backward,
+  input  wire         first_pass,
   input  wire         in_valid,
   input  wire [7:0]   in_pos,
   input  wire [11:0]  in_ys_i,
@@ -24,23 +25,32 @@ module tic_eq_bm (
 
   // expected samples of the transitions with c[n] = 0, the others are their negatives;
   // gs holds still for the whole burst, so z needs no register
-  wire signed [11:0] gs_i [0:3];
-  wire signed [11:0] gs_q [0:3];
-  wire signed [13:0] z_i [0:7];
-  wire signed [13:0] z_q [0:7];
+  wire signed [9:0]  gs_i [0:3];
+  wire signed [9:0]  gs_q [0:3];
+  wire signed [11:0] z_i [0:7];
+  wire signed [11:0] z_q [0:7];
 
+  // the combiner scale keeps every tap within -512 to 511, so 10 bits of each
+  // are taken and z fits 12 bits
   generate
     for (u = 0; u < 4; u = u + 1) begin : g_tap
-      assign gs_i[u] = gs[24*u + 12 +: 12];
-      assign gs_q[u] = gs[24*u +: 12];
+      assign gs_i[u] = gs[24*u + 12 +: 10];
+      assign gs_q[u] = gs[24*u +: 10];
+
+      always @(posedge clk) begin
+        if (in_valid) begin
+          assert (gs[24*u + 21 +: 3] == {3{gs[24*u + 21]}});
+          assert (gs[24*u + 9 +: 3] == {3{gs[24*u + 9]}});
+        end
+      end
     end
   endgenerate
 
   // sign tree: bits 2, 1 and 0 of u negate taps 1, 2 and 3
-  wire signed [13:0] pair_i [0:1];
-  wire signed [13:0] pair_q [0:1];
-  wire signed [13:0] quad_i [0:3];
-  wire signed [13:0] quad_q [0:3];
+  wire signed [10:0] pair_i [0:1];
+  wire signed [10:0] pair_q [0:1];
+  wire signed [11:0] quad_i [0:3];
+  wire signed [11:0] quad_q [0:3];
 
   assign pair_i[0] = gs_i[0] + gs_i[1];
   assign pair_q[0] = gs_q[0] + gs_q[1];
@@ -59,23 +69,23 @@ module tic_eq_bm (
     end
   endgenerate
 
-  // stage 1: error magnitudes clamped to 63
-  reg [5:0] mag_i [0:15];
-  reg [5:0] mag_q [0:15];
+  // stage 1: error magnitudes clamped to 127
+  reg [6:0] mag_i [0:15];
+  reg [6:0] mag_q [0:15];
   reg       s1_valid;
   reg [7:0] s1_pos;
   reg       s1_known;
   reg       s1_bit;
 
-  wire signed [14:0] ys_i = {{3{in_ys_i[11]}}, in_ys_i};
-  wire signed [14:0] ys_q = {{3{in_ys_q[11]}}, in_ys_q};
+  wire signed [12:0] ys_i = {in_ys_i[11], in_ys_i};
+  wire signed [12:0] ys_q = {in_ys_q[11], in_ys_q};
 
   generate
     for (u = 0; u < 8; u = u + 1) begin : g_error
-      wire signed [14:0] minus_i = ys_i - z_i[u];
-      wire signed [14:0] minus_q = ys_q - z_q[u];
-      wire signed [14:0] plus_i = ys_i + z_i[u];
-      wire signed [14:0] plus_q = ys_q + z_q[u];
+      wire signed [12:0] minus_i = ys_i - z_i[u];
+      wire signed [12:0] minus_q = ys_q - z_q[u];
+      wire signed [12:0] plus_i = ys_i + z_i[u];
+      wire signed [12:0] plus_q = ys_q + z_q[u];
 
       always @(posedge clk) begin
         mag_i[u] <= clamp(minus_i);
@@ -86,14 +96,14 @@ module tic_eq_bm (
     end
   endgenerate
 
-  function [5:0] clamp;
-    input [14:0] value;
+  function [6:0] clamp;
+    input [12:0] value;
     reg         near;
-    reg   [6:0] size;
+    reg   [7:0] size;
     begin
-      near = (value[14:6] == 9'h000) || (value[14:6] == 9'h1ff);
-      size = value[14] ? (7'd0 - value[6:0]) : value[6:0];
-      clamp = (!near || size[6]) ? 6'd63 : size[5:0];
+      near = (value[12:7] == 6'h00) || (value[12:7] == 6'h3f);
+      size = value[12] ? (8'd0 - value[7:0]) : value[7:0];
+      clamp = (!near || size[7]) ? 7'd127 : size[6:0];
     end
   endfunction
 
@@ -120,10 +130,11 @@ module tic_eq_bm (
 
   generate
     for (t = 0; t < 16; t = t + 1) begin : g_channel
-      wire [12:0] distance = mag_i[t] * mag_i[t] + mag_q[t] * mag_q[t];
+      wire [14:0] distance = mag_i[t] * mag_i[t] + mag_q[t] * mag_q[t];
+      wire [9:0]  scaled = first_pass ? {1'b0, distance[14:6]} : distance[14:5];
 
       always @(posedge clk) begin
-        channel[t] <= (distance[12:4] > 9'd127) ? 7'd127 : distance[10:4];
+        channel[t] <= (scaled > 10'd127) ? 7'd127 : scaled[6:0];
       end
     end
   endgenerate

@@ -185,6 +185,19 @@ module tic_irc (
     end
   end
 
+  // tap spread, negative parts inverted. bits below 18 are dropped because they
+  // can never lift the scale above the noise term, which is at least 10
+  wire [33:0] fold_i = y_i ^ {34{y_i[33]}};
+  wire [33:0] fold_q = y_q ^ {34{y_q[33]}};
+  reg  [14:0] spread;
+
+  always @(posedge clk) begin
+    if (gain_start)
+      spread <= 15'd0;
+    else if (y_valid && (y_kind == KIND_GAIN))
+      spread <= spread | fold_i[32:18] | fold_q[32:18];
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       g_ready <= 1'b0;
@@ -266,10 +279,13 @@ module tic_irc (
       power_done <= square_valid && square_last;
   end
 
-  // scale
-  reg [5:0] lead;
-  reg [5:0] scale;
+  // scale, the larger of the noise term and the tap bound
+  reg  [5:0] lead;
+  reg  [3:0] spread_lead;
+  reg  [5:0] scale;
   wire [6:0] scale_sum = {1'b0, lead} + 7'd21;
+  wire [5:0] noise_scale = scale_sum[6:1];
+  wire [5:0] tap_scale = {2'd0, spread_lead} + 6'd10;
 
   always @(*) begin
     lead = 6'd0;
@@ -279,9 +295,17 @@ module tic_irc (
     end
   end
 
+  always @(*) begin
+    spread_lead = 4'd0;
+    for (bit_index = 1; bit_index < 15; bit_index = bit_index + 1) begin
+      if (spread[bit_index])
+        spread_lead = bit_index[3:0];
+    end
+  end
+
   always @(posedge clk) begin
     if (power_done)
-      scale <= scale_sum[6:1];
+      scale <= (tap_scale > noise_scale) ? tap_scale : noise_scale;
   end
 
   always @(posedge clk or negedge rst_n) begin
