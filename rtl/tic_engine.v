@@ -325,20 +325,33 @@ module tic_engine #(
     .rdata(m_rdata[191:128])
   );
 
-  // channel and weight registers
+  // channel and weight registers. the estimate writes a burst's channel whole,
+  // the regenerator's correction one 16-bit part a cycle
   wire         h_we;
   wire [1:0]   h_wburst;
   wire [255:0] h_wdata;
+  wire         rg_h_we;
+  wire [1:0]   rg_h_wburst;
+  wire [3:0]   rg_h_wfield;
+  wire [15:0]  rg_h_wdata;
   wire         w_we;
   wire [1:0]   w_wburst;
   wire [63:0]  w_wdata;
 
+  wire [255:0] h_wbus = rg_h_we ? {16{rg_h_wdata}} : h_wdata;
+  wire [1:0]   h_wsel = rg_h_we ? rg_h_wburst : h_wburst;
+  wire [15:0]  h_wparts = rg_h_we ? (16'd1 << rg_h_wfield) : {16{h_we}};
+
   reg [255:0] h_file [0:3];
   reg [63:0]  w_file [0:3];
 
+  integer part;
+
   always @(posedge gclk) begin
-    if (h_we) begin
-      h_file[h_wburst] <= h_wdata;
+    for (part = 0; part < 16; part = part + 1) begin
+      if (h_wparts[part]) begin
+        h_file[h_wsel][part*16 +: 16] <= h_wbus[part*16 +: 16];
+      end
     end
     if (w_we) begin
       w_file[w_wburst] <= w_wdata;
@@ -399,6 +412,10 @@ module tic_engine #(
     .s_addr    (rg_s_addr),
     .s_rdata0  (s_rdata0),
     .s_rdata1  (s_rdata1),
+    .h_we      (rg_h_we),
+    .h_wburst  (rg_h_wburst),
+    .h_wfield  (rg_h_wfield),
+    .h_wdata   (rg_h_wdata),
     .res_valid (rg_res_valid),
     .res_e0    (rg_res_e0),
     .res_e1    (rg_res_e1),
@@ -626,6 +643,8 @@ module tic_engine #(
       assert (!(la_cs & lb_cs & (la_we | lb_we) & (la_addr == lb_addr)));
       assert (!(rg_lb_cs & ~rg_busy));
       assert (!((eq_la_cs | eq_m_cs) & ~eq_busy));
+      assert (!(h_we & rg_h_we));
+      assert (!(rg_h_we & eq_busy & (rg_h_wburst == eq_burst)));
     end
   end
 

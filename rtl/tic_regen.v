@@ -16,6 +16,10 @@ module tic_regen (
   output reg  [8:0]   s_addr,
   input  wire [63:0]  s_rdata0,
   input  wire [63:0]  s_rdata1,
+  output reg          h_we,
+  output wire [1:0]   h_wburst,
+  output reg  [3:0]   h_wfield,
+  output reg  [15:0]  h_wdata,
   output reg          res_valid,
   output reg  [31:0]  res_e0,
   output reg  [31:0]  res_e1,
@@ -43,14 +47,21 @@ module tic_regen (
   // n+2 and leaves as a residual on step n+4
   reg       armed;
   reg       running;
+  reg       second;
+  reg       fixing;
+  reg [3:0] field;
   reg [7:0] step;
   reg [1:0] burst_r;
   reg [8:0] base;
 
+  // first run, correction, second run
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       running <= 1'b0;
+      second <= 1'b0;
+      fixing <= 1'b0;
+      field <= 4'd0;
       step <= 8'd0;
       burst_r <= 2'd0;
       base <= 9'd0;
@@ -58,6 +69,8 @@ module tic_regen (
       if (start) begin
         armed <= 1'b1;
         running <= 1'b0;
+        second <= 1'b0;
+        fixing <= 1'b0;
         burst_r <= burst;
         base <= {1'b0, burst, 6'd0} + {3'd0, burst, 4'd0} - {6'd0, burst, 1'b0};
       end else if (armed && phase) begin
@@ -68,10 +81,21 @@ module tic_regen (
         step <= step + 8'd1;
         if (step == 8'd151) begin
           running <= 1'b0;
+          fixing <= ~second;
+          field <= 4'd0;
+        end
+      end else if (fixing) begin
+        field <= field + 4'd1;
+        if (field == 4'd15) begin
+          fixing <= 1'b0;
+          armed <= 1'b1;
+          second <= 1'b1;
         end
       end
     end
   end
+
+  assign h_wburst = burst_r;
 
   // sample words 1..73 (r[2..147])
   always @(posedge clk or negedge rst_n) begin
@@ -124,7 +148,7 @@ module tic_regen (
   reg [25:0] train;
 
   always @(posedge clk) begin
-    if (start) begin
+    if (armed) begin
       pos <= 7'd0;
       train <= tsc;
     end else begin
@@ -173,9 +197,14 @@ module tic_regen (
     end
   end
 
-  // soft symbol window, sym[0] = s[n]
-  wire [7:0] entry = cfg_table[{lb_rdata[7:2], 3'b000} +: 8];
+  // soft symbol from Ld + Le. clamping the sum to -127..127 leaves bits [7:2]
+  // of -128 as they are, so only a carry out of eight bits needs handling
+  wire [8:0] posterior = {lb_rdata[7], lb_rdata[7:0]} + {lb_rdata[15], lb_rdata[15:8]};
+  wire       overflow = posterior[8] ^ posterior[7];
+  wire [5:0] index = overflow ? {posterior[8], {5{~posterior[8]}}} : posterior[7:2];
+  wire [7:0] entry = cfg_table[{index, 3'b000} +: 8];
 
+  // soft symbol window, sym[0] = s[n]
   reg [7:0] sym [0:3];
 
   always @(posedge clk) begin
@@ -193,16 +222,21 @@ module tic_regen (
     sym[3] <= sym[2];
   end
 
-  // h is taken on step 0, a cycle or more after start, so that it may follow a
-  // burst select that changes with start
-  reg [11:0] h12 [0:15];
+  // h is taken on step 0 of the first run, a cycle or more after start, so that
+  // it may follow a burst select that changes with start. the second run takes
+  // each corrected part as it is written, the last one by its step 1, ahead of
+  // the first product on step 5
+  reg  [11:0] h12 [0:15];
+  wire [15:0] written = {15'd0, h_we} << h_wfield;
 
   integer i;
 
   always @(posedge clk) begin
-    if (running && step == 8'd0) begin
-      for (i = 0; i < 16; i = i + 1) begin
+    for (i = 0; i < 16; i = i + 1) begin
+      if (running && !second && step == 8'd0) begin
         h12[i] <= h[i*16+4 +: 12];
+      end else if (written[i]) begin
+        h12[i] <= h_wdata[15:4];
       end
     end
   end
@@ -259,13 +293,93 @@ module tic_regen (
     res_e1 <= error[31:0];
   end
 
+  reg live;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      live <= 1'b0;
       res_valid <= 1'b0;
       done <= 1'b0;
     end else begin
-      res_valid <= running && step >= 8'd6 && step <= 8'd150;
-      done <= running && step == 8'd151;
+      live <= running && step >= 8'd6 && step <= 8'd150;
+      res_valid <= running && second && step >= 8'd6 && step <= 8'd150;
+      done <= running && second && step == 8'd151;
+    end
+  end
+
+  // ternary symbols t[n] to t[n-3] beside the residual of position n. t is
+  // nonzero where bits 7 and 6 of the soft symbol differ (64 and up, -65 and
+  // down) and negative where bit 7 is set
+  reg [1:0] hard2;
+  reg [1:0] hard3;
+
+  always @(posedge clk) begin
+    hard2 <= {sym[3][7] ^ sym[3][6], sym[3][7]};
+    hard3 <= hard2;
+  end
+
+  wire [7:0] hard = {hard3, hard2, sym[3][7] ^ sym[3][6], sym[3][7], sym[2][7] ^ sym[2][6], sym[2][7]};
+
+  // correlation of the first residual, one accumulator per part of h
+  wire         gather = live && !second;
+  wire [383:0] correlation;
+
+  genvar f;
+
+  generate
+    for (f = 0; f < 16; f = f + 1) begin : tap_sum
+      wire [31:0] e_pair = (f / 8 == 1) ? res_e1 : res_e0;
+      wire [15:0] e_part = (f % 2 == 1) ? e_pair[31:16] : e_pair[15:0];
+      wire        nonzero = hard[2*((f/2)%4) + 1];
+      wire        negative = hard[2*((f/2)%4)];
+      wire [23:0] term = {{8{e_part[15]}}, e_part} ^ {24{negative}};
+      reg  [23:0] acc;
+
+      always @(posedge clk) begin
+        if (start) begin
+          acc <= 24'd0;
+        end else if (gather && nonzero) begin
+          acc <= acc + term + {23'd0, negative};
+        end
+      end
+
+      assign correlation[f*24 +: 24] = acc;
+    end
+  endgenerate
+
+  // channel correction, one part a cycle
+  reg        pick_valid;
+  reg [3:0]  pick_field;
+  reg [23:0] pick_c;
+  reg [15:0] pick_h;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      h_we <= 1'b0;
+    end else begin
+      pick_valid <= fixing;
+      h_we <= pick_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    pick_field <= field;
+    pick_c <= correlation[field*24 +: 24];
+    pick_h <= h[field*16 +: 16];
+  end
+
+  wire [27:0] scaled = {pick_h[15], pick_h[15], pick_h, 10'd0} + {pick_c[23], pick_c, 3'd0} - {{4{pick_c[23]}}, pick_c} + 28'd512;
+  wire [17:0] shifted = scaled[27:10];
+
+  always @(posedge clk) begin
+    h_wfield <= pick_field;
+    if (shifted[17:15] == 3'b000 || shifted[17:15] == 3'b111) begin
+      h_wdata <= shifted[15:0];
+    end else if (shifted[17]) begin
+      h_wdata <= 16'h8000;
+    end else begin
+      h_wdata <= 16'h7fff;
     end
   end
 
