@@ -270,7 +270,7 @@ module tic_dec_acs (
       wire [11:0] spread = {{2{old_gap[9]}}, old_gap} + {{4{delta[7]}}, delta};
 
       always @(posedge clk) begin
-        if (branch_valid && valid_a[q] && valid_b[q]) begin
+        if (rst_n && branch_valid && valid_a[q] && valid_b[q]) begin
           assert ((spread[11:9] == 3'b000) || (spread[11:9] == 3'b111 && spread[8:0] != 9'd0))
             else $error("acs candidates of state %0d are 512 or more apart", q);
         end

@@ -56,12 +56,14 @@ module tic_engine #(
   wire         eq_done;
   wire         dec_done;
 
-  // datapath clock, running from the start cycle to the end of the block
+  // datapath clock, running from the start cycle to the end of the block.
+  // it also runs during reset, so that every flop behind it sees the reset
+  // with its clock running
   wire gclk;
 
   tic_clock_gate u_gate (
     .clk        (clk),
-    .enable     (busy | start),
+    .enable     (busy | start | ~rst_n),
     .test_enable(scan_en),
     .gclk       (gclk)
   );

@@ -298,7 +298,7 @@ module tic_eq_acs (
       wire signed [11:0] spread = $signed({{2{source_gap[9]}}, source_gap}) + $signed({{2{branch_diff[9]}}, branch_diff});
 
       always @(posedge clk) begin
-        if (bm_valid)
+        if (rst_n && bm_valid)
           assert ((spread > -12'sd512) && (spread < 12'sd512));
       end
     end
@@ -489,9 +489,9 @@ module tic_eq_acs (
 
   // schedule checks
   always @(posedge clk) begin
-    if (ys_valid)
+    if (rst_n && ys_valid)
       assert (gain_ready);
-    if (m_cs && m_we && (m_addr <= 9'd144))
+    if (rst_n && m_cs && m_we && (m_addr <= 9'd144))
       assert (bm_valid && (bm_pos == m_addr[7:0] + 8'd3));
   end
 

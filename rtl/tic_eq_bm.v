@@ -38,7 +38,7 @@ module tic_eq_bm (
       assign gs_q[u] = gs[24*u +: 10];
 
       always @(posedge clk) begin
-        if (in_valid) begin
+        if (rst_n && in_valid) begin
           assert (gs[24*u + 21 +: 3] == {3{gs[24*u + 21]}});
           assert (gs[24*u + 9 +: 3] == {3{gs[24*u + 9]}});
         end

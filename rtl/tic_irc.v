@@ -378,11 +378,11 @@ module tic_irc (
 
   // ordering hazards
   always @(posedge clk) begin
-    if (tap_count != 3'd0)
+    if (rst_n && (tap_count != 3'd0))
       assert (!word_valid && !held_valid);
-    if (y_valid && (y_kind == KIND_TRAIN))
+    if (rst_n && y_valid && (y_kind == KIND_TRAIN))
       assert (g_ready);
-    if (y_valid && (y_kind == KIND_FORWARD))
+    if (rst_n && y_valid && (y_kind == KIND_FORWARD))
       assert (scale_ready && !scale_taps);
   end
 
