@@ -254,20 +254,22 @@ The load of burst b+1 overlaps the estimate and first equalization of burst b.
 In later passes the regeneration and least-squares update of burst b+1 overlap the equalization of burst b.
 The decoder needs all four bursts and overlaps nothing, and an engine starts its last decoder pass only when its output slot is free.
 
-============================================================================== =======
-Phase (CS-3, three passes, stream at full rate)                                Cycles
-============================================================================== =======
-configuration copy                                                             24
-load and estimate of burst 0 (a burst arrives in 384 cycles at full rate)      444
-equalizer, 4 bursts x (148 forward + 148 backward + 20 fill), three passes     3,792
-waiting for bursts 1 to 3 in pass 1, 3 x (384 - 316)                           204
-decoder, 338 forward + 338 backward + 30 fill, three passes                    2,118
-regeneration and update of burst 0 ahead of passes 2 and 3                     400
-total, header accepted to last output word written                             6,982
-============================================================================== =======
+=================================================================================== =======
+Phase (CS-3, three passes, stream at full rate)                                     Cycles
+=================================================================================== =======
+load of burst 0 (a burst arrives in 384 cycles at full rate)                        386
+pass 1, 4 bursts x (estimate 49 + solve 21 + equalizer 353 + hand-offs)             1,707
+decoder, 3 passes x (338 forward + 338 backward + fill), 686 each                   2,058
+passes 2 and 3, regeneration, correction and solve of burst 0 ahead of each         694
+passes 2 and 3, equalizer, 2 x 4 x 355                                              2,840
+header word                                                                         3
+total, block start to header word written (engine testbench)                        7,678
+=================================================================================== =======
 
-The requirement is 8,000 cycles, which leaves about 1,000 cycles (12%) for control overhead.
-At 6,982 cycles an engine finishes a block every 54.5 us, so two engines give 36,600 blocks a second against the 28,800 that 576 timeslots need (one block each per 20 ms).
+The requirement is 8,000 cycles, so 322 cycles (4%) remain.
+The regeneration of bursts 1 to 3 (first regeneration, channel correction and second regeneration, 325 cycles, then the solve) overlaps the equalizer on the burst before, with 2 cycles to spare in the tightest case, so any lengthening of the regenerator adds to the block time.
+At 7,678 cycles an engine finishes a block every 60 us, or about 16,700 blocks a second; 576 timeslots need 28,800 (one block each per 20 ms), which takes two engines.
+The testbench's workload measures at most 7,456 cycles at the ports (figure ``block_cycles``), less than the table, because most of its blocks wait in the landing buffer and load faster than the stream rate.
 A source that paces a block's words more slowly lengthens pass 1 by at most the same time.
 
 Timing budget
