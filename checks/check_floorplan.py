@@ -8,8 +8,10 @@ Checks, each printed as PASS or FAIL with its figures; exits 1 on any FAIL:
   keepout       a 300 x 300 um placement blockage at the core's northeast corner, obstructions on
                 Metal1-Metal5 over it, and no cell or macro inside
   pins          s_axis_* on the west edge, m_axis_* on the east edge, nothing in the keep-out
-  macros        the four rows (N, M0, M1, S) by instance name, west to east, with their orientation
-                (N R0, M0 MX, M1 R0, S MX), or the arrangement for a narrow core (outbuf and LLRs east)
+  macros        the rows by instance name, west to east, with their orientation: N (landing stores,
+                R0, flush north), M (sample and LLR stores, R0, pin edges level, below the output
+                buffer), S (metric stores, MX, flush south), E (output buffer, R0, flush east under
+                the keep-out)
   scan          16 chains traced from scan_in[k] through SCD/Q to scan_out[k]; each within one clock
                 domain, at most SCAN_MAX_LENGTH flops, not ending on a synchronizer's first stage,
                 and every scan flop on a chain
@@ -26,13 +28,14 @@ import sys
 PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-ROWS = {  # west to east; engine 1 may sit inside a generate block
-    "N":  ["u_engine0.u_metric0", "u_engine0.u_metric1", "u_engine0.u_metric2"],
-    "M0": ["u_landing0", "u_engine0.u_sample0", "u_engine0.u_sample1", "u_engine0.u_llr"],
-    "M1": ["u_landing1", "u_engine1.u_sample0", "u_engine1.u_sample1", "u_engine1.u_llr"],
-    "S":  ["u_engine1.u_metric0", "u_engine1.u_metric1", "u_engine1.u_metric2", "u_outbuf"],
+ROWS = {  # west to east
+    "N": ["u_landing0", "u_landing1"],
+    "M": ["u_engine0.u_sample0", "u_engine0.u_sample1", "u_engine0.u_llr"],
+    "S": ["u_engine0.u_metric0", "u_engine0.u_metric1", "u_engine0.u_metric2"],
+    "E": ["u_outbuf"],
 }
-ORIENT = {"N": "N", "M0": "FS", "M1": "N", "S": "FS"}          # DEF: N = R0, FS = MX
+ORIENT = {"N": "N", "M": "N", "S": "FS", "E": "N"}          # DEF: N = R0, FS = MX
+MACROS = sum(len(names) for names in ROWS.values())
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 SYNC_FIRST = re.compile(r"sync\.stage1")
 UTIL_BAND = 0.04
@@ -245,7 +248,6 @@ def main():
         return hits[0] if len(hits) == 1 else None
 
     problems = []
-    mid = None
     found = {row: [find(s) for s in names] for row, names in ROWS.items()}
     for row, names in found.items():
         for short, n in zip(ROWS[row], names):
@@ -256,33 +258,27 @@ def main():
             master, x, y, orient = macros[n]
             w, h = sizes[master]
             return (x, y, x + w, y + h)
-        m0_bottom = box(found["M0"][0])[1]
-        east = []
+        m_bottom = box(found["M"][0])[1]
+        e_box = box(found["E"][0])
+        s_top = max(box(n)[3] for n in found["S"])
         for row, names in found.items():
             xs = []
             for short, n in zip(ROWS[row], names):
                 b = box(n)
-                orient = macros[n][3]
-                in_row = {"N": abs(b[3] - core[3]) < 4, "S": abs(b[1] - core[1]) < 4,
-                          "M0": abs(b[1] - m0_bottom) < 0.5, "M1": abs(b[3] - m0_bottom) < 0.5}[row]
-                moved = short in ("u_outbuf", "u_engine0.u_llr", "u_engine1.u_llr") and abs(b[2] - core[2]) < 4
-                if moved:
-                    east.append(short)
-                    continue
+                in_row = {"N": abs(b[3] - core[3]) < 1, "S": abs(b[1] - core[1]) < 1,
+                          "M": abs(b[1] - m_bottom) < 0.01 and s_top < b[1] and b[3] < e_box[1],
+                          "E": abs(b[2] - core[2]) < 1 and b[3] <= ko[1]}[row]
                 if not in_row:
                     problems.append(f"{short} not in row {row}")
-                if orient != ORIENT[row]:
-                    problems.append(f"{short} is {orient}, row {row} wants {ORIENT[row]}")
+                if macros[n][3] != ORIENT[row]:
+                    problems.append(f"{short} is {macros[n][3]}, row {row} wants {ORIENT[row]}")
                 xs.append(b[0])
             if xs != sorted(xs):
                 problems.append(f"row {row} not in west-to-east order")
-        if abs(m0_bottom - (core[1] + core[3]) / 2) > 10:
-            problems.append(f"rows M0/M1 meet at {m0_bottom:.1f}, not the middle")
-        arrangement = "rows" if not east else "east: " + " ".join(east)
-    else:
-        arrangement = "?"
-    c.result("macros", not problems and len(macros) == 15,
-             f"{len(macros)} macros, arrangement '{arrangement}'" + (": " + "; ".join(problems) if problems else ""))
+        if box(found["N"][-1])[2] > ko[0]:
+            problems.append("row N reaches into the keep-out")
+    c.result("macros", not problems and len(macros) == MACROS,
+             f"{len(macros)} macros (want {MACROS}), rows N M S E" + (": " + "; ".join(problems) if problems else ""))
 
     # --- scan -----------------------------------------------------------------------
     pins_of = {}

@@ -55,7 +55,7 @@ export FP_UTIL         ?= 0.62
 export FP_ASPECT       ?= 1.3
 export FP_KEEPOUT      ?= 300
 export FP_GAP          ?= 15
-export FP_WEST_CHANNEL ?= 80
+export FP_CHANNEL      ?= 80
 export FP_CORE_SPACE   ?= 20
 export PRE_FLOORPLAN_TCL   = $(ROOT)/flow/hooks/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(ROOT)/flow/hooks/post_floorplan.tcl
@@ -82,10 +82,19 @@ export POST_GLOBAL_PLACE_TCL  = $(ROOT)/flow/hooks/post_global_place.tcl
 # --- routing (signals on Metal2-Metal5; Metal1 for the cells' pins and rails) -------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(ROOT)/flow/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/hooks/post_global_route.tcl
+export TECH_ANTENNA_CELL
 
-# --- for the stages after placement (next round) ---------------------------------------
-export HOLD_SLACK_MARGIN = 0.1
-export CTS_BUF_LIST      = $(TECH_CTS_BUFFERS)
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# --- clock tree -------------------------------------------------------------------------
+# CTS_ARGS replaces the stock arguments: the cluster size stays within IHP's
+# fanout limit of 8, and the skew is bounded, or the tree spends it on timing.
+# No distance between buffers: the tree builder spaces its own, and a set one
+# (151 um at least) strung 38 levels and 4.5 ns across this die.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -buf_list {$(TECH_CTS_BUFFERS)} -root_buf $(TECH_CTS_ROOT_BUFFER) -max_skew 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(ROOT)/flow/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(ROOT)/flow/hooks/post_cts.tcl
+export SRAM_LEAD    = 0.95
+export HOLD_SLACK_MARGIN = 0.1

@@ -64,7 +64,7 @@ orfs = cd $(ORFS_WORK) && env $(call stage_env,$(1)) $(PIN) $(MAKE) --no-print-d
 # $(call pnr_def,ODB,DEF): a DEF of a saved database, by the place-and-route tool
 pnr_def = IN_DB=$(1) OUT_DEF=$(2) $(PNR_CMD) $(ROOT)/flow/write_def.tcl > $(2).log 2>&1
 
-.PHONY: tech synth floorplan place timing flow-clean FORCE
+.PHONY: tech synth floorplan place timing cts grt route final flow-clean FORCE
 FORCE:
 
 ################################################################################
@@ -162,6 +162,70 @@ $(B)/place/timing.rpt: $(STAMPS)/timing
 	@mv $@.tmp $@
 	@awk '/^Startpoint/{exit} {print}' $@
 
+################################################################################
+# clock tree: registers first, SRAM clock pins hung with their lead, repair
+################################################################################
+CTS_INPUTS = $(B)/place/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
+             $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
+
+cts: $(B)/cts/clinker_tic.def
+$(STAMPS)/cts: $(B)/place/clinker_tic.def FORCE
+	$(call stamp,cts,$(CTS_INPUTS),)
+$(B)/cts/clinker_tic.def: $(STAMPS)/cts
+	@echo "flow: clock tree (log: $(ORFS_LOGS))"
+	@mkdir -p $(B)/cts
+	cp $(B)/place/clinker_tic.odb $(ORFS_RESULTS)/3_place.odb
+	$(call orfs,cts,do-cts) > $(B)/cts/orfs.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(B)/cts/orfs.log | tail -20; exit 1; }
+	cp $(ORFS_RESULTS)/4_cts.odb $(B)/cts/clinker_tic.odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(B)/cts/clinker_tic.sdc
+	cp $(ORFS_RESULTS)/sram_lead.txt $(B)/cts/sram_lead.txt
+	$(call pnr_def,$(B)/cts/clinker_tic.odb,$@)
+	@cat $(B)/cts/sram_lead.txt
+
+################################################################################
+# global route: layer adjustments, repair on routed estimates, antenna diodes
+################################################################################
+GRT_INPUTS = $(B)/cts/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
+             $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
+
+grt: $(B)/grt/clinker_tic.def
+$(STAMPS)/grt: $(B)/cts/clinker_tic.def FORCE
+	$(call stamp,grt,$(GRT_INPUTS),)
+$(B)/grt/clinker_tic.def: $(STAMPS)/grt
+	@echo "flow: global route (log: $(ORFS_LOGS))"
+	@mkdir -p $(B)/grt
+	cp $(B)/cts/clinker_tic.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(B)/cts/clinker_tic.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(call orfs,route,do-grt) > $(B)/grt/orfs.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(B)/grt/orfs.log | tail -20; exit 1; }
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(B)/grt/clinker_tic.odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(B)/grt/clinker_tic.sdc
+	cp $(ORFS_REPORTS)/congestion.rpt $(B)/grt/congestion.rpt 2>/dev/null || true
+	$(call pnr_def,$(B)/grt/clinker_tic.odb,$@)
+	@grep -h "overflow\|GRT-0096\|GRT-0018" $(ORFS_LOGS)/5_1_grt.log | tail -4
+
+################################################################################
+# detailed route and fill cells
+################################################################################
+ROUTE_INPUTS = $(B)/grt/clinker_tic.odb $(ROOT)/flow/config.mk \
+               $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
+
+route: $(B)/route/clinker_tic.def
+$(STAMPS)/route: $(B)/grt/clinker_tic.def FORCE
+	$(call stamp,route,$(ROUTE_INPUTS),)
+$(B)/route/clinker_tic.def: $(STAMPS)/route
+	@echo "flow: detailed route (log: $(ORFS_LOGS))"
+	@mkdir -p $(B)/route
+	cp $(B)/grt/clinker_tic.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(B)/grt/clinker_tic.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(call orfs,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > $(B)/route/orfs.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(B)/route/orfs.log | tail -20; exit 1; }
+	cp $(ORFS_RESULTS)/5_route.odb $(B)/route/clinker_tic.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(B)/route/clinker_tic.sdc
+	$(call pnr_def,$(B)/route/clinker_tic.odb,$@)
+	@grep -h "DRT-0199\|violations" $(ORFS_LOGS)/5_2_route.log | tail -3
+
 flow-clean:
 	rm -rf $(B)
 
@@ -172,10 +236,10 @@ flow-clean:
 check-place: $(B)/place/clinker_tic.def
 	python3 $(ROOT)/checks/check_floorplan.py $< --config $(ROOT)/flow/config.mk
 
-# The check must fail on a bad layout: one macro of row M0 flipped to R0.
+# The check must fail on a bad layout: one macro of the middle row flipped to MX.
 .PHONY: check-place-selftest
 check-place-selftest: $(B)/place/clinker_tic.def
-	sed 's/^\(    - u_engine0\.u_sample0\.u_mem RM_IHPSG13_\S* + \(FIXED\|FIRM\|PLACED\) ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' $< > $(B)/place/flipped.def
+	sed 's/^\(    - u_engine0\.u_sample0\.u_mem RM_IHPSG13_\S* + \(FIXED\|FIRM\|PLACED\) ( [0-9]* [0-9]* )\) N ;/\1 FS ;/' $< > $(B)/place/flipped.def
 	@if cmp -s $< $(B)/place/flipped.def; then echo "selftest: no macro flipped"; exit 1; fi
 	@if python3 $(ROOT)/checks/check_floorplan.py $(B)/place/flipped.def --config $(ROOT)/flow/config.mk; then \
 	  echo "selftest: the check passed a flipped macro"; exit 1; else echo "selftest: the check failed the flipped macro, as it must"; fi
