@@ -3,7 +3,7 @@ include flow/flow.mk
 
 SIGNOFF := signoff run signoff/clinker_tic.toml
 SIGNOFF_CPUS ?= 8
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: all ci model-test cases-check bench early signoff
 
