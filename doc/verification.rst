@@ -25,7 +25,11 @@ noconfig             one block without configuration (reset values, loaded = 0)
 malformed            early and late ``tlast``, an unknown type, a short table packet, pass count 0 and an invalid coding scheme, each followed by good blocks
 clean_saturate       configuration and one block that saturates the channel LLRs
 apriori_saturate     configuration and one block that saturates the a-priori LLRs
+strong_interferer    configuration and one CS-3 block at 0 dB SIR and 12 dB SNR, 3 passes
 ==================== ======================================================================
+
+In strong_interferer most of the decoder's extrinsic LLRs of the coded bits stay below the clamp at 127, and the posterior LLRs away from the flat ends of the soft-symbol table.
+A change of a few units in an extrinsic LLR then reaches the regenerated bursts of the later passes and the output LLRs, which in the other cases it seldom does.
 
 Before a block is sent its tag is replaced by one of the testbench's own, and the expected header is given the same tag.
 An output packet therefore names exactly one block of the run, even where a case is sent more than once.
@@ -92,7 +96,7 @@ Each run begins with both resets held low together for 200 ns (160 ns in the swe
 Run          Plus-arguments                 Interface rule              What is checked
 ============ ============================== =========================== ========================================
 workload     ``+test=workload``             engines and throughput      the workload case at full rate, with blocks queued in the landing buffer while every engine is busy. It prints ``block_cycles`` and gives the activity for power.
-schemes      ``+test=schemes``              configuration, passes       passes, single_cs1 to single_cs3 and both saturation cases back to back, so that configuration packets arrive while earlier blocks are in the engines
+schemes      ``+test=schemes``              configuration, passes       passes, single_cs1 to single_cs3, both saturation cases and strong_interferer back to back, so that configuration packets arrive while earlier blocks are in the engines
 backpressure ``+test=backpressure +seed=N`` output stream               passes, single_cs3 and single_cs1 with ``m_axis_tready`` random at 50 % and stalls of 2,000 to 6,000 cycles. The landing buffer must fill.
 malformed    ``+test=malformed``            length errors, loaded flags the malformed case
 core_reset   ``+test=core_reset +seed=N``   core reset                  a core reset in the third workload block (at least two blocks lost, and the next block, without configuration, reports loaded 0), one inside an output packet, and one with the input idle, followed in the first cycle by a configured case
@@ -109,3 +113,16 @@ Not checked at the ports
 
 The order of two finished packets waiting at once (the earlier finish first, engine 0 on a tie) and the single request per cycle on the sample stores are internal and are not checked by this testbench.
 The landing buffer is only required to take at least 1,000 words of a block before ``s_axis_tready`` falls with every engine busy.
+
+The following mutations of the RTL cannot change any port under legal inputs, so no test at the ports can catch them.
+
+=============================================== =============================================== ============================================================================================
+Place                                           Change                                          Reason
+=============================================== =============================================== ============================================================================================
+``tic_regen.v``, request condition              ``running`` taken as 1                          ``step`` stands at 0 or 152 whenever ``running`` is low, outside the request window of 2 to 146, because ``start`` never comes during a run
+``tic_regen.v``, ``base`` load                  ``start`` inverted for ``base`` alone           ``base`` then follows ``burst`` in every cycle without ``start``, and ``rg_burst`` does not change from the cycle before ``start`` to the end of the run
+``tic_sram_2p_512x16.v``, ``B_REN``             stuck at 1                                      a port B write then also sets the read data, which neither the decoder nor the regenerator reads before its next port B read
+``tic_chest.v``, ``finish``                     ``count == 42`` taken as 1                      the early solve start waits in the combiner's drain state until the residual stream, which has no gaps, has ended, and the controller ignores the later done pulses while it waits for the solve
+``tic_dispatch.v``, ``tag1_valid``              no reset                                        the flop loads ``issue``, which is 0 throughout a core reset, and every legal reset gives it at least two ``clk`` edges
+``tic_irc.v``, ``ys_valid``                     no reset                                        the flop loads ``early_valid``, which is 0 throughout a core reset, and the engine clock runs during the reset
+=============================================== =============================================== ============================================================================================

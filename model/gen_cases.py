@@ -102,6 +102,15 @@ def malformed():
     return case
 
 
+def strong_interferer():
+    # at 0 dB SIR most extrinsic LLRs of the coded bits stay below the clamp and
+    # reach the soft symbols of the later passes
+    case = Case(200)
+    case.add(tx.configuration(3))
+    case.block(0x800, 3, int(case.rng.integers(0, 8)), sir_db=0.0, snr_db=12.0)
+    return case
+
+
 def clean_saturate():
     case = Case(106)
     case.add(tx.configuration(1))
@@ -126,6 +135,7 @@ CASES = {
     "malformed": malformed,
     "clean_saturate": clean_saturate,
     "apriori_saturate": apriori_saturate,
+    "strong_interferer": strong_interferer,
 }
 
 

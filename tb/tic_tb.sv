@@ -2,7 +2,7 @@
 
 module tic_tb;
 
-  localparam int CASES = 9;
+  localparam int CASES = 10;
   localparam int STREAM_WORDS = 131072;
   localparam int EXPECT_WORDS = 32768;
   localparam int PACKETS = 4096;
@@ -18,6 +18,7 @@ module tic_tb;
   localparam int MALFORMED = 6;
   localparam int CLEAN_SATURATE = 7;
   localparam int APRIORI_SATURATE = 8;
+  localparam int STRONG_INTERFERER = 9;
 
   localparam int TYPE_BLOCK = 1;
   localparam int TYPE_TRAINING = 2;
@@ -231,7 +232,8 @@ module tic_tb;
       NOCONFIG: return "noconfig";
       MALFORMED: return "malformed";
       CLEAN_SATURATE: return "clean_saturate";
-      default: return "apriori_saturate";
+      APRIORI_SATURATE: return "apriori_saturate";
+      default: return "strong_interferer";
     endcase
   endfunction
 
@@ -925,8 +927,8 @@ module tic_tb;
   endtask
 
   task automatic run_schemes();
-    int order [6] = '{PASSES, SINGLE_CS1, SINGLE_CS2, SINGLE_CS3, CLEAN_SATURATE, APRIORI_SATURATE};
-    for (int i = 0; i < 6; i++) begin
+    int order [7] = '{PASSES, SINGLE_CS1, SINGLE_CS2, SINGLE_CS3, CLEAN_SATURATE, APRIORI_SATURATE, STRONG_INTERFERER};
+    for (int i = 0; i < 7; i++) begin
       load_case(order[i]);
       if (i > 0 && !case_configured[order[i]]) begin
         wait_idle();
