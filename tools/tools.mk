@@ -34,12 +34,23 @@ SIM_TOOL     := poppy
 # $(SIM_CMD) -f FILES.f --top TB --seed N: compiles and runs, exits 1 on $error.
 SIM_CMD       = $(PIN) $(SIM_TOOL) sim
 SIM_VERSION   = $(SIM_TOOL) --version
+# $(call sim_run,FILES,TOP,PARAMETERS): four states from an unknown start, without the
+# cells' specify blocks; exits 1 on $error or $fatal
+sim_run = $(SIM_CMD) -nospecify -f $(1) --top $(2) $(foreach p,$(3),-G $(p)) --seed 1
+# file list flag of a library file, whose modules are never tops
+SIM_LIBRARY  := -v
 
 # --- equivalence ----------------------------------------------------------------
 EQUIV_TOOL   := eqcheck
 # $(EQUIV_CMD) JOB: proves a netlist equal to the RTL; only exit 0 passes.
 EQUIV_CMD     = $(PIN) $(EQUIV_TOOL) --config
 EQUIV_VERSION = $(EQUIV_TOOL) --version
+# $(call equiv_reference,OUT,TOP,PARAMETERS,LIBS,REMOVED_PORTS,FILES): the RTL as the
+# checker's reference, written by the synthesis tool, with findings in OUT.findings
+equiv_reference = $(PIN) $(SYNTH_TOOL) ref --top $(2) $(foreach p,$(3),-G $(p)) $(foreach l,$(4),--lib $(l)) \
+                  $(foreach p,$(5),--remove-port $(p)) -o $(1) --findings $(1).findings $(6)
+# job file template: @TOP@, @LIBS@, @BUDGET@ (wall seconds), @THREADS@
+EQUIV_JOB    := $(ROOT)/tools/equiv_job.yaml.in
 
 .PHONY: tool-versions
 tool-versions:
