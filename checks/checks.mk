@@ -1,0 +1,240 @@
+# Checks beyond sign-off, included by the top Makefile after flow/flow.mk.
+# Reports go to $(B)/checks; each check has a *-selftest target.
+
+CHECKS := $(ROOT)/checks
+C      := $(B)/checks
+
+# the last stage that left a database, unless named
+CHECK_STAGES := place cts grt route final
+CHECK_STAGE  ?= $(or $(lastword $(foreach s,$(CHECK_STAGES),$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),place)
+CHECK_DB     := $(B)/$(CHECK_STAGE)/clinker_tic.odb
+CHECK_DEF    := $(B)/$(CHECK_STAGE)/clinker_tic.def
+CHECK_CHAINS ?= $(or $(lastword $(wildcard $(foreach s,$(CHECK_STAGES),$(B)/$(s)/scan_chains.txt))),$(B)/place/scan_chains.txt)
+ROUTE_STAGE  ?= $(or $(lastword $(foreach s,route final,$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),route)
+
+CHECK_FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+RCX_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+PHYSICAL_CELLS   = $(TECH_FILL_CELLS) $(TECH_DECAP_CELLS) $(TECH_ANTENNA_CELL) $(TECH_TAP_CELLS)
+CHECK_PARAMS     = $(SYNTH_PARAMS)
+
+# clock tree bars by clock (ns), to be taken from the plan; a clock without them
+# fails the targets check
+TARGET_SKEW_clk          ?=
+TARGET_SKEW_fe_clk       ?=
+TARGET_INSERTION_clk     ?=
+TARGET_INSERTION_fe_clk  ?=
+CORRELATION_TOLERANCE    ?= 0.10
+EQUIV_BUDGET_S           ?= 1200
+
+.PHONY: scan-shift xprop targets correlation equiv \
+        scan-shift-selftest xprop-selftest targets-selftest correlation-selftest equiv-selftest
+
+# the kit's simulation models of the SRAMs and cells
+KIT_MODELS = $(foreach m,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
+               $(PDK_REF)/sg13g2_sram/verilog/$(m).v) \
+             $(SIM_LIBRARY) $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# $(call need,FILE,WHAT): stop with a message when an input is missing
+need = @test -s $(1) || { echo "checks: no $(2) ($(1))"; exit 1; }
+
+# $(call netlist,DB,OUT,REMOVED_PORTS)
+netlist = IN_DB=$(1) OUT_NETLIST=$(2) REMOVE_PORTS="$(3)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+          $(PNR_CMD) $(CHECKS)/write_netlist.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+################################################################################
+# scan shift through every chain of the last netlist
+################################################################################
+SHIFT := $(C)/scan_shift
+
+scan-shift:
+	$(call need,$(CHECK_DB),$(CHECK_STAGE) database)
+	$(call need,$(CHECK_CHAINS),scan chain list)
+	@mkdir -p $(SHIFT)
+	$(call netlist,$(CHECK_DB),$(SHIFT)/clinker_tic.v,)
+	python3 $(CHECKS)/scan_chains.py $(CHECK_CHAINS) $(SHIFT)/scan_chains.svh
+	printf '%s\n' -I$(SHIFT) $(CHECKS)/scan_shift_tb.sv $(SHIFT)/clinker_tic.v $(KIT_MODELS) > $(SHIFT)/files.f
+	cd $(SHIFT) && $(call sim_run,files.f,scan_shift_tb,) > scan_shift.log 2>&1; \
+	  status=$$?; grep "^scan_shift:\|^SCAN SHIFT" scan_shift.log; \
+	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" scan_shift.log || { tail -5 scan_shift.log; exit 1; }
+
+# The bench must fail a netlist in which one scan flop captures its functional input.
+scan-shift-selftest: scan-shift
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); at = text.index(' sg13g2_sdfrbpq_1 '); \
+	  end = text.index(');', at); open(sys.argv[2], 'w').write(text[:at] + re.sub(r'\.SCE\([^)]*\)', \".SCE(1'b0)\", \
+	  text[at:end], count=1) + text[end:])" $(SHIFT)/clinker_tic.v $(SHIFT)/broken.v
+	sed 's|$(SHIFT)/clinker_tic.v|$(SHIFT)/broken.v|' $(SHIFT)/files.f > $(SHIFT)/broken.f
+	@cd $(SHIFT) && if $(call sim_run,broken.f,scan_shift_tb,) > broken.log 2>&1 && grep -q "^SCAN SHIFT PASS" broken.log; then \
+	  echo "selftest: the scan shift passed a broken chain"; exit 1; \
+	else grep "FAIL" broken.log | head -3; echo "selftest: the scan shift failed the broken chain, as it must"; fi
+
+################################################################################
+# four-state reset check of the RTL
+################################################################################
+XPROP := $(C)/xprop
+
+# $(call xprop_run,FOLDER,RTL FILES): the run's exit status goes to FOLDER/status
+define xprop_run
+	@mkdir -p $(1)
+	printf '%s\n' $(CHECKS)/xprop_tb.sv $(2) $(KIT_MODELS) > $(1)/files.f
+	cd $(1) && $(call sim_run,files.f,xprop_tb,$(CHECK_PARAMS)) > xprop.log 2>&1; \
+	  status=$$?; grep -q "^XPROP PASS" xprop.log || status=1; echo $$status > status; grep "^xprop:\|^XPROP" xprop.log || tail -5 xprop.log
+endef
+
+xprop:
+	$(call xprop_run,$(XPROP),$(RTL_FILES))
+	@test "$$(cat $(XPROP)/status)" = 0
+
+# The check must fail an RTL whose output last flag has lost its reset.
+xprop-selftest:
+	@mkdir -p $(XPROP)/selftest/rtl
+	cp $(RTL_FILES) $(XPROP)/selftest/rtl/
+	sed -i '/^ *m_axis_tlast *<= 1.b0;/d' $(XPROP)/selftest/rtl/tic_tx.v
+	@if cmp -s $(filter %/tic_tx.v,$(RTL_FILES)) $(XPROP)/selftest/rtl/tic_tx.v; then echo "selftest: no reset removed"; exit 1; fi
+	$(call xprop_run,$(XPROP)/selftest,$(addprefix $(XPROP)/selftest/rtl/,$(notdir $(RTL_FILES))))
+	@if test "$$(cat $(XPROP)/selftest/status)" = 0; then echo "selftest: the check passed an output without reset"; exit 1; \
+	else echo "selftest: the check failed the output without reset, as it must"; fi
+
+################################################################################
+# targets of the last layout
+################################################################################
+TARGETS := $(C)/targets
+SPEF_OF  = $(C)/$(1)/clinker_tic.spef
+
+# parasitics extracted from a routed database by the kit's rules
+$(C)/%/clinker_tic.spef: $(B)/%/clinker_tic.odb
+	@mkdir -p $(dir $@)
+	IN_DB=$< RCX_RULES=$(RCX_RULES) OUT_SPEF=$@.tmp $(PNR_CMD) $(CHECKS)/extract.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@mv $@.tmp $@
+
+CLOCKED = $(filter cts grt route final,$(CHECK_STAGE))
+ROUTED  = $(filter route final,$(CHECK_STAGE))
+
+$(TARGETS)/figures.tsv: $(CHECK_DB) $(if $(ROUTED),$(call SPEF_OF,$(CHECK_STAGE))) $(CHECKS)/targets.tcl $(SDC_FUNC)
+	@mkdir -p $(TARGETS)
+	env IN_DB=$(CHECK_DB) SLOW_LIBS="$(SLOW_LIBS) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" \
+	  SPEF=$(if $(ROUTED),$(call SPEF_OF,$(CHECK_STAGE))) RC=$(B)/tech/layer_rc.tcl SDC=$(SDC_FUNC) OUT=$@.tmp \
+	  $(PNR_CMD) $(CHECKS)/targets.tcl > $(TARGETS)/figures.log 2>&1 || { tail -5 $(TARGETS)/figures.log; exit 1; }
+	@mv $@.tmp $@
+
+# $(call targets_judge,DEF,REPORT)
+targets_judge = python3 $(CHECKS)/targets.py --stage $(CHECK_STAGE) --placed-def $(B)/place/clinker_tic.def --final-def $(1) \
+	  --figures $(TARGETS)/figures.tsv --hold-cells $(B)/tech/hold_cells.txt --config $(ROOT)/flow/config.mk \
+	  --bar skew_clk=$(TARGET_SKEW_clk) --bar skew_fe_clk=$(TARGET_SKEW_fe_clk) \
+	  --bar insertion_clk=$(TARGET_INSERTION_clk) --bar insertion_fe_clk=$(TARGET_INSERTION_fe_clk) --out $(2)
+
+targets: $(if $(CLOCKED),$(TARGETS)/figures.tsv)
+	$(call need,$(CHECK_DEF),$(CHECK_STAGE) DEF)
+	@mkdir -p $(TARGETS)
+	$(call targets_judge,$(CHECK_DEF),$(TARGETS)/targets.rpt)
+
+# The check must fail a layout with one macro moved 20 um north, out of its row.
+targets-selftest: $(if $(CLOCKED),$(TARGETS)/figures.tsv)
+	$(call need,$(CHECK_DEF),$(CHECK_STAGE) DEF)
+	@mkdir -p $(TARGETS)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r'(\n    - u_engine0\.u_llr\.u_mem RM_\S+ \+ \w+ \( -?\d+ )(-?\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 20000), text, count=1); \
+	  open(sys.argv[2], 'w').write(text)" $(CHECK_DEF) $(TARGETS)/moved.def
+	@if cmp -s $(CHECK_DEF) $(TARGETS)/moved.def; then echo "selftest: no macro moved"; exit 1; fi
+	@if $(call targets_judge,$(TARGETS)/moved.def,$(TARGETS)/moved.rpt) > /dev/null; then \
+	  echo "selftest: the check passed a moved macro"; exit 1; \
+	elif grep "^FAIL macros.*u_engine0.u_llr " $(TARGETS)/moved.rpt; then echo "selftest: the check failed the moved macro, as it must"; \
+	else echo "selftest: the moved macro was not seen"; exit 1; fi
+
+################################################################################
+# correlation of estimates with extraction
+################################################################################
+CORRELATION := $(C)/correlation
+ROUTE_DB    := $(B)/$(ROUTE_STAGE)/clinker_tic.odb
+
+# $(call slack,DB,SPEF,CLOCK TREE,OUT)
+slack = env IN_DB=$(1) LIBS="$(SLOW_LIBS) $(SRAM_SLOW_LIBS)" SPEF=$(2) CLOCK_TREE=$(3) RC=$(B)/tech/layer_rc.tcl \
+        SDC=$(SDC_FUNC) OUT=$(4) $(PNR_CMD) $(CHECKS)/endpoint_slack.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
+
+ROUTE_SPEF  := $(call SPEF_OF,$(ROUTE_STAGE))
+
+$(CORRELATION)/place.tsv: $(B)/place/clinker_tic.odb $(CHECKS)/endpoint_slack.tcl $(SDC_FUNC)
+	@mkdir -p $(CORRELATION)
+	$(call slack,$<,,0,$@)
+
+$(CORRELATION)/cts.tsv: $(B)/cts/clinker_tic.odb $(CHECKS)/endpoint_slack.tcl $(SDC_FUNC)
+	@mkdir -p $(CORRELATION)
+	$(call slack,$<,,1,$@)
+
+$(CORRELATION)/route.tsv: $(ROUTE_DB) $(ROUTE_SPEF) $(CHECKS)/endpoint_slack.tcl $(SDC_FUNC)
+	@mkdir -p $(CORRELATION)
+	$(call slack,$<,$(ROUTE_SPEF),1,$@)
+
+CORRELATION_INPUTS = $(if $(wildcard $(ROUTE_DB)),$(CORRELATION)/route.tsv $(CORRELATION)/place.tsv \
+                     $(if $(wildcard $(B)/cts/clinker_tic.odb),$(CORRELATION)/cts.tsv))
+
+# $(call correlate,LAYER RC TABLE,REPORT[,FITTED TABLE])
+correlate = python3 $(CHECKS)/correlation.py --design $(ROOT)/design.json --layer-rc $(1) $(if $(3),--fitted $(3)) \
+	  --routed-def $(B)/$(ROUTE_STAGE)/clinker_tic.def --spef $(ROUTE_SPEF) \
+	  --route-slack $(CORRELATION)/route.tsv --place-slack $(CORRELATION)/place.tsv \
+	  $(if $(wildcard $(B)/cts/clinker_tic.odb),--cts-slack $(CORRELATION)/cts.tsv) \
+	  --synth-paths $(B)/synth/clinker_tic.paths.txt --margins $(B)/tech/margins.mk \
+	  --tolerance $(CORRELATION_TOLERANCE) --out $(2)
+
+correlation: $(CORRELATION_INPUTS)
+	$(call need,$(B)/place/clinker_tic.odb,placed database)
+	$(call need,$(ROUTE_DB),routed database)
+	$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt)
+
+# The check must pass the table fitted to this extraction and fail the same table
+# with its Metal3 capacitance 30% low.
+correlation-selftest: $(CORRELATION_INPUTS)
+	$(call need,$(CORRELATION)/layer_rc_fitted.tcl,fitted table of a correlation run)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r'(-layer Metal3 .*-capacitance )(\S+)', lambda m: m.group(1) + '%g' % (0.7 * float(m.group(2))), text); \
+	  open(sys.argv[2], 'w').write(text)" $(CORRELATION)/layer_rc_fitted.tcl $(CORRELATION)/low.tcl
+	cp $(CORRELATION)/layer_rc_fitted.tcl $(CORRELATION)/fitted.tcl
+	-$(call correlate,$(CORRELATION)/fitted.tcl,$(CORRELATION)/fitted.rpt,$(CORRELATION)/fitted_again.tcl) > /dev/null
+	-$(call correlate,$(CORRELATION)/low.tcl,$(CORRELATION)/low.rpt,$(CORRELATION)/low_fitted.tcl) > /dev/null
+	@grep -h "^Metal3\|^PASS layer_rc\|^FAIL layer_rc" $(CORRELATION)/fitted.rpt $(CORRELATION)/low.rpt
+	@if grep -q "^PASS layer_rc" $(CORRELATION)/fitted.rpt && grep -q "^FAIL layer_rc.*Metal3" $(CORRELATION)/low.rpt; then \
+	  echo "selftest: the check passed the fitted table and failed the wrong one, as it must"; \
+	else echo "selftest: the check did not tell the fitted table from the wrong one"; exit 1; fi
+
+################################################################################
+# equivalence of the last netlist with the RTL
+################################################################################
+EQUIV := $(C)/equiv
+
+# The checker refuses paths through links and inputs in its own folder: it runs in
+# the real folder, with every input one folder below.
+# $(call equiv_run,FOLDER,NETLIST): the checker's exit status goes to FOLDER/status
+define equiv_run
+	@mkdir -p $(1)/in
+	cp $(2) $(1)/in/netlist.v
+	$(call equiv_reference,$(1)/in/reference.v,clinker_tic,$(CHECK_PARAMS),$(SLOW_LIBS) $(SRAM_SLOW_LIBS),scan_out,$(RTL_FILES)) \
+	  > $(1)/reference.log 2>&1 || { tail -5 $(1)/reference.log; exit 1; }
+	rm -rf $(1)/in/stages && cp -r $(B)/synth/stages $(1)/in/stages
+	sed -e "s|@TOP@|clinker_tic|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
+	  -e "s|@LIBS@|$(shell printf "'%s', " $(SLOW_LIBS) $(SRAM_SLOW_LIBS) | sed 's/, $$//')|" $(EQUIV_JOB) > $(1)/job.yaml
+	cd $$(realpath $(1)) && start=$$(date +%s); timeout $$(( $(EQUIV_BUDGET_S) + 300 )) $(EQUIV_CMD) job.yaml > run.log 2>&1; \
+	  status=$$?; echo $$status > status; tail -3 run.log; echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+EQUIV_NETLIST := $(C)/$(CHECK_STAGE)/clinker_tic_noscan.v
+
+# a stage's netlist without the scan outputs, which the RTL ties low
+$(C)/%/clinker_tic_noscan.v: $(B)/%/clinker_tic.odb
+	@mkdir -p $(dir $@)
+	$(call netlist,$<,$@,scan_out*)
+
+equiv: $(EQUIV_NETLIST)
+	$(call need,$(B)/synth/stages/hints.lec,synthesis stages for the checker's hints)
+	$(call equiv_run,$(EQUIV),$(EQUIV_NETLIST))
+	@test "$$(cat $(EQUIV)/status)" = 0
+
+# The proof must find a difference (exit 1) in a netlist with one NAND gate turned
+# into a NOR; no answer within the budget does not count.
+equiv-selftest: $(EQUIV_NETLIST)
+	$(call need,$(B)/synth/stages/hints.lec,synthesis stages for the checker's hints)
+	@mkdir -p $(EQUIV)/selftest
+	python3 -c "import sys; text = open(sys.argv[1]).read(); at = text.index(' sg13g2_nand2_1 '); \
+	  open(sys.argv[2], 'w').write(text[:at] + ' sg13g2_nor2_1 ' + text[at + 16:])" $(EQUIV_NETLIST) $(EQUIV)/broken.v
+	$(call equiv_run,$(EQUIV)/selftest,$(EQUIV)/broken.v)
+	@if test "$$(cat $(EQUIV)/selftest/status)" = 1; then echo "selftest: the proof found the broken gate, as it must"; \
+	else echo "selftest: the proof did not find the broken gate"; exit 1; fi
