@@ -18,12 +18,11 @@ RCX_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 PHYSICAL_CELLS   = $(TECH_FILL_CELLS) $(TECH_DECAP_CELLS) $(TECH_ANTENNA_CELL) $(TECH_TAP_CELLS)
 CHECK_PARAMS     = $(SYNTH_PARAMS)
 
-# clock tree bars by clock (ns), to be taken from the plan; a clock without them
-# fails the targets check
-TARGET_SKEW_clk          ?=
-TARGET_SKEW_fe_clk       ?=
-TARGET_INSERTION_clk     ?=
-TARGET_INSERTION_fe_clk  ?=
+# clock tree bars by clock (ns, slow corner), as the plan derives them
+TARGET_SKEW_clk          ?= 0.235
+TARGET_SKEW_fe_clk       ?= 0.29
+TARGET_INSERTION_clk     ?= 3.0
+TARGET_INSERTION_fe_clk  ?= 3.0
 CORRELATION_TOLERANCE    ?= 0.10
 EQUIV_BUDGET_S           ?= 1200
 

@@ -84,3 +84,10 @@ set sync_first [get_pins {u_landing_fifo.u_read_sync.stage1*/D u_landing_fifo.u_
 set_max_delay 7.8 -ignore_clock_latency -to $sync_first
 # (hold into the same synchronizer first stages: the launching clock is unrelated)
 set_false_path -hold -to $sync_first
+
+# Each reset pin reaches the other clock domain only at the first stage of a
+# tic_sync (fe_rst_n at u_fe_reset_core_sync, rst_n at u_core_reset_fe_sync), an
+# asynchronous crossing in test as in the functional mode. Setup stays timed at
+# the shift period; hold is not checked, since the pin's clock is unrelated.
+set reset_sync_first [get_pins {u_fe_reset_core_sync.stage1*/D u_core_reset_fe_sync.stage1*/D}]
+set_false_path -hold -from [get_ports {rst_n fe_rst_n}] -to $reset_sync_first

@@ -290,6 +290,10 @@ crossings               Gray pointers and reset levels                         `
 ports                   45% of the period on ``s_axis``, 40% on ``m_axis``     every port registered next to its pin except ``m_axis_tready`` (about 4.5 ns left)
 ======================= ====================================================== ===================================================================
 
+The clock trees are held to two bars of their own at the slow corner.
+The skew between registers of one clock stays within that clock's setup uncertainty (0.235 ns on ``clk``, 0.29 ns on ``fe_clk``), which the budgets above already spend on it.
+The insertion delay stays under 3.0 ns on each clock, so that the SRAM clock pins, which are taken from the tree 0.9 to 1.0 ns ahead of the registers, still sit more than 2 ns after the clock port and the chip's tree can balance the block against its neighbours.
+
 The lead of the macro clock pins exists only once the clock tree is built.
 The constraints used before the tree therefore give every macro clock pin the planned lead as ideal latency and drop it when clocks are propagated.
 Without it, placement timing misses the lead and the worst 1,000 endpoints, mostly DOUT registers, fall outside the 5% correlation window.

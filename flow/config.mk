@@ -79,13 +79,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(ROOT)/flow/hooks/place_settings.tcl
 export POST_GLOBAL_PLACE_TCL  = $(ROOT)/flow/hooks/post_global_place.tcl
 
-# --- routing (signals on Metal2-Metal5; Metal1 for the cells' pins and rails) -------
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL  = $(ROOT)/flow/hooks/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/hooks/post_global_route.tcl
-export TECH_ANTENNA_CELL
-
 # --- clock tree -------------------------------------------------------------------------
 # CTS_ARGS replaces the stock arguments: the cluster size stays within IHP's
 # fanout limit of 8, and the skew is bounded, or the tree spends it on timing.
@@ -98,3 +91,14 @@ export PRE_CTS_TCL  = $(ROOT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/hooks/post_cts.tcl
 export SRAM_LEAD    = 0.95
 export HOLD_SLACK_MARGIN = 0.1
+
+# --- routing (signals on Metal2-Metal5; Metal1 for the cells' pins and rails) -------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(ROOT)/flow/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/hooks/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/hooks/post_detail_route.tcl
+export TECH_ANTENNA_CELL
+
+# --- final ------------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL = $(ROOT)/flow/hooks/post_final_report.tcl

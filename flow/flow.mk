@@ -6,6 +6,12 @@
 #   make place       global placement, scan stitch, repair,
 #                    detailed placement                      -> place/clinker_tic.odb, .def
 #   make timing      slow-corner timing of the placement     -> place/timing.rpt
+#   make cts         clock trees, SRAM clock lead, repair    -> cts/clinker_tic.odb, .def, .sdc
+#   make grt         global route, repair, antenna diodes    -> grt/clinker_tic.odb, .def, .sdc
+#   make route       detailed route, fill cells              -> route/clinker_tic.odb, .def, .sdc
+#   make final       extraction, reports, GDS                -> final/clinker_tic.gds, .def, .v, .spef
+#   make views       LEF abstract, Liberty and SPEF a corner -> views/
+#   make pictures    PNGs of the placed and final layouts     -> place/, final/clinker_tic.png
 #   make check-place           the placed design against the floorplan and scan targets
 #   make check-place-selftest  the same check must fail a layout with one macro flipped
 #   make flow-clean  removes $(FLOW_BUILD)
@@ -14,9 +20,7 @@
 #
 # A stage is redone when the content of its inputs changes, not their dates: each
 # stage has a stamp in $(FLOW_BUILD)/stamps holding a hash of its inputs (files and
-# settings), rewritten only when the hash differs. Later stages (CTS, route, GDS)
-# follow the same pattern: a stamp over the previous stage's database and their
-# own scripts, an ORFS do-<stage> call, and a copy of the database and DEF.
+# settings), rewritten only when the hash differs.
 
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ROOT       ?= $(FLOW_ROOT)
@@ -64,7 +68,7 @@ orfs = cd $(ORFS_WORK) && env $(call stage_env,$(1)) $(PIN) $(MAKE) --no-print-d
 # $(call pnr_def,ODB,DEF): a DEF of a saved database, by the place-and-route tool
 pnr_def = IN_DB=$(1) OUT_DEF=$(2) $(PNR_CMD) $(ROOT)/flow/write_def.tcl > $(2).log 2>&1
 
-.PHONY: tech synth floorplan place timing cts grt route final flow-clean FORCE
+.PHONY: tech synth floorplan place timing cts grt route final views pictures flow-clean FORCE
 FORCE:
 
 ################################################################################
@@ -93,11 +97,12 @@ $(STAMPS)/synth: $(B)/tech/tech.mk FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_PARAMS) $(RTL_FILES))
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(B)/synth
+	rm -rf $(B)/synth/stages
 	@echo "flow: synthesis -> $@"
 	env $(call stage_env,synth) SYNTH_TOP=clinker_tic SYNTH_RTL="$(RTL_FILES)" SYNTH_PARAMS="$(SYNTH_PARAMS)" \
 	  SYNTH_LIB=$(SLOW_LIBS) SYNTH_MACRO_LIBS="$(SRAM_SLOW_LIBS)" \
 	  SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SYNTH_DONT_USE=$(B)/tech/dont_use_synth.txt \
-	  SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$@.tmp.v \
+	  SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(B)/synth/stages SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT=$@.tmp.v \
 	  $(SYNTH_CMD) > $(B)/synth/synth.log 2>&1 || { tail -20 $(B)/synth/synth.log; exit 1; }
 	@for f in results.txt cells.txt paths.txt registers.tsv; do mv $@.tmp.$$f $(B)/synth/clinker_tic.$$f; done
 	@mv $@.tmp.v $@
@@ -180,6 +185,7 @@ $(B)/cts/clinker_tic.def: $(STAMPS)/cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(B)/cts/clinker_tic.odb
 	cp $(ORFS_RESULTS)/4_cts.sdc $(B)/cts/clinker_tic.sdc
 	cp $(ORFS_RESULTS)/sram_lead.txt $(B)/cts/sram_lead.txt
+	cp $(ORFS_RESULTS)/scan_chains_cts.txt $(B)/cts/scan_chains.txt
 	$(call pnr_def,$(B)/cts/clinker_tic.odb,$@)
 	@cat $(B)/cts/sram_lead.txt
 
@@ -225,6 +231,69 @@ $(B)/route/clinker_tic.def: $(STAMPS)/route
 	cp $(ORFS_RESULTS)/5_route.sdc $(B)/route/clinker_tic.sdc
 	$(call pnr_def,$(B)/route/clinker_tic.odb,$@)
 	@grep -h "DRT-0199\|violations" $(ORFS_LOGS)/5_2_route.log | tail -3
+
+################################################################################
+# final: extraction, reports, netlist, DEF and the GDS merged by KLayout
+################################################################################
+FINAL_INPUTS = $(B)/route/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
+               $(wildcard $(ROOT)/flow/hooks/*.tcl) $(ROOT)/tools/tools.mk
+
+final: $(B)/final/clinker_tic.gds
+$(STAMPS)/final: $(B)/route/clinker_tic.def FORCE
+	$(call stamp,final,$(FINAL_INPUTS),)
+$(B)/final/clinker_tic.gds: $(STAMPS)/final
+	@echo "flow: final (log: $(ORFS_LOGS))"
+	@mkdir -p $(B)/final
+	cp $(B)/route/clinker_tic.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(B)/route/clinker_tic.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(call orfs,route,do-finish do-gds) > $(B)/final/orfs.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(B)/final/orfs.log | tail -20; exit 1; }
+	for f in odb def v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$f $(B)/final/clinker_tic.$$f; done
+	cp $(ORFS_RESULTS)/sram_lead_final.txt $(B)/final/sram_lead.txt
+	cp $(ORFS_REPORTS)/6_finish.rpt $(B)/final/finish.rpt
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	@cat $(B)/final/sram_lead.txt
+$(B)/final/clinker_tic.def $(B)/final/clinker_tic.odb: $(B)/final/clinker_tic.gds
+
+################################################################################
+# hand-off views: abstract LEF, Liberty and SPEF per corner, netlist, SDC
+################################################################################
+# The flow's extraction rules, scaled at the slow and fast corners, as sign-off
+# takes them. The kit's min and max rules read the clock tree 0.7 ns longer and
+# put 4 ns slews on ordinary nets, which no other step of the flow sees.
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
+CAP_SCALE_typ  := 1.0
+LIBS_slow := $(SLOW_LIBS) $(SRAM_SLOW_LIBS)
+LIBS_fast := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+LIBS_typ  := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+
+views: $(B)/views/clinker_tic.lef
+$(B)/views/clinker_tic.lef: $(B)/final/clinker_tic.gds $(ROOT)/flow/views.tcl $(ROOT)/flow/scale_spef.py $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(B)/views
+	$(foreach c,slow fast typ,IN_DB=$(B)/final/clinker_tic.odb SDC=$(SDC_FUNC) CORNER=$(c) LIBS="$(LIBS_$(c))" \
+	  RCX=$(RCX_RULES) CAP_SCALE=$(CAP_SCALE_$(c)) CLINKER_FLOW=$(ROOT)/flow OUT=$(B)/views \
+	  LEF=$(if $(filter slow,$(c)),$@.tmp) \
+	  $(PNR_CMD) $(ROOT)/flow/views.tcl > $(B)/views/$(c).log 2>&1 || { tail -20 $(B)/views/$(c).log; exit 1; };)
+	cp $(B)/final/clinker_tic.v $(B)/views/clinker_tic.v
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(B)/views/
+	mv $@.tmp $@
+	@ls $(B)/views
+
+################################################################################
+# pictures of the placed and the final layout, drawn by OpenROAD
+################################################################################
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+pictures: $(B)/place/clinker_tic.png $(B)/final/clinker_tic.png
+$(B)/%/clinker_tic.png: $(B)/%/clinker_tic.def $(ROOT)/flow/picture.tcl
+	DEF_FILE=$< PNG_FILE=$@ LEF_FILES="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_init -threads $(FLOW_THREADS) -exit $(ROOT)/flow/picture.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
 
 flow-clean:
 	rm -rf $(B)

@@ -198,3 +198,140 @@ proc clinker::scan::stitch {} {
     }
     close $fh
 }
+
+# Halves a list of {iterm x y} along its wider side until no part has more than size.
+proc clinker::scan::bisect {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set items [lsort -integer -index $axis $items]
+    set half [expr {[llength $items] / 2}]
+    concat [bisect [lrange $items 0 $half-1] $size] [bisect [lrange $items $half end] $size]
+}
+
+# scan_en as a balanced tree, in place of the chains of buffers that repair
+# strings on a net of 10,000 loads: clusters of at most 8 pins, each under a
+# buffer at its centre, then clusters of those buffers, up to the port.
+proc clinker::scan::enable_tree {} {
+    set block [ord::get_db_block]
+    set root [port_net scan_en]
+    set sinks {}
+    set cells {}
+    set nets {}
+    set todo [list $root 0]
+    while {[llength $todo]} {
+        set todo [lassign $todo net parity]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+                set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+                lappend cells $inst
+                lappend nets [$out getNet]
+                lappend todo [$out getNet] [expr {$kind eq "inv" ? 1 - $parity : $parity}]
+            } elseif {$parity} {
+                error "scan: [$inst getName] takes scan_en inverted"
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks { $iterm disconnect }
+    foreach inst $cells { odb::dbInst_destroy $inst }
+    foreach net $nets { odb::dbNet_destroy $net }
+
+    set level [lmap iterm $sinks { list $iterm {*}[center [$iterm getInst]] }]
+    set depth 0
+    set count 0
+    while {[llength $level] > 8} {
+        set next {}
+        foreach group [bisect $level 8] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            set name scan_en_${depth}_[incr count]
+            set buf [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$depth ? "sg13g2_buf_8" : "sg13g2_buf_4"}]] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$buf findITerm X] connect $net
+            foreach item $group { [lindex $item 0] connect $net }
+            $buf setLocation $x $y
+            $buf setPlacementStatus PLACED
+            lappend next [list [$buf findITerm A] $x $y]
+        }
+        set level $next
+        incr depth
+    }
+    foreach item $level { [lindex $item 0] connect $root }
+    global_connect
+    puts "scan: scan_en tree of $depth levels, $count buffers, for [llength $sinks] pins (was [llength $cells] buffers and inverters)"
+}
+
+# The shift input that a net reaches, through buffers and pairs of inverters.
+proc clinker::scan::shift_input {net} {
+    set todo [list $net 0]
+    for {set i 0} {$i < 64 && [llength $todo]} {incr i} {
+        set todo [lassign $todo net parity]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SCD" && !$parity} { return $iterm }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+                lappend todo [$out getNet] [expr {$kind eq "inv" ? 1 - $parity : $parity}]
+            }
+        }
+    }
+    return ""
+}
+
+# After the tree: each chain keeps its flops, its ends and its direction, but the
+# flops of one clock-tree leaf follow each other, so that most shift paths see no
+# skew. Leaves come in the order of their first flop on the chain.
+proc clinker::scan::reorder_by_leaf {file} {
+    set block [ord::get_db_block]
+    set fh [open $file w]
+    set moved 0
+    for {set c 0} {$c < 16} {incr c} {
+        set order {}
+        set start ""
+        set net [port_net "scan_in\[$c\]"]
+        while {[set scd [shift_input $net]] ne "" && [llength $order] < 20000} {
+            if {$start eq ""} { set start [$scd getNet] }
+            lappend order [$scd getInst]
+            set net [[[$scd getInst] findITerm Q] getNet]
+        }
+        if {[llength $order] < 2} { error "scan: chain $c has [llength $order] flops" }
+        set leaves {}
+        foreach flop [lrange $order 0 end-1] {
+            dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set new [concat {*}[dict values $leaves] [list [lindex $order end]]]
+        set prev $start
+        foreach flop $new {
+            set scd [$flop findITerm SCD]
+            if {[$scd getNet] ne $prev} {
+                $scd disconnect
+                $scd connect $prev
+                incr moved
+            }
+            set prev [[$flop findITerm Q] getNet]
+        }
+        puts $fh "chain $c [llength $new] flops, [dict size $leaves] clock leaves"
+        foreach flop $new { puts $fh "  [$flop getName]" }
+    }
+    close $fh
+
+    # buffers that fed a shift input before and now feed nothing
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [llength [$out getBTerms]]} continue
+        if {[llength [lmap iterm [$out getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+    }
+    puts "scan: chains reordered by clock-tree leaf, $moved shift inputs moved, $removed idle buffers removed"
+}

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/clinker_tic.v"
-def = "build/place/clinker_tic.def"
+def = "build/final/clinker_tic.def"
+gds = "build/final/clinker_tic.gds"
 
 [[mode]]
 name = "func"
@@ -59,6 +60,6 @@ reason = "the core reset is released through tic_reset_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "fe_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the raw core reset to the flops for scan test"

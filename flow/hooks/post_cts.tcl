@@ -1,0 +1,25 @@
+# POST_CTS_TCL: SRAM clock lead, scan chains by clock-tree leaf, the constraints
+# again with the tree built, then timing and hold repair at the stage's margins.
+
+# The pre-tree constraints give each SRAM clock pin its lead as ideal latency,
+# which would hide the pins from the tree: drop it before the pins are timed.
+unset_clock_latency [get_pins -quiet {*.u_mem/A_CLK *.u_mem/B_CLK}]
+set_propagated_clock [all_clocks]
+clinker::cts::hang_srams $::env(SRAM_LEAD) 0.04
+source $::env(CLINKER_FLOW)/scan.tcl
+clinker::scan::reorder_by_leaf $::env(RESULTS_DIR)/scan_chains_cts.txt
+detailed_placement
+
+# port budgets now follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(CLINKER_SDC)
+estimate_parasitics -placement
+clinker::cts::report_lead
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+clinker::cts::report_lead $::env(RESULTS_DIR)/sram_lead.txt
+report_tns
+report_wns
+report_worst_slack -min

@@ -1,0 +1,9 @@
+# PRE_CTS_TCL: the tool's settings again, the SRAM clock pins off the register
+# tree (flow/cts.tcl hangs them back after the tree), and scan_en as a tree.
+if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTINGS)]} {
+  source $::env(PNR_HOOK_SETTINGS)
+}
+source $::env(CLINKER_FLOW)/cts.tcl
+clinker::cts::detach_srams
+source $::env(CLINKER_FLOW)/scan.tcl
+clinker::scan::enable_tree

@@ -1,0 +1,15 @@
+# PRE_GLOBAL_ROUTE_TCL: the tool's settings, the global router's layer
+# adjustments and the constraints of the routing stage.
+if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTINGS)]} {
+  source $::env(PNR_HOOK_SETTINGS)
+}
+
+# Set here rather than before placement, where the placer would inflate cells by
+# them. Metal2 carries most pin access, so it keeps the most room in reserve.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal Metal2-Metal5
+
+set ::clock_tree_built 1
+read_sdc $::env(CLINKER_SDC)
