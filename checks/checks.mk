@@ -9,7 +9,9 @@ CHECK_STAGES := place cts grt route final
 CHECK_STAGE  ?= $(or $(lastword $(foreach s,$(CHECK_STAGES),$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),place)
 CHECK_DB     := $(B)/$(CHECK_STAGE)/clinker_tic.odb
 CHECK_DEF    := $(B)/$(CHECK_STAGE)/clinker_tic.def
-CHECK_CHAINS ?= $(or $(lastword $(wildcard $(foreach s,$(CHECK_STAGES),$(B)/$(s)/scan_chains.txt))),$(B)/place/scan_chains.txt)
+# the stitched chains' lengths and domains, which the reorder after the tree keeps.
+# the list written after the tree stops where a chain passes a hold delay cell
+CHECK_CHAINS ?= $(B)/place/scan_chains.txt
 ROUTE_STAGE  ?= $(or $(lastword $(foreach s,route final,$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),route)
 
 CHECK_FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -51,7 +53,7 @@ scan-shift:
 	$(call need,$(CHECK_CHAINS),scan chain list)
 	@mkdir -p $(SHIFT)
 	$(call netlist,$(CHECK_DB),$(SHIFT)/clinker_tic.v,)
-	python3 $(CHECKS)/scan_chains.py $(CHECK_CHAINS) $(SHIFT)/scan_chains.svh
+	python3 $(CHECKS)/scan_chains.py $(CHECK_CHAINS) $(SHIFT)/scan_chains.svh --domains $(B)/place/scan_chains.txt
 	printf '%s\n' -I$(SHIFT) $(CHECKS)/scan_shift_tb.sv $(SHIFT)/clinker_tic.v $(KIT_MODELS) > $(SHIFT)/files.f
 	cd $(SHIFT) && $(call sim_run,files.f,scan_shift_tb,) > scan_shift.log 2>&1; \
 	  status=$$?; grep "^scan_shift:\|^SCAN SHIFT" scan_shift.log; \
