@@ -177,9 +177,10 @@ Architecture
 ------------
 
 The design is one flat level, ``clinker_tic``.
-Two hard engines would not fit the 1.3:1 outline at 62% utilization together with the 300 x 300 um keep-out, and the whole design fits one sign-off level on this machine.
-The engines stay separate modules (``u_engine0``, ``u_engine1``) and are placed as mirrored copies.
-The parameter ``ENGINES`` (1 or 2, default 2) sets their number.
+The parameter ``ENGINES`` (1 or 2) sets the number of engines, ``u_engine0`` and ``u_engine1``.
+The block is built with one engine, the default.
+The first synthesis gave 177,580 cells with two engines and 97,566 with one, against a plan of about 105,000 placed cells, because each engine came out near 88,700 cells against the 46,000 estimated; the combiner's eight 16 x 16 multipliers for one sample time a cycle, the least-squares unit and the regenerator with its channel correction take most of it.
+One engine serves about 340 timeslots, so a 576-timeslot site needs two blocks or a build with two engines.
 
 ============== ========= ==================================================================
 Unit           Clock     Function
@@ -312,3 +313,51 @@ For ``fe_rst_n`` it covers the receiver's synchronizer and the core's view of th
 
 In ``test_mode`` the core reset synchronizer passes the raw reset and the clock gates' test enable is ``scan_en``.
 The scan mode ``shift`` runs both clock ports at 25 MHz.
+
+Floorplan
+---------
+
+The outline follows from the first placement with scan flops: 1,492,634 um2 of standard cells (every flip-flop counted as its scan twin) and 1,189,782 um2 of macros, at 62% of the core less the 300 x 300 um keep-out, with width to height 1.3:1.
+
+``(1,492,634 + 1,189,782) / 0.62 + 300 x 300 = 4,416,800 um2``
+
+On whole sites (0.48 um) and rows (3.78 um) this gives a core of 2397.60 x 1844.64 um (4,422,709 um2) and, with 20 um on each side, a die of 2437.92 x 1890.00 um.
+The placed design fills 63.2% of the core less the keep-out.
+The outline is fixed from this point.
+
+The nine SRAMs are placed along the data flow, each turned so that its pins, all on one edge, face the logic it feeds.
+
+============ ============================================== ========== ==================================================
+Row          Macros, west to east                           Turned     Placed
+============ ============================================== ========== ==================================================
+north        ``u_landing0``, ``u_landing1``                 R0         flush with the north edge, from the west edge
+middle       ``u_engine0/u_sample0``, ``u_sample1``,        R0         80 um from the west edge and apart
+             ``u_llr``
+south        ``u_engine0/u_metric0``, ``1``, ``2``          MX         flush with the south edge, 15 um apart
+east         ``u_outbuf``                                   R0         flush with the east edge, under the keep-out
+============ ============================================== ========== ==================================================
+
+The stream enters on the west edge (``s_axis`` pins) into the receiver and the landing stores, whose read side feeds the dispatcher and the engine's load in the band below them.
+The sample and LLR stores face the estimate, combiner, regenerator and equalizer, and the metric stores face the equalizer and decoder recursions from the south.
+The output buffer sits by the transmitter and the ``m_axis`` pins on the east edge.
+The 80 um channels of the middle row carry the sample stores' write data from the dispatcher; with 15 um gaps global routing overflowed there.
+
+The keep-out holds no cell, macro or Metal1 to Metal5 shape, the Metal5 grid included; TopMetal1 and TopMetal2 cross it.
+Signals route on Metal2 to Metal5.
+The grid has Metal1 rails, Metal5 straps over the macros crossing their Metal4 supply pins, and TopMetal1 and TopMetal2 straps.
+
+Clocking
+--------
+
+Each clock port feeds one tree built within the fanout limit of 8, and the engine's datapath runs behind one clock gate (``tic_clock_gate``).
+Each SRAM clock pin is taken off the tree and hung from the clock's port through its own buffers and delay cells, so that it leads the registers of its clock by about 0.95 ns at the slow corner; the pins behind the engine's clock gate hang from a copy of that gate.
+The lead is set on placement estimates and trimmed again on global routes and on extracted wires.
+The scan enable has a buffer tree of four levels, and each chain is reordered by clock-tree leaf after the tree is built.
+
+The design is one level, so the sign-off's timing of the flat layout is already the flat timing across the hierarchy.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, after the first full pass reached GDS and the sign-off.
+Later RTL changes need a reason from a report, a review finding or a failing test.
