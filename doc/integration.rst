@@ -50,5 +50,5 @@ The 16 scan chains each stay in one clock domain (chain 15 on ``fe_clk``, the ot
 Number of engines
 -----------------
 
-The block is built with one engine (``ENGINES`` = 1), which finishes a CS-3 block with three passes within 8,000 cycles, or about 17,000 blocks a second, enough for 340 timeslots.
+The block is built with one engine (``ENGINES`` = 1), which finishes a CS-3 block with three passes in 7,678 cycles, or about 16,700 blocks a second, enough for about 330 timeslots.
 A site of 576 timeslots needs two engines, either as two instances of the block or as a build with ``ENGINES`` = 2, which gave about 178,000 cells at its first synthesis against 97,566 for one engine.

@@ -180,7 +180,7 @@ The design is one flat level, ``clinker_tic``.
 The parameter ``ENGINES`` (1 or 2) sets the number of engines, ``u_engine0`` and ``u_engine1``.
 The block is built with one engine, the default.
 The first synthesis gave 177,580 cells with two engines and 97,566 with one, against a plan of about 105,000 placed cells, because each engine came out near 88,700 cells against the 46,000 estimated; the combiner's eight 16 x 16 multipliers for one sample time a cycle, the least-squares unit and the regenerator with its channel correction take most of it.
-One engine serves about 340 timeslots, so a 576-timeslot site needs two blocks or a build with two engines.
+One engine serves about 330 timeslots, so a 576-timeslot site needs two blocks or a build with two engines.
 
 ============== ========= ==================================================================
 Unit           Clock     Function
