@@ -1,0 +1,23 @@
+Runs
+====
+
+Each run that decided something, with its stage reached and main figures.
+Setup and hold slacks are the worst over ``clk`` and ``fe_clk`` at the slow corner (hold at slow and fast), in ns; placement figures are on estimated wires with ideal clocks, routed ones on extracted wires.
+The records give the reports' lines, the causes and the fixes.
+
+===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
+Run   Design                           Stage          Setup     TNS   Hold    Overflow      DRC   Cells, cell area        Record
+===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
+R0    two engines                      placement      +0.625    0     +0.217  not routed    --    190,585 synthesized     ``engine_count.rst``
+R1    one engine                       placement      +0.794    0     +0.205  not routed    --    97,566 synthesized,     ``engine_count.rst``
+                                                                                                  105,202 placed
+R2    reference model, 150 blocks      model          --        --    --      --            --    --                      ``turbo_gain.rst``
+R3    one engine, engine testbench     RTL            --        --    --      --            --    7,678 cycles a block    ``turbo_gain.rst``
+R4    one engine                       GDS            +0.52     0     +0.10   3 edges       31    108,679 placed,         ``first_layout.rst``
+                                                                                                  1,581,885 um2
+S1    one engine, clean checkout       sign-off       +0.235    0     +0.070  6 edges       0     108,736 placed,         ``signoff_s1.rst``
+                                                                                                  1,585,220 um2
+===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
+
+``layout.png`` is the routed layout of S1, drawn by ``make pictures`` and scaled down to 640 pixels.
+``signoff.csv`` holds the figures of S1, written by the sign-off command with ``--record``.
