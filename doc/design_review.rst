@@ -33,17 +33,17 @@ A second review of the plan added the cases S1 to S5.
      - serious
      - A front-end reset alone reset core-domain logic asynchronously at a random point of its cycle, and an engine could wait for ever.
      - Each reset pin clears only its own domain, and the other sees a synchronized level. The write pointer keeps its value on a front-end reset.
-     - Bench runs ``reset_alone`` and ``reset_min`` (release swept over the clock phases).
+     - Bench runs ``core_reset``, ``fe_reset`` and ``sweep`` (release swept over the clock phases).
    * - R5
      - serious
      - A core reset at word 700 made the receiver parse word 701 as a header, and an early or late ``tlast`` left the dispatcher out of frame.
      - The receiver holds each packet to its nominal length and writes a status slot after it. After a core reset inside a packet it drops words up to ``tlast``.
-     - Bench runs ``malformed`` and ``reset_alone``.
+     - Bench runs ``malformed`` and ``core_reset``.
    * - R6
      - moderate
      - A core reset cleared the configuration and later blocks ran on it without any flag.
      - The output header carries a configuration-loaded bit.
-     - Bench run ``reset_alone`` (block without configuration after a core reset).
+     - Bench run ``core_reset`` (block without configuration after a core reset).
    * - R7
      - serious
      - Before the clock tree the DOUT registers showed 0.4 to 0.6 ns more slack than after routing, outside the 5% correlation window.
@@ -78,22 +78,22 @@ A second review of the plan added the cases S1 to S5.
      - serious
      - After a front-end reset the cut mark could not be told from a sample, so the dispatcher took the next block into the cut one.
      - The dispatcher takes the write pointer it sees when the reset ends as the cut position and ends the packet there. The receiver then waits for an empty landing buffer.
-     - Bench run ``reset_alone`` (front-end reset in mid-block, cut block flagged, next block right).
+     - Bench run ``fe_reset`` (front-end reset in mid-block, cut block flagged, next block right).
    * - S2
      - moderate
      - Dropping to the next ``tlast`` after a core reset discarded a whole good packet when the stream was idle.
      - The receiver keeps an in-packet bit and drops words only when a packet was in progress.
-     - Bench run ``reset_alone`` (core reset with the input idle, then a configuration packet that is kept).
+     - Bench run ``core_reset`` (core reset with the input idle, then a configured case in the first cycle).
    * - S3
      - serious
      - An asynchronous front-end reset in mid-cycle could load part of a pointer update and disturb a RAM write.
      - No flip-flop that feeds the write pointer or port A has an asynchronous reset. The front end is cleared synchronously through ``tic_sync``.
-     - Bench run ``reset_min`` (release swept over the clock phases).
+     - Bench run ``sweep`` (resets of 160 ns released in each eighth of both clock periods, from a random start).
    * - S4
      - moderate
      - A source that kept running through a front-end reset had its mid-packet word taken as a header.
      - The interface document requires the source to be reset with ``fe_rst_n`` and to restart with a header.
-     - Bench run ``reset_alone`` (source reset with the front end in mid-packet).
+     - Bench run ``fe_reset`` (source reset with the front end in mid-packet).
    * - S5
      - moderate
      - A short configuration packet left a padded table in force with no flag.
