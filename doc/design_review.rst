@@ -48,12 +48,12 @@ A second review of the plan added the cases S1 to S5.
      - serious
      - Before the clock tree the DOUT registers showed 0.4 to 0.6 ns more slack than after routing, outside the 5% correlation window.
      - The constraints before the tree give each macro clock pin the planned lead as ideal latency.
-     - Correlation report of the worst 1,000 endpoints (first full pass).
+     - Correlation report of the worst 1,000 endpoints: 267 of 1,000 within the window in run S1, still open.
    * - R8
      - moderate
      - A lead of 0.5 to 0.7 ns missed the SRAM data hold of 1.10 ns at slow on about 830 pins.
      - The lead is 0.9 to 1.0 ns, and at most 1,000 delay cells fix the rest.
-     - Hold slack on every SRAM input and the hold-buffer share (first full pass).
+     - Hold slack on every SRAM input (0.316 ns at slow, 0.100 ns at fast) and the hold-buffer share (0.18%) in run S1.
    * - R9
      - serious
      - Port delays written as 4.3 and 3.1 ns fell below 45% and 40% of the periods and failed a limit in percent.
