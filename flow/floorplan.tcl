@@ -1,4 +1,4 @@
-# Floorplan helpers shared by the hooks: settings, units, the outline, the
+# Floorplan procedures used by the hooks: settings, units, the outline, the
 # keep-out box, macros found by instance name, and pins.
 
 namespace eval clinker::fp {

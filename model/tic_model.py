@@ -23,7 +23,7 @@ FIRST_METRIC_SHIFT = 6
 LATER_METRIC_SHIFT = 5
 
 
-# integer helpers
+# integer arithmetic
 
 def lead(x):
     return x.bit_length() - 1 if x > 0 else 0
