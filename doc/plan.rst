@@ -350,7 +350,9 @@ Clocking
 --------
 
 Each clock port feeds one tree built within the fanout limit of 8, and the engine's datapath runs behind one clock gate (``tic_clock_gate``).
-Each SRAM clock pin is taken off the tree and hung from the clock's port through its own buffers and delay cells, so that it leads the registers of its clock by about 0.95 ns at the slow corner; the pins behind the engine's clock gate hang from a copy of that gate.
+The engine's stores have a clock gate of their own with the same enable.
+Each SRAM clock pin is taken off the tree and hung from the clock's port through its own buffers and delay cells, so that it leads the mean arrival at the registers of its clock by about 0.95 ns at the slow corner.
+The stores' clock gate is moved to the clock port for this, and its pins hang from it.
 The lead is set on placement estimates and trimmed again on global routes and on extracted wires.
 The scan enable has a buffer tree of four levels, and each chain is reordered by clock-tree leaf after the tree is built.
 
@@ -361,3 +363,10 @@ RTL freeze
 
 The RTL is frozen at the commit that adds this section, after the first full pass reached GDS and the sign-off.
 Later RTL changes need a reason from a report, a review finding or a failing test.
+
+One change has been made since the freeze.
+The engine's stores took their clock from the engine's clock gate, which also clocks its registers, so the clock tree step drew a copy of that gate at the clock port for the stores' lead.
+The equivalence checker could not match the copy with the RTL and left 37 points of the routed netlist undecided (run S1).
+The stores now have a clock gate of their own in the RTL (``u_gate_mem``, same enable and test enable as ``u_gate``), and each SRAM wrapper a clock input for its macro apart from the one for its read data registers.
+The clock tree step moves that gate to the clock port instead of copying one.
+Behaviour at the ports is unchanged, and the bench gives the same results.

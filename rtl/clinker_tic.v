@@ -124,6 +124,7 @@ module clinker_tic #(
 
   tic_sram_2p_512x32 u_landing0 (
     .a_clk   (fe_clk),
+    .a_mem_clk(fe_clk),
     .a_cs    (a_cs0),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -131,6 +132,7 @@ module clinker_tic #(
     .a_wmask ({32{1'b1}}),
     .a_rdata (),
     .b_clk   (clk),
+    .b_mem_clk(clk),
     .b_cs    (b_cs),
     .b_we    (1'b0),
     .b_addr  (b_addr),
@@ -141,6 +143,7 @@ module clinker_tic #(
 
   tic_sram_2p_512x32 u_landing1 (
     .a_clk   (fe_clk),
+    .a_mem_clk(fe_clk),
     .a_cs    (a_cs1),
     .a_we    (1'b1),
     .a_addr  (a_addr),
@@ -148,6 +151,7 @@ module clinker_tic #(
     .a_wmask ({32{1'b1}}),
     .a_rdata (),
     .b_clk   (clk),
+    .b_mem_clk(clk),
     .b_cs    (b_cs),
     .b_we    (1'b0),
     .b_addr  (b_addr),
@@ -308,6 +312,7 @@ module clinker_tic #(
 
   tic_sram_1p_256x32 u_outbuf (
     .clk   (clk),
+    .mem_clk(clk),
     .cs    (outbuf_cs),
     .we    (outbuf_we),
     .addr  (outbuf_addr),

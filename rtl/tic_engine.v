@@ -68,6 +68,17 @@ module tic_engine #(
     .gclk       (gclk)
   );
 
+  // the stores' clock pins get a gate of their own, which the clock tree moves to
+  // the clock's root so that the stores can lead their registers
+  wire gclk_mem;
+
+  tic_clock_gate u_gate_mem (
+    .clk        (clk),
+    .enable     (busy | start | ~rst_n),
+    .test_enable(scan_en),
+    .gclk       (gclk_mem)
+  );
+
   // even slots serve the estimate and equalizer, odd slots the load and regen.
   // the units keep copies of this flop, so it must run on the same gated clock.
   reg phase;
@@ -208,6 +219,7 @@ module tic_engine #(
 
   tic_sram_1p_512x64 u_sample0 (
     .clk  (gclk),
+    .mem_clk(gclk_mem),
     .cs   (s_cs),
     .we   (load_we),
     .addr (s_addr),
@@ -218,6 +230,7 @@ module tic_engine #(
 
   tic_sram_1p_512x64 u_sample1 (
     .clk  (gclk),
+    .mem_clk(gclk_mem),
     .cs   (s_cs),
     .we   (load_we),
     .addr (s_addr),
@@ -263,6 +276,7 @@ module tic_engine #(
 
   tic_sram_2p_512x16 u_llr (
     .a_clk  (gclk),
+    .a_mem_clk(gclk_mem),
     .a_cs   (la_cs),
     .a_we   (la_we),
     .a_addr (la_addr),
@@ -270,6 +284,7 @@ module tic_engine #(
     .a_wmask(la_wmask),
     .a_rdata(la_rdata),
     .b_clk  (gclk),
+    .b_mem_clk(gclk_mem),
     .b_cs   (lb_cs),
     .b_we   (lb_we),
     .b_addr (lb_addr),
@@ -299,6 +314,7 @@ module tic_engine #(
 
   tic_sram_1p_512x64 u_metric0 (
     .clk  (gclk),
+    .mem_clk(gclk_mem),
     .cs   (m_cs),
     .we   (m_we),
     .addr (m_addr),
@@ -309,6 +325,7 @@ module tic_engine #(
 
   tic_sram_1p_512x64 u_metric1 (
     .clk  (gclk),
+    .mem_clk(gclk_mem),
     .cs   (m_cs),
     .we   (m_we),
     .addr (m_addr),
@@ -319,6 +336,7 @@ module tic_engine #(
 
   tic_sram_1p_512x64 u_metric2 (
     .clk  (gclk),
+    .mem_clk(gclk_mem),
     .cs   (m_cs),
     .we   (m_we),
     .addr (m_addr),

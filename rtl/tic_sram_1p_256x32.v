@@ -1,5 +1,6 @@
 module tic_sram_1p_256x32 (
   input  wire          clk,
+  input  wire          mem_clk,
   input  wire          cs,
   input  wire          we,
   input  wire [7:0] addr,
@@ -12,7 +13,7 @@ module tic_sram_1p_256x32 (
 
   // A_DLY tied high and BIST port tied off, per the macro datasheet
   RM_IHPSG13_1P_256x32_c2_bm_bist u_mem (
-    .A_CLK      (clk),
+    .A_CLK      (mem_clk),
     .A_MEN      (cs),
     .A_WEN      (cs & we),
     .A_REN      (cs & ~we),

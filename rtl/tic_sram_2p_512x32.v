@@ -1,5 +1,6 @@
 module tic_sram_2p_512x32 (
   input  wire          a_clk,
+  input  wire          a_mem_clk,
   input  wire          a_cs,
   input  wire          a_we,
   input  wire [8:0] a_addr,
@@ -7,6 +8,7 @@ module tic_sram_2p_512x32 (
   input  wire [31:0] a_wmask,
   output reg  [31:0] a_rdata,
   input  wire          b_clk,
+  input  wire          b_mem_clk,
   input  wire          b_cs,
   input  wire          b_we,
   input  wire [8:0] b_addr,
@@ -20,7 +22,7 @@ module tic_sram_2p_512x32 (
 
   // A_DLY and B_DLY tied high and BIST ports tied off, per the macro datasheet
   RM_IHPSG13_2P_512x32_c2_bm_bist u_mem (
-    .A_CLK      (a_clk),
+    .A_CLK      (a_mem_clk),
     .A_MEN      (a_cs),
     .A_WEN      (a_cs & a_we),
     .A_REN      (a_cs & ~a_we),
@@ -37,7 +39,7 @@ module tic_sram_2p_512x32 (
     .A_BIST_ADDR({9{1'b0}}),
     .A_BIST_DIN ({32{1'b0}}),
     .A_BIST_BM  ({32{1'b0}}),
-    .B_CLK      (b_clk),
+    .B_CLK      (b_mem_clk),
     .B_MEN      (b_cs),
     .B_WEN      (b_cs & b_we),
     .B_REN      (b_cs & ~b_we),
