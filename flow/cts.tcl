@@ -45,6 +45,29 @@ proc clinker::cts::loads {net} {
     lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
 
+# a cell of the SRAM clock branches: their buffers and delay cells, and the
+# stores' own clock gate, whose only loads are those
+proc clinker::cts::serves_srams {inst} {
+    if {[string match sram_clk_* [$inst getName]]} { return 1 }
+    if {[$inst findITerm GATE] eq "NULL"} { return 0 }
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} { return 0 }
+    set sinks [loads $out]
+    if {![llength $sinks]} { return 0 }
+    foreach iterm $sinks {
+        if {![string match sram_clk_* [[$iterm getInst] getName]]} { return 0 }
+    }
+    return 1
+}
+
+# the register clock gate beside the stores' gate (u_gate_mem beside u_gate)
+proc clinker::cts::register_gate {gate} {
+    set name [string map {u_gate_mem. u_gate.} [$gate getName]]
+    set found [[ord::get_db_block] findInst $name]
+    if {$name eq [$gate getName] || $found eq "NULL"} { error "cts: no register clock gate beside [$gate getName]" }
+    return $found
+}
+
 # before the tree: the SRAM clock pins off their nets, so the tree balances registers alone
 proc clinker::cts::detach_srams {} {
     variable detached
@@ -59,10 +82,23 @@ proc clinker::cts::detach_srams {} {
             $iterm disconnect
         }
     }
-    puts "cts: [llength $detached] SRAM clock pins detached from the register tree"
+    # a clock gate left with no load serves the stores alone: off the tree too
+    variable gates {}
+    foreach item $detached {
+        set driver [lindex $item 2]
+        if {[lindex $driver 0] ne "inst" || [dict exists $gates [lindex $driver 1]]} continue
+        set gate [[ord::get_db_block] findInst [lindex $driver 1]]
+        if {[llength [loads [[$gate findITerm GCLK] getNet]]]} {
+            error "cts: [$gate getName] drives registers and SRAM clock pins; the stores need a gate of their own"
+        }
+        dict set gates [lindex $driver 1] [[$gate findITerm CLK] getNet]
+        [$gate findITerm CLK] disconnect
+    }
+    puts "cts: [llength $detached] SRAM clock pins and [dict size $gates] clock gates detached from the register tree"
 }
 
-# register clock pins fed from net through buffers, inverters and delay cells (not through a clock gate)
+# register clock pins fed from net through buffers, inverters, delay cells and
+# clock gates
 proc clinker::cts::registers {net} {
     set found {}
     set todo [list $net]
@@ -76,6 +112,9 @@ proc clinker::cts::registers {net} {
             } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
                 set out [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
                 if {[$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+            } elseif {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set out [$inst findITerm GCLK]
+                if {[$out getNet] ne "NULL"} { lappend todo [$out getNet] }
             }
         }
     }
@@ -86,6 +125,7 @@ proc clinker::cts::registers {net} {
 proc clinker::cts::arrival {pin} {
     set found [sta::find_pin $pin]
     if {[catch {get_property $found arrival_max_rise} value]} { error "cts: $pin ($found): $value" }
+    if {![string is double -strict $value] || abs($value) > 1e3} { error "cts: $pin has no clock arrival ($value)" }
     return $value
 }
 
@@ -173,29 +213,17 @@ proc clinker::cts::port_of {net} {
     error "cts: no clock port behind [$net getName]"
 }
 
-# A copy of a clock gate on the clock's root, with the original's enables.
-proc clinker::cts::clone_gate {gate port} {
-    variable count
-    set block [ord::get_db_block]
-    set copy [odb::dbInst_create $block [$gate getMaster] sram_clk_[incr count]]
-    foreach iterm [$gate getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin in {CLK GCLK} || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-        [$copy findITerm $pin] connect [$iterm getNet]
-    }
-    [$copy findITerm CLK] connect [$port getNet]
-    set out [odb::dbNet_create $block sram_clk_${count}_net]
-    $out setSigType CLOCK
-    [$copy findITerm GCLK] connect $out
-    $copy setLocation {*}[driver_location [list port [$port getName]]]
-    $copy setPlacementStatus PLACED
-    return $copy
+# The stores' own clock gate, moved to the clock's root.
+proc clinker::cts::move_gate {gate port} {
+    [$gate findITerm CLK] connect [$port getNet]
+    $gate setLocation {*}[driver_location [list port [$port getName]]]
+    $gate setPlacementStatus PLACED
+    return $gate
 }
 
 # After the tree: each group of SRAM pins on one root gets a trunk buffer at the
-# clock's port and a buffer by each pin. Pins behind the engine's clock gate hang
-# from a copy of that gate at the port, since the gate itself sits deep in the
-# tree. trim then sets each lead.
+# clock's port and a buffer by each pin. Pins behind the stores' clock gate hang
+# from that gate, moved to the port. trim then sets each lead.
 proc clinker::cts::hang_srams {lead window} {
     variable detached
     set block [ord::get_db_block]
@@ -205,13 +233,14 @@ proc clinker::cts::hang_srams {lead window} {
         dict lappend groups $driver [list $inst $pin]
     }
     dict for {driver members} $groups {
-        set root [driver_net $driver]
-        set port [port_of $root]
+        variable gates
         if {[lindex $driver 0] eq "inst"} {
-            set gate [clone_gate [$block findInst [lindex $driver 1]] $port]
+            set port [port_of [dict get $gates [lindex $driver 1]]]
+            set gate [move_gate [$block findInst [lindex $driver 1]] $port]
             set source [[$gate findITerm GCLK] getNet]
         } else {
-            set source $root
+            set source [driver_net $driver]
+            set port [port_of $source]
         }
         set trunk [insert sg13g2_buf_16 $source {} [driver_location [list port [$port getName]]]]
         set trunk_net [[$trunk findITerm X] getNet]
@@ -240,25 +269,21 @@ proc clinker::cts::branches {} {
             set chain {}
             while 1 {
                 set drv [$net getFirstOutput]
-                if {$drv eq "NULL" || ![string match sram_clk_* [[$drv getInst] getName]]} break
+                if {$drv eq "NULL"} break
                 set cell [$drv getInst]
+                if {[serves_srams $cell] && [$cell findITerm GATE] ne "NULL"} {
+                    set net [[register_gate $cell] findITerm GCLK]
+                    set net [$net getNet]
+                    break
+                }
+                if {![string match sram_clk_* [$cell getName]]} break
                 set master [[$cell getMaster] getName]
                 if {$buffer eq ""} {
                     set buffer $cell
-                } elseif {[string match sg13g2_dly* $master] || ($master ne "sg13g2_buf_16" && [$cell findITerm A] ne "NULL")} {
+                } elseif {[string match sg13g2_dly* $master] || $master ne "sg13g2_buf_16"} {
                     set chain [linsert $chain 0 $cell]
                 }
-                if {[$cell findITerm A] ne "NULL"} {
-                    set net [[$cell findITerm A] getNet]
-                    continue
-                }
-                # a copy of a clock gate: the registers are those of the gate with the same enable
-                foreach other [[[$cell findITerm GATE] getNet] getITerms] {
-                    if {[$other getInst] ne $cell && [[$other getMTerm] getName] eq "GATE"} {
-                        set net [[[$other getInst] findITerm GCLK] getNet]
-                    }
-                }
-                break
+                set net [[$cell findITerm A] getNet]
             }
             dict set found [$inst getName]/[[$iterm getMTerm] getName] [list $net $buffer $chain]
         }
@@ -278,6 +303,8 @@ proc clinker::cts::trim {lead window mode} {
     set block [ord::get_db_block]
     dont_touch unset_dont_touch
     set tries {}
+    set last_side {}
+    set fine {}
     for {set round 0} {$round < 24} {incr round} {
         switch $mode {
             placement { detailed_placement; estimate_parasitics -placement }
@@ -291,7 +318,7 @@ proc clinker::cts::trim {lead window mode} {
         set mean {}
         dict for {pin branch} $branches {
             set root [lindex $branch 0]
-            if {![dict exists $mean [$root getName]]} { dict set mean [$root getName] [mean_arrival [registers $root]] }
+            if {![dict exists $mean [$root getName]]} { dict set mean [$root getName] [mean_arrival [registers [[port_of $root] getNet]]] }
         }
         if {$mode ne "placement"} { global_route -start_incremental }
         set short {}
@@ -301,12 +328,19 @@ proc clinker::cts::trim {lead window mode} {
             set have [expr {[dict get $mean [$root getName]] - [arrival $pin]}]
             if {abs($have - $lead) <= $window} continue
             dict incr tries $pin
+            puts [format "cts: %s leads by %.3f ns (try %d)" $pin $have [dict get $tries $pin]]
             if {[dict get $tries $pin] > 16} continue
             incr edits
             set place [$buf getLocation]
             set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
             set size [expr {[lsearch $sizes [[$buf getMaster] getName]] + ($have > $lead ? 1 : -1)}]
-            if {[dict get $tries $pin] > 4 && $size >= 0 && $size < [llength $sizes]} {
+
+            # a delay cell steps by about 0.1 ns, more than the window: once a pin
+            # has stepped past the lead, its buffer's size takes the finer steps
+            set side [expr {$have > $lead}]
+            if {[dict exists $last_side $pin] && [dict get $last_side $pin] != $side} { dict set fine $pin 1 }
+            dict set last_side $pin $side
+            if {([dict exists $fine $pin] || [dict get $tries $pin] > 4) && $size >= 0 && $size < [llength $sizes]} {
                 $buf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
             } elseif {$have > $lead} {
                 set in [$buf findITerm A]
@@ -329,7 +363,7 @@ proc clinker::cts::trim {lead window mode} {
         dict for {port need} $short {
             set net [[$block findBTerm $port] getNet]
             set tree [lmap iterm [loads $net] {
-                expr {[string match sram_clk_* [[$iterm getInst] getName]] ? [continue] : $iterm}
+                expr {[serves_srams [$iterm getInst]] ? [continue] : $iterm}
             }]
             insert [pick $need] $net $tree [driver_location [list port $port]]
         }
@@ -351,7 +385,7 @@ proc clinker::cts::trim {lead window mode} {
 # the SRAM clock cells and their nets kept from, or given back to, the repairs
 proc clinker::cts::dont_touch {command} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sram_clk_* [$inst getName]]} continue
+        if {![serves_srams $inst]} continue
         $command [get_cells [$inst getName]]
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { $command [get_nets [[$iterm getNet] getName]] }
@@ -364,7 +398,7 @@ proc clinker::cts::report_lead {{file ""}} {
     set lines {}
     dict for {pin branch} [branches] {
         lassign $branch root buf chain
-        set regs [registers $root]
+        set regs [registers [[port_of $root] getNet]]
         set regs_at [mean_arrival $regs]
         set pin_at [arrival $pin]
         lappend lines [format "%-34s lead %6.3f ns (registers %6.3f, pin %6.3f; %d registers, %d delay cells)" \
