@@ -248,7 +248,9 @@ $(B)/final/clinker_tic.gds: $(STAMPS)/final
 	cp $(B)/route/clinker_tic.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(call orfs,route,do-finish do-gds) > $(B)/final/orfs.log 2>&1 \
 	  || { grep -E "Error|ERROR" $(B)/final/orfs.log | tail -20; exit 1; }
-	for f in odb def v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$f $(B)/final/clinker_tic.$$f; done
+	for f in odb v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$f $(B)/final/clinker_tic.$$f; done
+	# ORFS's final DEF drops the routing obstructions: the keep-out's stay in ours
+	$(call pnr_def,$(B)/final/clinker_tic.odb,$(B)/final/clinker_tic.def)
 	cp $(ORFS_RESULTS)/sram_lead_final.txt $(B)/final/sram_lead.txt
 	cp $(ORFS_REPORTS)/6_finish.rpt $(B)/final/finish.rpt
 	cp $(ORFS_RESULTS)/6_final.gds $@
