@@ -52,6 +52,8 @@ export TECH_SCAN_MAP TECH_HOLD_CELLS
 
 # --- floorplan ------------------------------------------------------------------
 export FP_UTIL         ?= 0.62
+# the core (width, height in um) as the utilization gave it at RTL freeze
+export FP_CORE_SIZE    ?= 2397.60 1844.64
 export FP_ASPECT       ?= 1.3
 export FP_KEEPOUT      ?= 300
 export FP_GAP          ?= 15

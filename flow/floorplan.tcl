@@ -82,6 +82,13 @@ proc clinker::fp::outline {} {
     set core [expr {($cells + $macros) / $util + $keep * $keep}]
     set w [expr {ceil(sqrt($core * $aspect) / $site_w) * $site_w}]
     set h [expr {ceil(($core / $w) / $row_h) * $row_h}]
+
+    # the outline frozen with the RTL stands, whatever the netlist since
+    set frozen [setting FP_CORE_SIZE ""]
+    if {$frozen ne ""} {
+        puts [format "floorplan: core from the utilization would be %.2f x %.2f um; frozen at %s" $w $h $frozen]
+        lassign $frozen w h
+    }
     set sx [expr {ceil($space / $site_w) * $site_w}]
     set sy [expr {ceil($space / $row_h) * $row_h}]
     set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $sx $sy [expr {$sx + $w}] [expr {$sy + $h}]]
