@@ -4,15 +4,17 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/flow.mk
 include checks/checks.mk
 
-SIGNOFF := signoff run signoff/clinker_tic.toml
-SIGNOFF_CPUS ?= 8
+# sign-off runs beside the flow's, which holds FLOW_CPUS
+SIGNOFF_CPUS    ?= 8
+SIGNOFF_CPU_SET ?= 6-14
+SIGNOFF := taskset -c $(SIGNOFF_CPU_SET) signoff run signoff/clinker_tic.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= placement,macros,routing,grid,antenna,constrained,sdc,exceptions,slack,electrical,clocks
 
 # an own check whose miss signoff/pending lists by its name passes
 listed = sh checks/listed.sh $(1) $(MAKE) --no-print-directory $(2)
 
-.PHONY: all ci model-test cases-check bench early layout-signoff own-checks signoff handoff
+.PHONY: all ci ci-rtl ci-layout model-test cases-check bench early layout-signoff own-checks signoff handoff
 
 all: final views
 
@@ -46,7 +48,15 @@ own-checks: $(B)/final/clinker_tic.gds
 	$(MAKE) --no-print-directory equiv equiv-selftest CHECK_STAGE=place
 	$(call listed,equiv_routed,equiv CHECK_STAGE=final)
 
-ci: model-test cases-check bench check-place-selftest check-place early layout-signoff own-checks
+# The bench, coverage and mutants run beside the flow, and the own checks beside
+# the layout's sign-off: two jobs at a time, on CPU sets of their own.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-rtl ci-layout
+	$(MAKE) --no-print-directory -j2 layout-signoff own-checks
+
+ci-rtl: model-test cases-check bench
+
+ci-layout: check-place-selftest check-place early final
 
 handoff: final views
 

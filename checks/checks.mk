@@ -200,7 +200,7 @@ correlation-selftest: $(CORRELATION_INPUTS)
 ################################################################################
 # equivalence of the last netlist with the RTL
 ################################################################################
-EQUIV := $(C)/equiv
+EQUIV := $(C)/equiv/$(CHECK_STAGE)
 
 # The checker refuses paths through links and inputs in its own folder: it runs in
 # the real folder, with every input one folder below.
