@@ -42,11 +42,10 @@ layout-signoff: $(B)/final/clinker_tic.gds
 # what the sign-off does not measure
 own-checks: $(B)/final/clinker_tic.gds
 	$(MAKE) --no-print-directory scan-shift scan-shift-selftest xprop xprop-selftest targets-selftest
-	$(call listed,targets,targets)
+	$(MAKE) --no-print-directory targets
 	$(call listed,correlation,correlation)
 	$(MAKE) --no-print-directory correlation-selftest
-	$(MAKE) --no-print-directory equiv equiv-selftest CHECK_STAGE=place
-	$(call listed,equiv_routed,equiv CHECK_STAGE=final)
+	$(MAKE) --no-print-directory equiv equiv-selftest CHECK_STAGE=final
 
 # The bench, coverage and mutants run beside the flow, and the own checks beside
 # the layout's sign-off: two jobs at a time, on CPU sets of their own.
