@@ -59,5 +59,6 @@ ci-layout: check-place-selftest check-place early final
 
 handoff: final views
 
+# SIGNOFF_FLAGS may add --record or --release
 signoff: final views own-checks
-	$(SIGNOFF) --out $(B)/signoff/clinker_tic -j $(SIGNOFF_CPUS)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(B)/signoff/clinker_tic -j $(SIGNOFF_CPUS)
