@@ -41,11 +41,11 @@ layout-signoff: $(B)/final/clinker_tic.gds
 
 # what the sign-off does not measure
 own-checks: $(B)/final/clinker_tic.gds
-	$(MAKE) --no-print-directory scan-shift scan-shift-selftest xprop xprop-selftest targets-selftest
-	$(MAKE) --no-print-directory targets
-	$(call listed,correlation,correlation)
-	$(MAKE) --no-print-directory correlation-selftest
-	$(MAKE) --no-print-directory equiv equiv-selftest CHECK_STAGE=final
+	$(MAKE) -j1 --no-print-directory scan-shift scan-shift-selftest xprop xprop-selftest targets-selftest
+	$(MAKE) -j1 --no-print-directory targets
+	$(call listed,correlation,-j1 correlation)
+	$(MAKE) -j1 --no-print-directory correlation-selftest
+	$(MAKE) -j1 --no-print-directory equiv equiv-selftest CHECK_STAGE=final
 
 # The bench, coverage and mutants run beside the flow, and the own checks beside
 # the layout's sign-off: two jobs at a time, on CPU sets of their own.

@@ -61,8 +61,9 @@ define stamp
 	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); echo "flow: inputs of $(1) changed"; fi
 endef
 
-# $(call orfs,STAGE,TARGETS): ORFS's dependency-free do- targets, with the stage's margins
-orfs = cd $(ORFS_WORK) && env $(call stage_env,$(1)) $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call orfs,STAGE,TARGETS): ORFS's dependency-free do- targets, with the stage's margins,
+# one after another whatever -j the top make has
+orfs = cd $(ORFS_WORK) && env $(call stage_env,$(1)) $(PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_BUILD=$(B) WORK_HOME=$(ORFS_WORK) $(2)
 
 # $(call pnr_def,ODB,DEF): a DEF of a saved database, by the place-and-route tool
