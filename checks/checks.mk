@@ -16,7 +16,6 @@ ROUTE_STAGE  ?= $(or $(lastword $(foreach s,route final,$(if $(wildcard $(B)/$(s
 
 CHECK_FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-RCX_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 PHYSICAL_CELLS   = $(TECH_FILL_CELLS) $(TECH_DECAP_CELLS) $(TECH_ANTENNA_CELL) $(TECH_TAP_CELLS)
 CHECK_PARAMS     = $(SYNTH_PARAMS)
 
@@ -28,7 +27,7 @@ TARGET_INSERTION_fe_clk  ?= 3.0
 CORRELATION_TOLERANCE    ?= 0.10
 EQUIV_BUDGET_S           ?= 1200
 
-.PHONY: scan-shift xprop targets correlation equiv \
+.PHONY: scan-shift xprop targets correlation layer-rc-fit equiv \
         scan-shift-selftest xprop-selftest targets-selftest correlation-selftest equiv-selftest
 
 # the kit's simulation models of the SRAMs and cells
@@ -102,10 +101,17 @@ xprop-selftest:
 TARGETS := $(C)/targets
 SPEF_OF  = $(C)/$(1)/clinker_tic.spef
 
-# parasitics extracted from a routed database by the kit's rules
-$(C)/%/clinker_tic.spef: $(B)/%/clinker_tic.odb
+# Parasitics of a routed layout at the slow corner, as sign-off extracts them: by
+# OpenROAD's extractor from the DEF, with flow/flow.mk's rules and capacitance
+# scale (in the unit). The router's own extractor reads 2.5% more capacitance.
+EXTRACT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+$(C)/%/clinker_tic.spef: $(B)/%/clinker_tic.def $(CHECKS)/extract.tcl
 	@mkdir -p $(dir $@)
-	IN_DB=$< RCX_RULES=$(RCX_RULES) OUT_SPEF=$@.tmp $(PNR_CMD) $(CHECKS)/extract.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	IN_DEF=$< LEFS="$(EXTRACT_LEFS)" RCX_RULES=$(RCX_RULES) OUT_SPEF=$@.tmp \
+	  $(PIN) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(CHECKS)/extract.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	sed -i '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_slow) PF/' $@.tmp
+	@grep -q -m1 '^\*C_UNIT $(CAP_SCALE_slow) PF$$' $@.tmp || { echo "checks: no capacitance unit to scale in $@.tmp"; exit 1; }
 	@mv $@.tmp $@
 
 CLOCKED = $(filter cts grt route final,$(CHECK_STAGE))
@@ -149,7 +155,7 @@ CORRELATION := $(C)/correlation
 ROUTE_DB    := $(B)/$(ROUTE_STAGE)/clinker_tic.odb
 
 # $(call slack,DB,SPEF,CLOCK TREE,OUT)
-slack = env IN_DB=$(1) LIBS="$(SLOW_LIBS) $(SRAM_SLOW_LIBS)" SPEF=$(2) CLOCK_TREE=$(3) RC=$(B)/tech/layer_rc.tcl \
+slack = env IN_DB=$(1) LIBS="$(LAYOUT_SLOW_LIBS)" SPEF=$(2) CLOCK_TREE=$(3) RC=$(B)/tech/layer_rc.tcl \
         SDC=$(SDC_FUNC) OUT=$(4) $(PNR_CMD) $(CHECKS)/endpoint_slack.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
 
 ROUTE_SPEF  := $(call SPEF_OF,$(ROUTE_STAGE))
@@ -175,12 +181,20 @@ correlate = python3 $(CHECKS)/correlation.py --design $(ROOT)/design.json --laye
 	  --route-slack $(CORRELATION)/route.tsv --place-slack $(CORRELATION)/place.tsv \
 	  $(if $(wildcard $(B)/cts/clinker_tic.odb),--cts-slack $(CORRELATION)/cts.tsv) \
 	  --synth-paths $(B)/synth/clinker_tic.paths.txt --margins $(B)/tech/margins.mk \
-	  --tolerance $(CORRELATION_TOLERANCE) --out $(2)
+	  --fit-factors $(ROOT)/flow/layer_rc_fit.tsv --tolerance $(CORRELATION_TOLERANCE) --out $(2)
 
 correlation: $(CORRELATION_INPUTS)
 	$(call need,$(B)/place/clinker_tic.odb,placed database)
 	$(call need,$(ROUTE_DB),routed database)
 	$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt)
+
+# The set-up's factors refitted to this extraction, for flow/layer_rc_fit.tsv.
+layer-rc-fit: $(CORRELATION_INPUTS)
+	$(call need,$(ROUTE_DB),routed database)
+	-$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt) > /dev/null
+	$(call need,$(CORRELATION)/layer_rc_fit.tsv,fitted factors)
+	cp $(CORRELATION)/layer_rc_fit.tsv $(ROOT)/flow/layer_rc_fit.tsv
+	@grep -h "^Metal\|^PASS layer_rc\|^FAIL layer_rc" $(CORRELATION)/correlation.rpt
 
 # The check must pass the table fitted to this extraction and fail the same table
 # with its Metal3 capacitance 30% low.

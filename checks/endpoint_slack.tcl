@@ -13,9 +13,21 @@ if {$::env(SPEF) ne ""} {
 set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc $::env(SDC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+set_operating_conditions -analysis_type on_chip_variation
 
+# by the capturing clock, as the tools group them: recovery checks and bounded
+# paths apart
 set out [open $::env(OUT) w]
 foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    puts $out "[get_full_name [$path endpoint]]\t[$path path_group_name]\t[sta::time_sta_ui [$path slack]]"
+    set role [$path check_role]
+    if {[$path is_path_delay]} {
+        set group path
+    } elseif {$role eq "recovery"} {
+        set group asynchronous
+    } else {
+        set group [get_name [get_property $path endpoint_clock]]
+    }
+    puts $out [join [list [get_full_name [get_property $path endpoint]] $group [sta::time_sta_ui [$path slack]] \
+                         [get_full_name [get_property $path startpoint]]] \t]
 }
 close $out

@@ -1,4 +1,6 @@
-# parasitics of a routed database by the kit's extraction rules
-read_db $::env(IN_DB)
+# parasitics of a routed layout by the extraction rules, at nominal
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(IN_DEF)
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT_SPEF)

@@ -101,4 +101,7 @@ export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/hooks/post_detail_route.tcl
 export TECH_ANTENNA_CELL
 
 # --- final ------------------------------------------------------------------------------
+# the extraction rules of sign-off and of the technology set-up, not the platform's copy
+override RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES
 export POST_FINAL_REPORT_TCL = $(ROOT)/flow/hooks/post_final_report.tcl

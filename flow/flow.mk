@@ -46,6 +46,10 @@ SRAMS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
              RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+# Placement, clock tree, routing and sign-off time the cells by the platform's copy
+# of their Liberty (revision 0.1.3), which reads some paths 0.2 ns apart from the
+# kit's (0.1.4): timing reports and checks of a layout take the same.
+LAYOUT_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 SRAM_LEFS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
 TECH_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -74,9 +78,15 @@ FORCE:
 ################################################################################
 # technology set-up
 ################################################################################
-TECH_INPUTS := $(ROOT)/flow/techsetup.py $(SLOW_LIBS) $(CELL_LEF) $(SRAM_LEFS) \
-               $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk \
-               $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Extraction rules and the corners' capacitance scales, as sign-off's timing takes
+# them. The set-up's table, the views and the correlation check all use these.
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
+CAP_SCALE_typ  := 1.0
+
+TECH_INPUTS := $(ROOT)/flow/techsetup.py $(ROOT)/flow/layer_rc_fit.tsv $(SLOW_LIBS) $(CELL_LEF) $(SRAM_LEFS) \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(RCX_RULES)
 
 tech: $(B)/tech/tech.mk
 $(STAMPS)/tech: FORCE
@@ -161,7 +171,7 @@ timing: $(B)/place/timing.rpt
 $(STAMPS)/timing: $(B)/place/clinker_tic.def FORCE
 	$(call stamp,timing,$(TIMING_INPUTS),)
 $(B)/place/timing.rpt: $(STAMPS)/timing
-	env $(call stage_env,place) IN_DB=$(B)/place/clinker_tic.odb SDC=$(SDC_FUNC) LIBS="$(SLOW_LIBS) $(SRAM_SLOW_LIBS)" \
+	env $(call stage_env,place) IN_DB=$(B)/place/clinker_tic.odb SDC=$(SDC_FUNC) LIBS="$(LAYOUT_SLOW_LIBS)" \
 	  RC=$(B)/tech/layer_rc.tcl OUT=$@.tmp $(PNR_CMD) $(ROOT)/flow/report_timing.tcl > $(B)/place/timing.log 2>&1 \
 	  || { tail -20 $(B)/place/timing.log; exit 1; }
 	@mv $@.tmp $@
@@ -258,13 +268,9 @@ $(B)/final/clinker_tic.def $(B)/final/clinker_tic.odb: $(B)/final/clinker_tic.gd
 ################################################################################
 # hand-off views: abstract LEF, Liberty and SPEF per corner, netlist, SDC
 ################################################################################
-# The flow's extraction rules, scaled at the slow and fast corners, as sign-off
-# takes them. The kit's min and max rules read the clock tree 0.7 ns longer and
-# put 4 ns slews on ordinary nets, which no other step of the flow sees.
-RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-CAP_SCALE_slow := 1.12
-CAP_SCALE_fast := 0.88
-CAP_SCALE_typ  := 1.0
+# The extraction rules of the technology set-up, scaled at the slow and fast
+# corners. The kit's min and max rules read the clock tree 0.7 ns longer and put
+# 4 ns slews on ordinary nets, which no other step of the flow sees.
 LIBS_slow := $(SLOW_LIBS) $(SRAM_SLOW_LIBS)
 LIBS_fast := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
