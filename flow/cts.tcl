@@ -252,10 +252,23 @@ proc clinker::cts::branches {} {
                     set net [[$cell findITerm A] getNet]
                     continue
                 }
-                # a copy of a clock gate: the registers are those of the gate with the same enable
-                foreach other [[[$cell findITerm GATE] getNet] getITerms] {
-                    if {[$other getInst] ne $cell && [[$other getMTerm] getName] eq "GATE"} {
-                        set net [[[$other getInst] findITerm GCLK] getNet]
+                # A copy of a clock gate: the registers are those of the gate with the
+                # same enable. Timing repair may buffer the enable apart, so the search
+                # goes back to the enable's source and through its buffers.
+                set enable [[$cell findITerm GATE] getNet]
+                while {[set source [$enable getFirstOutput]] ne "NULL" && [regexp {^sg13g2_buf} [[[$source getInst] getMaster] getName]]} {
+                    set enable [[[$source getInst] findITerm A] getNet]
+                }
+                set todo [list $enable]
+                while {[llength $todo]} {
+                    set todo [lassign $todo enable]
+                    foreach other [$enable getITerms] {
+                        set name [[$other getMTerm] getName]
+                        if {[$other getInst] ne $cell && $name eq "GATE"} {
+                            set net [[[$other getInst] findITerm GCLK] getNet]
+                        } elseif {$name eq "A" && [regexp {^sg13g2_buf} [[[$other getInst] getMaster] getName]]} {
+                            lappend todo [[[$other getInst] findITerm X] getNet]
+                        }
                     }
                 }
                 break
