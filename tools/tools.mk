@@ -25,6 +25,8 @@ PNR_CMD       = $(PIN) $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit
 PNR_VERSION   = $(PNR_EXE) -version
 # The tool's own settings, sourced by flow/config.mk's hooks (tools/hooks/).
 PNR_HOOK_SETTINGS := $(ROOT)/tools/hooks/pnr_settings.tcl
+# Its setup repair on global routes (flow/hooks/pre_global_route.tcl).
+PNR_HOOK_ROUTE_REPAIR := $(ROOT)/tools/hooks/route_repair.tcl
 # The tool's own make variables in ORFS: normal effort; the flow's own margins
 # (flow/techsetup.py) steer timing, not the tool's sign-off aim.
 export PNR_EFFORT ?= normal
