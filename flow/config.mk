@@ -15,7 +15,7 @@ export PLATFORM        = ihp-sg13g2
 # --- tools --------------------------------------------------------------------
 export OPENROAD_EXE = $(PNR_EXE)
 export NUM_CORES    = $(FLOW_THREADS)
-export PNR_HOOK_SETTINGS
+export PNR_HOOK_SETTINGS PNR_HOOK_ROUTE_REPAIR
 
 # --- netlist and constraints ----------------------------------------------------
 export VERILOG_FILES       = $(sort $(wildcard $(ROOT)/rtl/*.v))

@@ -6,6 +6,7 @@
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)
+set_operating_conditions -analysis_type on_chip_variation
 source $::env(RC)
 estimate_parasitics -placement
 

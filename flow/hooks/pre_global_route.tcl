@@ -1,7 +1,11 @@
-# PRE_GLOBAL_ROUTE_TCL: the tool's settings, the global router's layer
-# adjustments and the constraints of the routing stage.
+# PRE_GLOBAL_ROUTE_TCL: the tool's settings and repair, the global router's
+# layer adjustments and the constraints of the routing stage.
 if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTINGS)]} {
   source $::env(PNR_HOOK_SETTINGS)
+}
+# timing repair on global routes keeps to failing paths
+if {[info exists ::env(PNR_HOOK_ROUTE_REPAIR)] && [file exists $::env(PNR_HOOK_ROUTE_REPAIR)]} {
+  source $::env(PNR_HOOK_ROUTE_REPAIR)
 }
 
 # Set here rather than before placement, where the placer would inflate cells by
