@@ -65,7 +65,7 @@ synthesize {*}$args
 
 report_results > $reports.results.txt
 report_cell_usage -flat > $reports.cells.txt
-report_checks -path_count 20 > $reports.paths.txt
+report_checks -path_count 1000 > $reports.paths.txt
 write_register_record -flat $reports.registers.tsv
 write_netlist -flat $out
 report_results
