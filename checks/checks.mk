@@ -192,8 +192,8 @@ correlation: $(CORRELATION_INPUTS)
 layer-rc-fit: $(CORRELATION_INPUTS)
 	$(call need,$(ROUTE_DB),routed database)
 	-$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt) > /dev/null
-	$(call need,$(CORRELATION)/layer_rc_fit.tsv,fitted factors)
-	cp $(CORRELATION)/layer_rc_fit.tsv $(ROOT)/flow/layer_rc_fit.tsv
+	$(call need,$(CORRELATION)/correlation_layer_rc_fit.tsv,fitted factors)
+	cp $(CORRELATION)/correlation_layer_rc_fit.tsv $(ROOT)/flow/layer_rc_fit.tsv
 	@grep -h "^Metal\|^PASS layer_rc\|^FAIL layer_rc" $(CORRELATION)/correlation.rpt
 
 # The check must pass the table fitted to this extraction and fail the same table

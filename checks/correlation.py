@@ -335,7 +335,7 @@ def read_synthesis_paths(path, margin):
     for line in open(need(path, "synthesis path report")):
         m = re.match(r"^Endpoint (\S+), slack (\S+)", line)
         if m:
-            slack[m.group(1)] = float(m.group(2))
+            slack.setdefault(m.group(1), float(m.group(2)))
     if not slack:
         fail_input(f"{path} lists no endpoint")
     return slack, margin
@@ -345,7 +345,7 @@ def stage_margins(args, clocks, routed, report):
     margins = read_margins(args.margins)
     report.append("")
     report.append("Stage margins: slack that each stage's worst endpoints lose by extracted route (ns), against the margin")
-    report.append(f"  {'stage':6s} {'clock':7s} {'ends':>5s} {'margin':>7s} {'median':>7s} {'p95':>7s} {'max':>7s}")
+    report.append(f"  {'stage':6s} {'clock':7s} {'ends':>5s} {'margin':>7s} {'median':>7s} {'p90':>7s} {'p95':>7s} {'max':>7s}")
     ok = True
     stages = []
     if args.synth_paths:
@@ -374,8 +374,9 @@ def stage_margins(args, clocks, routed, report):
             margin = margins[stage][clock]
             covered = loss.max() <= margin
             ok &= bool(covered)
+            p90, p95 = numpy.percentile(loss, [90, 95])
             report.append(f"  {stage:6s} {clock:7s} {len(loss):5d} {margin:7.3f} {numpy.median(loss):+7.3f} "
-                          f"{numpy.percentile(loss, 95):+7.3f} {loss.max():+7.3f}{'' if covered else '  not covered'}")
+                          f"{p90:+7.3f} {p95:+7.3f} {loss.max():+7.3f}{'' if covered else '  not covered'}")
     report.append(f"{'PASS' if ok else 'FAIL'} margins     every stage's margin covers the largest loss of its worst endpoints")
     return ok
 
@@ -401,7 +402,7 @@ def main():
     clocks = {c["port"]: float(c["period_ns"]) for c in json.load(open(args.design))["clocks"]}
     report = []
     fitted = args.fitted or os.path.join(os.path.dirname(os.path.abspath(args.out)), "layer_rc_fitted.tcl")
-    args.fit_out = args.fit_out or os.path.join(os.path.dirname(os.path.abspath(args.out)), "layer_rc_fit.tsv")
+    args.fit_out = args.fit_out or os.path.splitext(os.path.abspath(args.out))[0] + "_layer_rc_fit.tsv"
     results = [layer_table(args, report, fitted)]
     routed = read_slack(args.route_slack, "extracted route slack", clocks)
     results.append(placement_window(args, clocks, routed, report))
