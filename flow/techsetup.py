@@ -36,12 +36,15 @@ MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
           "RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 
 # Sign-off setup uncertainty (limits file) and the extra margin each stage adds on top,
-# in ns. The extra steps down to zero at routing, where the SDC's own value is the bar.
+# in ns. On clk each margin is the largest slack that the stage's worst 1,000 endpoints
+# lost by extracted route in run C3, rounded up. Synthesis reads its paths 1.6 ns
+# slower than route and keeps a margin above placement's. No fe_clk endpoint is
+# among the worst 1,000 of any stage, so the fe_clk margins are not measured.
 SIGNOFF_UNCERTAINTY = {"clk": 0.235, "fe_clk": 0.29}
-STAGE_EXTRA = [            # stage, extra setup margin on clk, on fe_clk
-    ("synth", 0.40, 0.45),  # no wires, no tree, no scan muxes yet (scan costs ~0.18 ns)
-    ("place", 0.25, 0.30),  # estimated wires; the tree and hold buffers still to come
-    ("cts",   0.10, 0.12),  # real tree; routing detours and coupling still to come
+STAGE_EXTRA = [             # stage, extra setup margin on clk, on fe_clk
+    ("synth", 0.45, 0.45),
+    ("place", 0.42, 0.30),
+    ("cts",   0.32, 0.12),
     ("route", 0.00, 0.00),  # sign-off uncertainty only
 ]
 
