@@ -299,6 +299,35 @@ The lead of the macro clock pins exists only once the clock tree is built.
 The constraints used before the tree therefore give every macro clock pin the planned lead as ideal latency and drop it when clocks are propagated.
 Without it, placement timing misses the lead and the worst 1,000 endpoints, mostly DOUT registers, fall outside the 5% correlation window.
 
+Stage margins
+-------------
+
+Each stage of the flow times setup at the slow corner with the sign-off uncertainty plus a margin of its own, which steps down to zero at routing.
+Wires are estimated from the per-layer R and C of the technology set-up: the kit's extraction rules, times per-layer factors fitted to the extraction of this block, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off's timing takes them.
+The placement is timed with ideal clocks and the macro clock lead as ideal latency.
+No estimate of the clock tree is added there, because the repair after the tree won back its cost in the fitted runs (0.008 ns at the median of the worst 1,000 endpoints in C3, against 0.256 ns in C1).
+
+A stage's loss is the slack that its worst 1,000 endpoints lose by the extracted route, with the stage margin taken out of both slacks.
+The margin of placement and of the clock tree on ``clk`` is the largest loss measured in C3, rounded up, and synthesis keeps a margin above placement's, since it reads its paths more than 0.8 ns slower than the route.
+No ``fe_clk`` endpoint is among the worst 1,000 of any stage, so the ``fe_clk`` margins are not derived from a measurement.
+Its worst endpoint keeps 4.0 ns of slack at every stage.
+
+========== ====================== ====================== ======================= ======================
+Stage      Margin clk, fe_clk     Loss in C3, median,    Loss in C4, median,     Covered in C4
+                                  90th percentile, max   90th percentile, max
+========== ====================== ====================== ======================= ======================
+synthesis  0.45, 0.45 ns          (20 ends) -1.923,      -1.417, -1.061,         yes
+                                  -1.691, -1.654 ns      -0.798 ns
+placement  0.42, 0.30 ns          -0.045, +0.098,        +0.056, +0.258,         no, 33 ends over
+                                  +0.414 ns              +0.718 ns
+clock tree 0.32, 0.12 ns          -0.084, +0.051,        -0.011, +0.096,         no
+                                  +0.318 ns              +0.531 ns
+route      0, 0                   --                     --                      --
+========== ====================== ====================== ======================= ======================
+
+The largest losses in C4 lie on the read data of the middle row's sample store into the regenerator (28 of the 33 endpoints outside the correlation window), whose nets the estimate reads 0.03 to 0.05 pF lighter than extraction because the route runs round the middle-row macros.
+The margins therefore cover the 90th percentile of each stage's loss but not its largest, and the correlation check, which asks for the largest, still fails (run record "Correlation runs C1 to C4", section "Causes by path class").
+
 Resets and modes
 ----------------
 

@@ -37,9 +37,10 @@ MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
 
 # Sign-off setup uncertainty (limits file) and the extra margin each stage adds on top,
 # in ns. On clk each margin is the largest slack that the stage's worst 1,000 endpoints
-# lost by extracted route in run C3, rounded up. Synthesis reads its paths 1.6 ns
-# slower than route and keeps a margin above placement's. No fe_clk endpoint is
-# among the worst 1,000 of any stage, so the fe_clk margins are not measured.
+# lost by extracted route in run C3, rounded up. Synthesis read its worst 1,000
+# endpoints at least 0.8 ns slower than route in C4 and keeps a margin above
+# placement's. No fe_clk endpoint is among the worst 1,000 of any stage, so the
+# fe_clk margins are not measured.
 SIGNOFF_UNCERTAINTY = {"clk": 0.235, "fe_clk": 0.29}
 STAGE_EXTRA = [             # stage, extra setup margin on clk, on fe_clk
     ("synth", 0.45, 0.45),

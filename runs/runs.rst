@@ -17,6 +17,11 @@ R4    one engine                       GDS            +0.52     0     +0.10   3 
                                                                                                   1,581,885 um2
 S1    one engine, clean checkout       sign-off       +0.235    0     +0.070  6 edges       0     108,736 placed,         ``signoff_s1.rst``
                                                                                                   1,585,220 um2
+C1    one engine, as S1                sign-off slack +0.235    0     +0.070  --            0     --                      ``correlation_c1.rst``
+C2    fitted RC table                  sign-off slack +0.755    0     +0.067  --            0     --                      ``correlation_c1.rst``
+C3    repair on global routes to       sign-off slack +0.543    0     +0.066  --            0     --                      ``correlation_c1.rst``
+      failing paths
+C4    clk margins from C3's losses     sign-off slack +0.569    0     +0.074  --            0     --                      ``correlation_c1.rst``
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S1, drawn by ``make pictures`` and scaled down to 640 pixels.
