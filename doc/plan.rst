@@ -325,7 +325,7 @@ clock tree 0.32, 0.12 ns          -0.084, +0.051,        -0.011, +0.096,        
 route      0, 0                   --                     --                      --
 ========== ====================== ====================== ======================= ======================
 
-The largest losses in C4 lie on the read data of the middle row's sample store into the regenerator (28 of the 33 endpoints outside the correlation window), whose nets the estimate reads 0.03 to 0.05 pF lighter than extraction because the route runs round the middle-row macros.
+The largest losses in C4 lie on the read data of the middle row's sample store into the regenerator (28 of the 33 endpoints outside the correlation window), whose nets the estimate reads 0.03 to 0.05 pF lighter than extraction because their routes detour in the crowded band under the store's pins or run beside parallel wires.
 The margins therefore cover the 90th percentile of each stage's loss but not its largest, and the correlation check, which asks for the largest, still fails (run record "Correlation runs C1 to C4", section "Causes by path class").
 
 Resets and modes

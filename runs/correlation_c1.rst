@@ -50,8 +50,10 @@ The ``fe_clk`` losses of up to 0.84 ns lie on scan-chain inputs (SCD pins) with 
 
 C4 raised the clk margins to the largest losses of C3 (placement 0.42 ns, clock tree 0.32 ns).
 Its window holds 967 of 1,000 endpoints.
-28 of the 33 outside are the regenerator's ``res_e1`` registers, fed from the middle-row sample store's read data (``u_sample1.rdata[4]``): extraction reads that net 0.129 pF against an estimated 0.096 pF, and the next one (``_025726_``) 0.137 against 0.085 pF, routed 462 um for pins 5 um apart in the middle row.
-The estimate before routing does not see that detour, so placement is 0.72 ns optimistic there.
+28 of the 33 outside are the regenerator's ``res_e1`` registers, fed from the middle-row sample store's read data (``u_sample1.rdata[4]``).
+Extraction reads that net 0.129 pF against an estimated 0.096 pF, since it is routed 526 um for a bounding box of 336 um in the crowded band under the store's pins.
+The next net (``_025726_``) runs 462 um along the middle row beside parallel wires, so that 80% of its capacitance is coupling: 0.28 fF/um at slow against the table's 0.17 fF/um, and 0.137 against 0.085 pF in all.
+The estimate before routing sees neither the detour nor the neighbours, so placement is 0.72 ns optimistic there.
 The other five are three symbol registers fed from the LLR store's read data, where the estimate is pessimistic instead, and two residual registers of the channel estimate.
 
 Report of C4
@@ -116,9 +118,9 @@ The worst setup paths of sign-off's functional mode at the slow corner all start
 Start                               End                              Slack    Main stages
 =================================== ================================ ======== ======================================================================
 ``u_engine0.u_sample1.rdata[4]``    ``u_engine0.u_regen.res_e1[4]``  +0.569   launch clock 3.10 ns behind the engine's clock gate, clock to output
-                                                                              0.84 ns into 129 fF, an a22oi_1 1.73 ns into 137 fF (the 462 um
-                                                                              detour), 24 more cells in 4.01 ns, capture clock 2.80 ns with 0.22 ns
-                                                                              of reconvergence credit
+                                                                              0.84 ns into 129 fF, an a22oi_1 1.73 ns into 137 fF (462 um beside
+                                                                              parallel wires), 24 more cells in 4.01 ns, capture clock 2.80 ns
+                                                                              with 0.22 ns of reconvergence credit
 ``u_engine0.u_sample1.rdata[4]``    ``u_engine0.u_regen.res_e1[7]``  +0.578   the same, into another bit of the residual
 ``u_engine0.u_sample1.rdata[4]``    ``u_engine0.u_regen.res_e1[0]``  +0.585   the same
 ``u_engine0.u_sample1.rdata[4]``    ``u_engine0.u_regen.res_e1[1]``  +0.585   the same
@@ -131,8 +133,8 @@ What failed and what was not checked
 
 The window and the margins still fail on C4, so the correlation row stays in ``signoff/pending``.
 The window was attempted three times (the fitted table in C2, the repair on global routes in C3, the margins in C4), and its best figure is C3's 978 of 1,000.
-The margins were set once from measured losses (C4), and the largest loss then moved to new endpoints, because it is set by a few nets whose routes detour round the middle-row macros and which no estimate before routing sees.
-A margin that covers such a net would cover a detour, not a loss of the estimate, so the margins were not raised to C4's largest losses.
+The margins were set once from measured losses (C4), and the largest loss then moved to new endpoints, because it is set by a few nets that detour or run beside parallel wires in the middle row, which no estimate before routing sees.
+A margin that covers such a net would cover its wiring, not a loss of the estimate, so the margins were not raised to C4's largest losses.
 The ``fe_clk`` margins were not derived from a measurement.
 The synthesis loss of C1 to C3 was measured on its report's 20 endpoints only.
 The correlation self-test passed on C4's build: the fitted table passes and the same table with its Metal3 capacitance 30% low fails.
