@@ -170,7 +170,7 @@ $(B)/place/timing.rpt: $(STAMPS)/timing
 ################################################################################
 # clock tree: registers first, SRAM clock pins hung with their lead, repair
 ################################################################################
-CTS_INPUTS = $(B)/place/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
+CTS_INPUTS = $(B)/place/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan.tcl \
              $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
 cts: $(B)/cts/clinker_tic.def
