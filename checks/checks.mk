@@ -9,9 +9,6 @@ CHECK_STAGES := place cts grt route final
 CHECK_STAGE  ?= $(or $(lastword $(foreach s,$(CHECK_STAGES),$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),place)
 CHECK_DB     := $(B)/$(CHECK_STAGE)/clinker_tic.odb
 CHECK_DEF    := $(B)/$(CHECK_STAGE)/clinker_tic.def
-# the stitched chains' lengths and domains, which the reorder after the tree keeps.
-# the list written after the tree stops where a chain passes a hold delay cell
-CHECK_CHAINS ?= $(B)/place/scan_chains.txt
 ROUTE_STAGE  ?= $(or $(lastword $(foreach s,route final,$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),route)
 
 CHECK_FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -47,20 +44,47 @@ netlist = IN_DB=$(1) OUT_NETLIST=$(2) REMOVE_PORTS="$(3)" PHYSICAL_CELLS="$(PHYS
 # scan shift through every chain of the last netlist
 ################################################################################
 SHIFT := $(C)/scan_shift
+# the chains as traced through the netlist that is simulated
+CHECK_CHAINS := $(SHIFT)/scan_chains.txt
+
+# $(call trace_chains,NETLIST,CHAIN LIST)
+trace_chains = python3 $(CHECKS)/trace_chains.py $(1) $(2) $(foreach l,$(SLOW_LIBS),--liberty $(l))
 
 scan-shift:
 	$(call need,$(CHECK_DB),$(CHECK_STAGE) database)
-	$(call need,$(CHECK_CHAINS),scan chain list)
 	@mkdir -p $(SHIFT)
 	$(call netlist,$(CHECK_DB),$(SHIFT)/clinker_tic.v,)
-	python3 $(CHECKS)/scan_chains.py $(CHECK_CHAINS) $(SHIFT)/scan_chains.svh --domains $(B)/place/scan_chains.txt
+	rm -f $(CHECK_CHAINS)
+	$(call trace_chains,$(SHIFT)/clinker_tic.v,$(CHECK_CHAINS))
+	python3 $(CHECKS)/scan_chains.py $(CHECK_CHAINS) $(SHIFT)/scan_chains.svh
 	printf '%s\n' -I$(SHIFT) $(CHECKS)/scan_shift_tb.sv $(SHIFT)/clinker_tic.v $(KIT_MODELS) > $(SHIFT)/files.f
 	cd $(SHIFT) && $(call sim_run,files.f,scan_shift_tb,) > scan_shift.log 2>&1; \
 	  status=$$?; grep "^scan_shift:\|^SCAN SHIFT" scan_shift.log; \
 	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" scan_shift.log || { tail -5 scan_shift.log; exit 1; }
 
-# The bench must fail a netlist in which one scan flop captures its functional input.
+# $(call trace_must_fail,NETLIST,WHAT,MESSAGE): the trace must stop on the netlist with MESSAGE
+define trace_must_fail
+	@if $(call trace_chains,$(1),$(1).chains) > $(1).log 2>&1; then \
+	  echo "selftest: the trace passed $(2)"; exit 1; \
+	elif grep -q "$(3)" $(1).log; then cat $(1).log; echo "selftest: the trace failed $(2), as it must"; \
+	else cat $(1).log; echo "selftest: the trace failed $(2) for another reason"; exit 1; fi
+endef
+
+# The trace must fail a netlist in which chain 3 is cut after its 99th flop, and
+# one whose scan_out[3] is driven through an inverter. The bench must fail a
+# netlist in which one scan flop captures its functional input.
 scan-shift-selftest: scan-shift
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  flop = open(sys.argv[2]).read().split('chain 3 ')[1].splitlines()[100].strip(); \
+	  at = re.search(r'\s\\\\?' + re.escape(flop) + r'\s*\(', text).start(); end = text.index(');', at); \
+	  open(sys.argv[3], 'w').write(text[:at] + re.sub(r'\.SCD\([^)]*\)', \".SCD(1'b0)\", text[at:end], count=1) + text[end:])" \
+	  $(SHIFT)/clinker_tic.v $(CHECK_CHAINS) $(SHIFT)/cut.v
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r'sg13g2_buf_(\d+) scan_out_buf_3 (\([^;]*?)\.X\(', r'sg13g2_inv_\1 scan_out_buf_3 \2.Y(', text, count=1); \
+	  open(sys.argv[2], 'w').write(text)" $(SHIFT)/clinker_tic.v $(SHIFT)/inverted.v
+	@for mutant in cut inverted; do if cmp -s $(SHIFT)/clinker_tic.v $(SHIFT)/$$mutant.v; then echo "selftest: no $$mutant netlist made"; exit 1; fi; done
+	$(call trace_must_fail,$(SHIFT)/cut.v,the cut chain,chain 3 stops after flop 99 )
+	$(call trace_must_fail,$(SHIFT)/inverted.v,the inverted chain,chain 3 inverts its data)
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); at = text.index(' sg13g2_sdfrbpq_1 '); \
 	  end = text.index(');', at); open(sys.argv[2], 'w').write(text[:at] + re.sub(r'\.SCE\([^)]*\)', \".SCE(1'b0)\", \
 	  text[at:end], count=1) + text[end:])" $(SHIFT)/clinker_tic.v $(SHIFT)/broken.v

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the scan shift testbench's chain table from the flow's chain list."""
+"""Writes the scan shift testbench's chain table from a chain list."""
 import argparse
 import re
 import sys
@@ -11,18 +11,14 @@ def read_chains(path):
     chains = {}
     current = None
     for number, line in enumerate(open(path), 1):
-        if not line.strip():
+        if not line.strip() or line.startswith("#"):
             continue
         head = re.match(r"^chain\s+(\d+)\s+(\S+)\s+(\d+)\s*$", line)
-        reordered = re.match(r"^chain\s+(\d+)\s+(\d+) flops, \d+ clock leaves\s*$", line)
-        if head or reordered:
-            current = int((head or reordered).group(1))
+        if head:
+            current = int(head.group(1))
             if current in chains:
                 sys.exit(f"scan_chains: {path}:{number}: chain {current} listed twice")
-            if head:
-                chains[current] = {"clock": head.group(2), "length": int(head.group(3)), "flops": []}
-            else:
-                chains[current] = {"clock": None, "length": int(reordered.group(2)), "flops": []}
+            chains[current] = {"clock": head.group(2), "length": int(head.group(3)), "flops": []}
         elif line.startswith(" ") and current is not None:
             chains[current]["flops"].append(line.strip())
         else:
@@ -34,17 +30,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("chain_list")
     parser.add_argument("output")
-    parser.add_argument("--domains", help="the placed chain list, whose clocks a reordered list leaves out")
     args = parser.parse_args()
 
     chains = read_chains(args.chain_list)
-    # reordering by clock leaf keeps each chain in its domain
-    if any(chain["clock"] is None for chain in chains.values()):
-        if not args.domains:
-            sys.exit(f"scan_chains: {args.chain_list} gives no clocks and no placed list was named")
-        placed = read_chains(args.domains)
-        for k, chain in chains.items():
-            chain["clock"] = placed.get(k, {}).get("clock")
     if sorted(chains) != list(range(CHAINS)):
         sys.exit(f"scan_chains: {args.chain_list} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     for k, chain in sorted(chains.items()):
