@@ -199,20 +199,22 @@ proc clinker::scan::stitch {} {
     close $fh
 }
 
-# Halves a list of {iterm x y} along its wider side until no part has more than size.
+# Splits a list of {iterm x y} along its wider side into clusters of size, every
+# one full but the last.
 proc clinker::scan::bisect {items size} {
     if {[llength $items] <= $size} { return [list $items] }
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set items [lsort -integer -index $axis $items]
-    set half [expr {[llength $items] / 2}]
-    concat [bisect [lrange $items 0 $half-1] $size] [bisect [lrange $items $half end] $size]
+    set clusters [expr {([llength $items] + $size - 1) / $size}]
+    set cut [expr {$clusters / 2 * $size}]
+    concat [bisect [lrange $items 0 $cut-1] $size] [bisect [lrange $items $cut end] $size]
 }
 
-# scan_en as a balanced tree, in place of the chains of buffers that repair
-# strings on a net of 10,000 loads: clusters of at most 8 pins, each under a
-# buffer at its centre, then clusters of those buffers, up to the port.
+# scan_en as a tree in place of the chains of buffers that repair strings on a
+# net of 10,000 loads. Liberty's fanout limit of 8 binds, so every buffer takes
+# 8 loads, and each level has one eighth of the buffers of the level below.
 proc clinker::scan::enable_tree {} {
     set block [ord::get_db_block]
     set root [port_net scan_en]
@@ -238,20 +240,29 @@ proc clinker::scan::enable_tree {} {
             }
         }
     }
+    # a clock gate kept whole for the SRAM clock pins is one of the sinks
+    set kept [lmap iterm $sinks { expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]} }]
+    foreach inst $kept { $inst setDoNotTouch 0 }
     foreach iterm $sinks { $iterm disconnect }
     foreach inst $cells { odb::dbInst_destroy $inst }
     foreach net $nets { odb::dbNet_destroy $net }
 
+    # Drive strength by level: the leaves and the level above drive about 60 fF,
+    # the two top levels wires of 2 and 5 mm.
+    set fanout 8
+    set drives {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
     set level [lmap iterm $sinks { list $iterm {*}[center [$iterm getInst]] }]
     set depth 0
     set count 0
-    while {[llength $level] > 8} {
+    set counts {}
+    while {[llength $level] > $fanout} {
         set next {}
-        foreach group [bisect $level 8] {
+        set master [[ord::get_db] findMaster [lindex [concat $drives sg13g2_buf_8] [expr {min($depth, [llength $drives])}]]]
+        foreach group [bisect $level $fanout] {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
             set name scan_en_${depth}_[incr count]
-            set buf [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$depth ? "sg13g2_buf_8" : "sg13g2_buf_4"}]] $name]
+            set buf [odb::dbInst_create $block $master $name]
             set net [odb::dbNet_create $block ${name}_net]
             [$buf findITerm X] connect $net
             foreach item $group { [lindex $item 0] connect $net }
@@ -259,79 +270,158 @@ proc clinker::scan::enable_tree {} {
             $buf setPlacementStatus PLACED
             lappend next [list [$buf findITerm A] $x $y]
         }
+        lappend counts [llength $next]
         set level $next
         incr depth
     }
     foreach item $level { [lindex $item 0] connect $root }
+    foreach inst $kept { $inst setDoNotTouch 1 }
     global_connect
-    puts "scan: scan_en tree of $depth levels, $count buffers, for [llength $sinks] pins (was [llength $cells] buffers and inverters)"
+    puts "scan: scan_en tree of $depth levels, $count buffers ([join $counts { + }] from the leaves up), for [llength $sinks] pins (was [llength $cells] buffers and inverters)"
 }
 
-# The shift input that a net reaches, through buffers and pairs of inverters.
-proc clinker::scan::shift_input {net} {
-    set todo [list $net 0]
-    for {set i 0} {$i < 64 && [llength $todo]} {incr i} {
-        set todo [lassign $todo net parity]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SCD" && !$parity} { return $iterm }
-            set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-                set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
-                lappend todo [$out getNet] [expr {$kind eq "inv" ? 1 - $parity : $parity}]
-            }
+# A cell of one input and one output that passes or inverts it (buffer, inverter,
+# delay cell) as {input output inverting}, or nothing for any other cell.
+proc clinker::scan::repeater {inst} {
+    variable repeaters
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[info exists repeaters($name)]} { return $repeaters($name) }
+    set inputs {}
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        switch [$mterm getIoType] {
+            INPUT { lappend inputs [$mterm getName] }
+            OUTPUT { lappend outputs [$mterm getName] }
         }
     }
-    return ""
+    set repeaters($name) ""
+    set cell [sta::find_liberty_cell $name]
+    if {[llength $inputs] == 1 && [llength $outputs] == 1 && $cell ne "NULL"} {
+        set input [lindex $inputs 0]
+        set function [string map {( "" ) "" " " ""} [[$cell find_liberty_port [lindex $outputs 0]] function]]
+        if {$function eq $input} { set repeaters($name) [list $input [lindex $outputs 0] 0] }
+        if {$function eq "!$input"} { set repeaters($name) [list $input [lindex $outputs 0] 1] }
+    }
+    return $repeaters($name)
+}
+
+# Where a net goes in shift, through any repeaters: {kind object repeaters} of the
+# one shift input (kind pin) or scan_out port (kind port) that it reaches.
+proc clinker::scan::shift_link {net chain after} {
+    set todo [list $net 0 {}]
+    set found {}
+    set seen {}
+    while {[llength $todo]} {
+        set todo [lassign $todo net parity cells]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out\[*} [$bterm getName]]} { lappend found [list port $bterm $parity $cells] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list pin $iterm $parity $cells]
+                continue
+            }
+            lassign [repeater $inst] input output inverting
+            if {$input ne $pin} continue
+            set next [[$inst findITerm $output] getNet]
+            if {$next ne "NULL"} { lappend todo $next [expr {$parity ^ $inverting}] [concat $cells [list $inst]] }
+        }
+    }
+    if {[llength $found] != 1} { error "scan: chain $chain $after reaches [llength $found] shift inputs and scan outputs" }
+    lassign [lindex $found 0] kind end parity cells
+    if {$parity} { error "scan: chain $chain inverts $after, through [join [lmap c $cells { $c getName }] {, }]" }
+    return [list $kind $end $cells]
 }
 
 # After the tree: each chain keeps its flops, its ends and its direction, but the
 # flops of one clock-tree leaf follow each other, so that most shift paths see no
 # skew. Leaves come in the order of their first flop on the chain.
 proc clinker::scan::reorder_by_leaf {file} {
-    set block [ord::get_db_block]
     set fh [open $file w]
     set moved 0
+    set link_cells {}
+    set lengths {}
     for {set c 0} {$c < 16} {incr c} {
         set order {}
-        set start ""
+        set before {}
         set net [port_net "scan_in\[$c\]"]
-        while {[set scd [shift_input $net]] ne "" && [llength $order] < 20000} {
-            if {$start eq ""} { set start [$scd getNet] }
-            lappend order [$scd getInst]
-            set net [[[$scd getInst] findITerm Q] getNet]
+        set after "at scan_in\[$c\]"
+        while {1} {
+            lassign [shift_link $net $c $after] kind end cells
+            if {$kind eq "port"} {
+                if {[$end getName] ne "scan_out\[$c\]"} { error "scan: chain $c ends at [$end getName]" }
+                break
+            }
+            set flop [$end getInst]
+            if {[dict exists $before [$flop getName]]} { error "scan: chain $c loops at [$flop getName]" }
+            if {[llength $order]} {
+                dict set before [$flop getName] [lindex $order end]
+                lappend link_cells {*}$cells
+            } else {
+                dict set before [$flop getName] ""
+            }
+            lappend order $flop
+            set net [[$flop findITerm Q] getNet]
+            set after "after [$flop getName]"
         }
         if {[llength $order] < 2} { error "scan: chain $c has [llength $order] flops" }
+
         set leaves {}
-        foreach flop [lrange $order 0 end-1] {
+        foreach flop [lrange $order 1 end-1] {
             dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
         }
-        set new [concat {*}[dict values $leaves] [list [lindex $order end]]]
-        set prev $start
-        foreach flop $new {
-            set scd [$flop findITerm SCD]
-            if {[$scd getNet] ne $prev} {
+        set new [concat [list [lindex $order 0]] {*}[dict values $leaves] [list [lindex $order end]]]
+
+        # A flop with a new predecessor takes its Q straight, and whatever sat on
+        # its old link is removed below once it drives nothing: hold repair after
+        # the tree puts delay cells back where the built tree needs them.
+        set prev [lindex $new 0]
+        foreach flop [lrange $new 1 end] {
+            if {[dict get $before [$flop getName]] ne $prev} {
+                set scd [$flop findITerm SCD]
                 $scd disconnect
-                $scd connect $prev
+                $scd connect [[$prev findITerm Q] getNet]
                 incr moved
             }
-            set prev [[$flop findITerm Q] getNet]
+            set prev $flop
         }
-        puts $fh "chain $c [llength $new] flops, [dict size $leaves] clock leaves"
+        set clock [clock_of [lindex $new 0]]
+        dict lappend lengths $clock [llength $new]
+        puts $fh "chain $c $clock [llength $new]"
         foreach flop $new { puts $fh "  [$flop getName]" }
+        puts "scan: chain $c, [llength $new] flops reordered end to end over [dict size $leaves] clock leaves"
     }
     close $fh
 
-    # buffers that fed a shift input before and now feed nothing
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        set out [[$inst findITerm X] getNet]
-        if {$out eq "NULL" || [llength [$out getBTerms]]} continue
-        if {[llength [lmap iterm [$out getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $out
-        incr removed
+    # repeaters that served only the old links
+    set removed {}
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set kept {}
+        foreach inst $link_cells {
+            set out [[$inst findITerm [lindex [repeater $inst] 1]] getNet]
+            if {$out ne "NULL" && ([llength [$out getBTerms]] || [llength [lsearch -all [lmap i [$out getITerms] { $i isInputSignal }] 1]])} {
+                lappend kept $inst
+                continue
+            }
+            dict incr removed [[$inst getMaster] getName]
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} { odb::dbNet_destroy $out }
+            set changed 1
+        }
+        set link_cells $kept
     }
-    puts "scan: chains reordered by clock-tree leaf, $moved shift inputs moved, $removed idle buffers removed"
+    puts "scan: chains reordered by clock-tree leaf, $moved flops given a new predecessor"
+    dict for {clock sizes} $lengths {
+        puts "scan: [llength $sizes] chains on $clock, [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] flops"
+    }
+    puts "scan: [tcl::mathop::+ 0 {*}[dict values $removed]] repeaters of the old links removed ([join [lmap {master count} $removed { string cat "$count $master" }] {, }])"
 }
