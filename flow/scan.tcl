@@ -247,17 +247,21 @@ proc clinker::scan::enable_tree {} {
     foreach inst $cells { odb::dbInst_destroy $inst }
     foreach net $nets { odb::dbNet_destroy $net }
 
-    # Drive strength by level: the leaves and the level above drive about 60 fF,
-    # the two top levels wires of 2 and 5 mm.
+    # The clock gates' test enables hang from the port itself, because the copies
+    # of a gate that the SRAM clock pins get after the tree join its net.
+    set gates [lmap iterm $sinks { expr {[[$iterm getInst] findITerm SCD] eq "NULL" ? $iterm : [continue]} }]
+    set flops [lmap iterm $sinks { expr {[[$iterm getInst] findITerm SCD] ne "NULL" ? $iterm : [continue]} }]
+    foreach iterm $gates { $iterm connect $root }
+
     set fanout 8
-    set drives {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-    set level [lmap iterm $sinks { list $iterm {*}[center [$iterm getInst]] }]
+    set level [lmap iterm $flops { list $iterm {*}[center [$iterm getInst]] }]
     set depth 0
     set count 0
     set counts {}
-    while {[llength $level] > $fanout} {
+    set tree {}
+    set master [[ord::get_db] findMaster sg13g2_buf_1]
+    while {[llength $level] + [llength $gates] > $fanout} {
         set next {}
-        set master [[ord::get_db] findMaster [lindex [concat $drives sg13g2_buf_8] [expr {min($depth, [llength $drives])}]]]
         foreach group [bisect $level $fanout] {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
@@ -269,6 +273,7 @@ proc clinker::scan::enable_tree {} {
             $buf setLocation $x $y
             $buf setPlacementStatus PLACED
             lappend next [list [$buf findITerm A] $x $y]
+            lappend tree $buf
         }
         lappend counts [llength $next]
         set level $next
@@ -277,7 +282,30 @@ proc clinker::scan::enable_tree {} {
     foreach item $level { [lindex $item 0] connect $root }
     foreach inst $kept { $inst setDoNotTouch 1 }
     global_connect
-    puts "scan: scan_en tree of $depth levels, $count buffers ([join $counts { + }] from the leaves up), for [llength $sinks] pins (was [llength $cells] buffers and inverters)"
+
+    # Each buffer, from the top down, is the smallest that keeps the slew at its
+    # loads within half of Liberty's 2.51 ns on estimated wires, which leaves room
+    # for the routed ones. The tree is then kept from repair, which resizes and
+    # splits hand-placed cells even where every limit is met.
+    estimate_parasitics -placement
+    set slew_bound 1.25
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    foreach buf [lreverse $tree] {
+        set loads [get_pins -of_objects [get_nets [[[$buf findITerm X] getNet] getName]] -filter "direction == input"]
+        set size 0
+        while {[tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]] > $slew_bound && $size < [llength $sizes] - 1} {
+            replace_cell [get_cells [$buf getName]] [lindex $sizes [incr size]]
+        }
+    }
+    foreach buf $tree {
+        $buf setDoNotTouch 1
+        [[$buf findITerm X] getNet] setDoNotTouch 1
+    }
+    set worst [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets -of_objects [get_cells scan_en_*]] -filter "direction == input"] { get_property $pin slew_max }]]
+    set masters {}
+    foreach buf $tree { dict incr masters [[$buf getMaster] getName] }
+    puts "scan: scan_en tree of $depth levels, $count buffers ([join $counts { + }] from the leaves up), for [llength $flops] flops, and [llength $gates] clock gates on the port (was [llength $cells] buffers and inverters)"
+    puts "scan: scan_en buffers [join [lmap {master number} $masters { string cat "$number $master" }] {, }], worst slew [format %.3f $worst] ns on estimated wires"
 }
 
 # A cell of one input and one output that passes or inverts it (buffer, inverter,
