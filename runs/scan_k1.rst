@@ -4,6 +4,7 @@ Scan chains and scan enable after the clock tree
 The one-engine design has 10,605 scan flops on 16 chains, 15 on ``clk`` and chain 15 on ``fe_clk``.
 After the clock tree each chain is reordered by clock-tree leaf, and the scan enable is rebuilt as a buffer tree before it.
 Three layouts were taken to GDS from the same synthesis and placement, at 3 threads: B0 at commit ``3213bad`` (the design of S1), K1 at ``88f71f3`` and K2 at ``c954fca``.
+K2 was made again from the committed tree and gave the same final DEF and netlist, byte for byte.
 
 Cause
 -----
