@@ -64,6 +64,7 @@ The worst shift hold path of K1 and K2 is ``fe_rst_n`` into ``u_fe_reset_sync.st
 
 More cells stand on the shift paths after the reorder (103 ``sg13g2_buf_1`` among K2's 190), most of them ``fanout*`` buffers from repair after global routing.
 A flop that takes a new predecessor's output directly adds a load to that output, which already drives its functional loads, and repair splits the nets that then exceed 8.
+A variant that hung such a shift input on a buffered branch of the output where the output itself had 8 loads (run K3, not committed) did worse: 215 cells on the shift paths, 107 + 110 hold buffers and 108,295 cells.
 
 Timed at the slow corner on K2's final extraction, the tree's worst transition at a scan-enable pin is 1.251 ns and its delay from the port 4.97 ns.
 Its leaf nets carry 55 fF on average and 198 fF at most.
