@@ -22,6 +22,10 @@ C2    fitted RC table                  sign-off slack +0.755    0     +0.067  --
 C3    repair on global routes to       sign-off slack +0.543    0     +0.066  --            0     --                      ``correlation_c1.rst``
       failing paths
 C4    clk margins from C3's losses     sign-off slack +0.569    0     +0.074  --            0     --                      ``correlation_c1.rst``
+K1    scan reorder end to end,         GDS, checks    +0.217    0     +0.064  --            0     108,077 placed          ``scan_k1.rst``
+      scan-enable tree filled to 8
+K2    scan-enable buffers sized by     GDS, checks    +0.354    0     +0.065  --            0     107,659 placed,         ``scan_k1.rst``
+      slew, kept from repair                                                                      1,578,770 um2
 R5    stores' own clock gate           GDS, checks    +0.114    0     +0.036  0 edges       0     316 hold cells          ``closure_r5.rst``
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
