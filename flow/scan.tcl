@@ -247,8 +247,8 @@ proc clinker::scan::enable_tree {} {
     foreach inst $cells { odb::dbInst_destroy $inst }
     foreach net $nets { odb::dbNet_destroy $net }
 
-    # The clock gates' test enables hang from the port itself, because the copies
-    # of a gate that the SRAM clock pins get after the tree join its net.
+    # The clock gates' test enables hang from the port itself, because the stores'
+    # gate moves to the clock port after the tree, away from any leaf of this tree.
     set gates [lmap iterm $sinks { expr {[[$iterm getInst] findITerm SCD] eq "NULL" ? $iterm : [continue]} }]
     set flops [lmap iterm $sinks { expr {[[$iterm getInst] findITerm SCD] ne "NULL" ? $iterm : [continue]} }]
     foreach iterm $gates { $iterm connect $root }
