@@ -309,7 +309,7 @@ proc clinker::cts::trim {lead window mode} {
         switch $mode {
             placement { detailed_placement; estimate_parasitics -placement }
             global_routing { estimate_parasitics -global_routing }
-            routed { extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing }
+            routed { extracted_parasitics }
         }
         foreach inst [$block getInsts] {
             if {[string match sram_clk_* [$inst getName]] && [string match sg13g2_dly* [[$inst getMaster] getName]]} { learn $inst }
@@ -380,6 +380,25 @@ proc clinker::cts::trim {lead window mode} {
     }
     if {$mode eq "global_routing"} { estimate_parasitics -global_routing }
     dont_touch set_dont_touch
+}
+
+# Extracted parasitics at the slow corner as sign-off takes them: the rules'
+# nominal capacitance scaled in the SPEF's unit (CLINKER_CAP_SCALE).
+proc clinker::cts::extracted_parasitics {} {
+    set spef [file join $::env(RESULTS_DIR) sram_lead.spef]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    set scale $::env(CLINKER_CAP_SCALE)
+    set fh [open $spef r]
+    set head [read $fh 4096]
+    set body [read $fh]
+    close $fh
+    if {![regsub -line {^\*C_UNIT 1 PF$} $head "*C_UNIT $scale PF" head]} { error "cts: no capacitance unit in $spef" }
+    set fh [open $spef w]
+    puts -nonewline $fh $head$body
+    close $fh
+    read_spef $spef
+    file delete $spef
 }
 
 # the SRAM clock cells and their nets kept from, or given back to, the repairs

@@ -55,7 +55,8 @@ TECH_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Stage margins in the environment of each stage's tools (read by the SDC).
-stage_env = CLINKER_STAGE=$(1) CLINKER_MARGIN_clk=$(MARGIN_$(1)_clk) CLINKER_MARGIN_fe_clk=$(MARGIN_$(1)_fe_clk)
+stage_env = CLINKER_STAGE=$(1) CLINKER_MARGIN_clk=$(MARGIN_$(1)_clk) CLINKER_MARGIN_fe_clk=$(MARGIN_$(1)_fe_clk) \
+            CLINKER_CAP_SCALE=$(CAP_SCALE_slow)
 
 # $(call stamp,NAME,FILES,SETTINGS): the hash of the files' content and the settings.
 define stamp
