@@ -48,7 +48,7 @@ own-checks: $(B)/final/clinker_tic.gds
 
 ci: model-test cases-check bench check-place-selftest check-place early layout-signoff own-checks
 
-handoff: final views
+handoff: $(B)/handoff/manifest.txt
 
 signoff: final views own-checks
 	$(SIGNOFF) --out $(B)/signoff/clinker_tic -j $(SIGNOFF_CPUS)

@@ -239,3 +239,68 @@ equiv-selftest: $(EQUIV_NETLIST)
 	$(call equiv_run,$(EQUIV)/selftest,$(EQUIV)/broken.v)
 	@if test "$$(cat $(EQUIV)/selftest/status)" = 1; then echo "selftest: the proof found the broken gate, as it must"; \
 	else echo "selftest: the proof did not find the broken gate"; exit 1; fi
+
+################################################################################
+# Liberty models against the flat block at each corner
+################################################################################
+MATCH := $(C)/liberty_match
+# Differences come from the tables alone: an output's load sits below the first
+# load index of its arc where the port wire is long, and the lookup extrapolates.
+MATCH_TOLERANCE ?= 0.005
+
+.PHONY: liberty-match liberty-match-selftest
+
+$(MATCH)/wrapper.v: $(B)/views/clinker_tic.v $(CHECKS)/liberty_match.py
+	@mkdir -p $(MATCH)
+	python3 $(CHECKS)/liberty_match.py wrapper $< $@
+
+# the flat block with the corner's SPEF, as the model was written
+$(MATCH)/%_flat.tsv $(MATCH)/%.sdc: $(B)/views/clinker_tic_%.lib $(B)/views/clinker_tic_%.spef \
+                                     $(CHECKS)/liberty_match.tcl $(ROOT)/flow/view_constraints.tcl $(SDC_FUNC)
+	@mkdir -p $(MATCH)
+	SIDE=flat IN_DB=$(B)/final/clinker_tic.odb LIBS="$(LIBS_$*)" SPEF=$(B)/views/clinker_tic_$*.spef SDC=$(SDC_FUNC) \
+	  CLINKER_FLOW=$(ROOT)/flow CONSTRAINTS=$(MATCH)/$*.sdc OUT=$(MATCH)/$*_flat.tsv.tmp \
+	  $(PNR_CMD) $(CHECKS)/liberty_match.tcl > $(MATCH)/$*_flat.log 2>&1 || { tail -5 $(MATCH)/$*_flat.log; exit 1; }
+	@mv $(MATCH)/$*_flat.tsv.tmp $(MATCH)/$*_flat.tsv
+
+# $(call match_model,LIBERTY,CORNER,OUT)
+match_model = SIDE=model LIBS=$(1) WRAPPER=$(MATCH)/wrapper.v CONSTRAINTS=$(MATCH)/$(2).sdc OUT=$(3).tmp \
+	  $(PNR_CMD) $(CHECKS)/liberty_match.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }; mv $(3).tmp $(3)
+
+$(MATCH)/%_model.tsv: $(B)/views/clinker_tic_%.lib $(MATCH)/%.sdc $(MATCH)/wrapper.v $(CHECKS)/liberty_match.tcl
+	$(call match_model,$<,$*,$@)
+
+# $(call match_compare,CORNER,MODEL TSV,REPORT)
+match_compare = python3 $(CHECKS)/liberty_match.py compare --corner $(1) --flat $(MATCH)/$(1)_flat.tsv --model $(2) \
+	  --tolerance $(MATCH_TOLERANCE) --out $(3)
+
+# every corner is compared before the verdict
+liberty-match: $(foreach c,$(VIEW_CORNERS),$(MATCH)/$(c)_flat.tsv $(MATCH)/$(c).sdc $(MATCH)/$(c)_model.tsv)
+	@status=0; for c in $(VIEW_CORNERS); do \
+	  $(call match_compare,$${c},$(MATCH)/$${c}_model.tsv,$(MATCH)/$${c}.rpt) || status=1; done; exit $$status
+
+# The check must fail a slow model whose late clock-to-output arc of
+# m_axis_tvalid is 50 ps longer, and name that arc.
+liberty-match-selftest: $(MATCH)/slow_flat.tsv $(MATCH)/slow.sdc $(MATCH)/slow_model.tsv $(MATCH)/wrapper.v
+	python3 $(CHECKS)/liberty_match.py shift $(B)/views/clinker_tic_slow.lib $(MATCH)/shifted_slow.lib \
+	  --pin m_axis_tvalid --group late --by 0.05
+	$(call match_model,$(MATCH)/shifted_slow.lib,slow,$(MATCH)/shifted_model.tsv)
+	-$(call match_compare,slow,$(MATCH)/slow_model.tsv,$(MATCH)/unshifted.rpt) > /dev/null
+	@if $(call match_compare,slow,$(MATCH)/shifted_model.tsv,$(MATCH)/shifted.rpt); then \
+	  echo "selftest: the check passed a shifted arc"; exit 1; \
+	elif grep "^FAIL m_axis_tvalid clk late" $(MATCH)/shifted.rpt && ! grep -q "^FAIL m_axis_tvalid" $(MATCH)/unshifted.rpt; then \
+	  echo "selftest: the check failed the shifted arc, as it must"; \
+	else echo "selftest: the check did not single out the shifted arc"; exit 1; fi
+
+# The abstract must refuse an opening that reaches 200 um west of the keep-out,
+# over placed logic.
+.PHONY: abstract-selftest
+abstract-selftest: $(B)/views/clinker_tic.lef
+	@mkdir -p $(MATCH)
+	@box=$$(sed -n 's/^open_keepout: .* open from \([0-9.]*\) \([0-9.]*\) to \([0-9.]*\) \([0-9.]*\),.*/\1 \2 \3 \4/p' $(B)/views/lef.log); \
+	  test -n "$$box" || { echo "selftest: no opening in $(B)/views/lef.log"; exit 1; }; set -- $$box; \
+	  if python3 $(ROOT)/flow/open_keepout.py $(B)/views/clinker_tic_bloated.lef $(MATCH)/wide.lef --gds $(B)/final/clinker_tic.gds \
+	       --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --layers $(KEEPOUT_LAYERS) \
+	       --open $$(echo "$$1 - 200" | bc) $$2 $$3 $$4 2> $(MATCH)/wide.log; then \
+	    echo "selftest: the abstract opened over logic"; exit 1; \
+	  else cat $(MATCH)/wide.log; echo "selftest: the abstract refused the wide opening, as it must"; fi

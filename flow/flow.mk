@@ -11,6 +11,7 @@
 #   make route       detailed route, fill cells              -> route/clinker_tic.odb, .def, .sdc
 #   make final       extraction, reports, GDS                -> final/clinker_tic.gds, .def, .v, .spef
 #   make views       LEF abstract, Liberty and SPEF a corner -> views/
+#   make handoff     the views in one folder with a manifest -> handoff/
 #   make pictures    PNGs of the placed and final layouts     -> place/, final/clinker_tic.png
 #   make check-place           the placed design against the floorplan and scan targets
 #   make check-place-selftest  the same check must fail a layout with one macro flipped
@@ -258,10 +259,9 @@ $(B)/final/clinker_tic.def $(B)/final/clinker_tic.odb: $(B)/final/clinker_tic.gd
 ################################################################################
 # hand-off views: abstract LEF, Liberty and SPEF per corner, netlist, SDC
 ################################################################################
-# The flow's extraction rules, scaled at the slow and fast corners, as sign-off
-# takes them. The kit's min and max rules read the clock tree 0.7 ns longer and
-# put 4 ns slews on ordinary nets, which no other step of the flow sees.
-RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Parasitics as sign-off takes them: the kit's OpenRCX rules, with the
+# capacitance times 1.12 at slow and 0.88 at fast.
+VIEW_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CAP_SCALE_slow := 1.12
 CAP_SCALE_fast := 0.88
 CAP_SCALE_typ  := 1.0
@@ -270,18 +270,58 @@ LIBS_fast := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 LIBS_typ  := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_CORNERS := slow fast typ
+VIEW_SCRIPTS := $(ROOT)/flow/views.tcl $(ROOT)/flow/view_constraints.tcl $(ROOT)/flow/scale_spef.py $(SDC_FUNC)
+KEEPOUT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+VIEWS := $(B)/views/clinker_tic.lef $(foreach c,$(VIEW_CORNERS),$(B)/views/clinker_tic_$(c).lib $(B)/views/clinker_tic_$(c).spef) \
+         $(B)/views/clinker_tic.v $(B)/views/clinker_tic.gds $(B)/views/clinker_tic_func.sdc $(B)/views/clinker_tic_shift.sdc
 
-views: $(B)/views/clinker_tic.lef
-$(B)/views/clinker_tic.lef: $(B)/final/clinker_tic.gds $(ROOT)/flow/views.tcl $(ROOT)/flow/scale_spef.py $(SDC_FUNC) $(SDC_SHIFT)
+views: $(VIEWS)
+
+# one session a corner: with several corners loaded, every view takes the slow
+# corner's clock-to-output
+$(B)/views/clinker_tic_%.lib $(B)/views/clinker_tic_%.spef: $(B)/final/clinker_tic.gds $(VIEW_SCRIPTS)
 	@mkdir -p $(B)/views
-	$(foreach c,slow fast typ,IN_DB=$(B)/final/clinker_tic.odb SDC=$(SDC_FUNC) CORNER=$(c) LIBS="$(LIBS_$(c))" \
-	  RCX=$(RCX_RULES) CAP_SCALE=$(CAP_SCALE_$(c)) CLINKER_FLOW=$(ROOT)/flow OUT=$(B)/views \
-	  LEF=$(if $(filter slow,$(c)),$@.tmp) \
-	  $(PNR_CMD) $(ROOT)/flow/views.tcl > $(B)/views/$(c).log 2>&1 || { tail -20 $(B)/views/$(c).log; exit 1; };)
-	cp $(B)/final/clinker_tic.v $(B)/views/clinker_tic.v
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(B)/views/
-	mv $@.tmp $@
-	@ls $(B)/views
+	IN_DB=$(B)/final/clinker_tic.odb SDC=$(SDC_FUNC) CORNER=$* LIBS="$(LIBS_$*)" RCX=$(VIEW_RCX_RULES) \
+	  CAP_SCALE=$(CAP_SCALE_$*) CLINKER_FLOW=$(ROOT)/flow OUT=$(B)/views \
+	  $(PNR_CMD) $(ROOT)/flow/views.tcl > $(B)/views/$*.log 2>&1 \
+	  || { tail -20 $(B)/views/$*.log; rm -f $(B)/views/clinker_tic_$*.lib $(B)/views/clinker_tic_$*.spef; exit 1; }
+
+$(B)/views/clinker_tic.lef: $(B)/final/clinker_tic.gds $(ROOT)/flow/abstract.tcl $(ROOT)/flow/open_keepout.py $(ROOT)/flow/floorplan.tcl
+	@mkdir -p $(B)/views
+	IN_DB=$(B)/final/clinker_tic.odb GDS=$(B)/final/clinker_tic.gds OUT=$@.tmp BLOATED=$(B)/views/clinker_tic_bloated.lef CLINKER_FLOW=$(ROOT)/flow \
+	  LAYER_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map OPEN_LAYERS="$(KEEPOUT_LAYERS)" \
+	  $(PNR_CMD) $(ROOT)/flow/abstract.tcl > $(B)/views/lef.log 2>&1 || { tail -20 $(B)/views/lef.log; exit 1; }
+	@grep "^open_keepout:" $(B)/views/lef.log
+	@mv $@.tmp $@
+
+$(B)/views/clinker_tic.v $(B)/views/clinker_tic.gds: $(B)/views/%: $(B)/final/% $(B)/final/clinker_tic.gds
+	@mkdir -p $(B)/views
+	cp $< $@
+
+$(B)/views/%.sdc: $(ROOT)/constraints/%.sdc
+	@mkdir -p $(B)/views
+	cp $< $@
+
+# the views in one folder with their sizes and checksums
+HANDOFF := $(B)/handoff
+CORNER_slow := 1.08V_125C
+CORNER_fast := 1.32V_-40C
+CORNER_typ  := 1.20V_25C
+HANDOFF_NOTES = clinker_tic.gds:layout clinker_tic.lef:abstract \
+                $(foreach c,$(VIEW_CORNERS),clinker_tic_$(c).lib:func_$(CORNER_$(c)) clinker_tic_$(c).spef:C_x$(CAP_SCALE_$(c))) \
+                clinker_tic.v:netlist clinker_tic_func.sdc:func clinker_tic_shift.sdc:shift
+
+$(HANDOFF)/manifest.txt: $(VIEWS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(VIEWS) $(HANDOFF)/
+	{ echo "# clinker_tic hand-off, commit $$(git -C $(ROOT) rev-parse --short HEAD)$$(git -C $(ROOT) diff --quiet HEAD -- . || echo ' with local changes')"; \
+	  for note in $(HANDOFF_NOTES); do file=$${note%%:*}; \
+	    printf '%-26s %-18s %12s  %s\n' $$file $${note#*:} $$(stat -c %s $(HANDOFF)/$$file) $$(sha256sum $(HANDOFF)/$$file | cut -c1-64); \
+	  done; } > $@.tmp
+	@test $$(grep -vc '^#' $@.tmp) -eq $$(ls $(HANDOFF) | grep -vc 'manifest') || { echo "handoff: the manifest and the folder disagree"; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
 
 ################################################################################
 # pictures of the placed and the final layout, drawn by OpenROAD
