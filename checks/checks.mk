@@ -244,8 +244,9 @@ equiv-selftest: $(EQUIV_NETLIST)
 # Liberty models against the flat block at each corner
 ################################################################################
 MATCH := $(C)/liberty_match
-# Differences come from the tables alone: an output's load sits below the first
-# load index of its arc where the port wire is long, and the lookup extrapolates.
+# The model's tables are read at the port's load. An output with a long port
+# wire has its load index start at that wire, so the lookup extrapolates there:
+# 4.8 ps at slow on scan_out[11], against 2 ps on the other ports.
 MATCH_TOLERANCE ?= 0.005
 
 .PHONY: liberty-match liberty-match-selftest

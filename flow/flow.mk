@@ -271,21 +271,35 @@ LIBS_fast := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 LIBS_typ  := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 VIEW_CORNERS := slow fast typ
-VIEW_SCRIPTS := $(ROOT)/flow/views.tcl $(ROOT)/flow/view_constraints.tcl $(ROOT)/flow/scale_spef.py $(SDC_FUNC)
+VIEW_SCRIPTS := $(ROOT)/flow/views.tcl $(ROOT)/flow/view_constraints.tcl $(SDC_FUNC)
 KEEPOUT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 VIEWS := $(B)/views/clinker_tic.lef $(foreach c,$(VIEW_CORNERS),$(B)/views/clinker_tic_$(c).lib $(B)/views/clinker_tic_$(c).spef) \
          $(B)/views/clinker_tic.v $(B)/views/clinker_tic.gds $(B)/views/clinker_tic_func.sdc $(B)/views/clinker_tic_shift.sdc
 
 views: $(VIEWS)
 
+# The place-and-route tool's own extraction of the S1 layout gave 2.5% more
+# capacitance than the sign-off's (median over nets, 8% at the 90th percentile),
+# so the views take OpenROAD's extraction, as the sign-off does.
+VIEW_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+$(B)/views/clinker_tic_nominal.spef: $(B)/final/clinker_tic.gds $(ROOT)/flow/extract.tcl
+	@mkdir -p $(B)/views
+	DEF_FILE=$(B)/final/clinker_tic.def LEF_FILES="$(VIEW_LEFS)" RCX=$(VIEW_RCX_RULES) OUT=$@.tmp \
+	  $(PIN) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(ROOT)/flow/extract.tcl > $(B)/views/extract.log 2>&1 \
+	  || { tail -20 $(B)/views/extract.log; exit 1; }
+	@mv $@.tmp $@
+
+$(B)/views/clinker_tic_%.spef: $(B)/views/clinker_tic_nominal.spef $(ROOT)/flow/scale_spef.py
+	python3 $(ROOT)/flow/scale_spef.py $< $@.tmp $(CAP_SCALE_$*)
+	@mv $@.tmp $@
+
 # one session a corner: with several corners loaded, every view takes the slow
 # corner's clock-to-output
-$(B)/views/clinker_tic_%.lib $(B)/views/clinker_tic_%.spef: $(B)/final/clinker_tic.gds $(VIEW_SCRIPTS)
-	@mkdir -p $(B)/views
-	IN_DB=$(B)/final/clinker_tic.odb SDC=$(SDC_FUNC) CORNER=$* LIBS="$(LIBS_$*)" RCX=$(VIEW_RCX_RULES) \
-	  CAP_SCALE=$(CAP_SCALE_$*) CLINKER_FLOW=$(ROOT)/flow OUT=$(B)/views \
-	  $(PNR_CMD) $(ROOT)/flow/views.tcl > $(B)/views/$*.log 2>&1 \
-	  || { tail -20 $(B)/views/$*.log; rm -f $(B)/views/clinker_tic_$*.lib $(B)/views/clinker_tic_$*.spef; exit 1; }
+$(B)/views/clinker_tic_%.lib: $(B)/views/clinker_tic_%.spef $(B)/final/clinker_tic.gds $(VIEW_SCRIPTS)
+	IN_DB=$(B)/final/clinker_tic.odb SDC=$(SDC_FUNC) CORNER=$* LIBS="$(LIBS_$*)" SPEF=$< CLINKER_FLOW=$(ROOT)/flow OUT=$@.tmp \
+	  $(PNR_CMD) $(ROOT)/flow/views.tcl > $(B)/views/$*.log 2>&1 || { tail -20 $(B)/views/$*.log; exit 1; }
+	@mv $@.tmp $@
 
 $(B)/views/clinker_tic.lef: $(B)/final/clinker_tic.gds $(ROOT)/flow/abstract.tcl $(ROOT)/flow/open_keepout.py $(ROOT)/flow/floorplan.tcl
 	@mkdir -p $(B)/views
