@@ -91,11 +91,12 @@ def compare(args):
             side = "flat" if key in flat else "model"
             failures.append("%s %s %s: timed only %s" % (port, clock, check, side))
             continue
-        difference = model[key][0] - flat[key][0]
+        # positive where the model is the more pessimistic
+        difference = flat[key][0] - model[key][0]
         group["rows"].append((abs(difference), difference, port, clock, check, flat[key][1], model[key][1]))
         if abs(difference) > args.tolerance:
-            failures.append("%s %s %s: flat %.4f, model %.4f ns, difference %+.4f ns"
-                            % (port, clock, check, flat[key][1], model[key][1], -difference))
+            failures.append("%s %s %s: flat %.4f, model %.4f ns, model pessimism %+.4f ns"
+                            % (port, clock, check, flat[key][1], model[key][1], difference))
 
     out = open(args.out, "w")
     out.write("Liberty match, corner %s: flat %s against model %s, tolerance %.4f ns\n\n"
@@ -109,7 +110,7 @@ def compare(args):
         if rows:
             _, difference, port, clock, check, flat_time, model_time = rows[0]
             out.write("%-16s %5d %8d %+8.4f %-10s  %s %s %s (flat %.4f, model %.4f)\n"
-                      % (name, len(group["ports"]), len(rows), -difference, "ns", port, clock, check, flat_time, model_time))
+                      % (name, len(group["ports"]), len(rows), difference, "ns", port, clock, check, flat_time, model_time))
         else:
             out.write("%-16s %5d %8d %8s\n" % (name, len(group["ports"]), 0, "-"))
     for name, reason in NOT_JUDGED.items():
@@ -122,16 +123,16 @@ def compare(args):
     untimed = sorted(u for u in flat_untimed & model_untimed if group_of(u[0]) not in NOT_JUDGED)
     if untimed:
         out.write("\nuntimed on both sides: %s\n" % ", ".join("%s %s" % u for u in untimed))
-    out.write("\nport\tclock\tcheck\tflat_ns\tmodel_ns\tdifference_ns\n")
+    out.write("\nport\tclock\tcheck\tflat_ns\tmodel_ns\tmodel_pessimism_ns\n")
     for key in sorted(k for k in set(flat) & set(model) if group_of(k[0]) not in NOT_JUDGED):
-        out.write("%s\t%s\t%s\t%.4f\t%.4f\t%+.4f\n" % (key + (flat[key][1], model[key][1], model[key][1] - flat[key][1])))
+        out.write("%s\t%s\t%s\t%.4f\t%.4f\t%+.4f\n" % (key + (flat[key][1], model[key][1], flat[key][0] - model[key][0])))
     out.write("\n")
-    for failure in failures:
-        out.write("FAIL %s\n" % failure)
     judged = [k for k in set(flat) & set(model) if group_of(k[0]) not in NOT_JUDGED]
     worst = max((abs(model[k][0] - flat[k][0]) for k in judged), default=None)
     if worst is None:
         failures.append("no port compared")
+    for failure in failures:
+        out.write("FAIL %s\n" % failure)
     verdict = "PASS" if not failures else "FAIL"
     summary = "%s liberty_match %s: %d checks, worst difference %s, %d over %.4f ns or one-sided" % (
         verdict, args.corner, len(judged), "%.4f ns" % worst if worst is not None else "none",

@@ -1,54 +1,181 @@
 Clinker-TIC integration notes
 =============================
 
-Clinker-TIC is delivered as one hard block, ``clinker_tic``, with its GDS, abstract LEF, Liberty timing views per corner, final netlist, SPEF per corner and the SDC of each mode.
-This document lists what the chip must provide around it.
-The ports and their behaviour are specified in the interface document.
+Clinker-TIC is delivered as one hard block, ``clinker_tic``, of 2437.92 x 1890.00 um on IHP SG13G2, with one engine and nine SRAM macros.
+It is placed in the chip as a macro, timed by its Liberty models, and joined to the chip's power grid on TopMetal1 and TopMetal2.
+A 300 x 300 um keep-out at the northeast corner of its core is left for the chip's process monitor.
+The ports and their behaviour are specified in the interface document, and this document gives what the chip must provide around the block.
+
+Figures come from the sign-off run S1 and from the views run V1, which was made on the same layout.
+Entries marked S2 are to be filled from the closure run S2, whose views replace those of V1.
 
 Clocks
 ------
 
-============ ========== ========= ==============================================================
-Clock        Period     Mode      Notes
-============ ========== ========= ==============================================================
+============ ========== ========= ====================================================================
+Clock        Period     Mode      Source
+============ ========== ========= ====================================================================
 ``clk``      7.8125 ns  func      core, 128 MHz
 ``fe_clk``   9.615 ns   func      front end, 8 times the 13 MHz reference, asynchronous to ``clk``
-both         40 ns      shift     scan shift at 25 MHz, ``scan_en`` = 1, ``test_mode`` = 1
-============ ========== ========= ==============================================================
+both         40 ns      shift     tester, 25 MHz, ``scan_en`` = 1, ``test_mode`` = 1
+============ ========== ========= ====================================================================
 
-The block contains no clock crossing other than its own synchronizers, so the chip may treat the two clocks as asynchronous.
+Each clock port drives its own tree inside the block, and the block holds no crossing other than its own synchronizers, so the chip may treat the two clocks as asynchronous.
 Both clocks must run while either reset is asserted.
+
+The insertion delay from a clock port to the block's clock pins is given by the models' clock-tree arcs.
+The latest pins are registers, and a chip that balances its own registers against the block's balances them against that figure.
+The sign-off measured 2.74 ns of clock latency and 0.131 ns of skew at the block's registers in S1.
+
+================================================== ================== ================== ==================
+Figure                                             slow               typical            fast
+================================================== ================== ================== ==================
+``clk`` insertion delay, earliest to latest pin     1.70 to 2.76 ns    1.09 to 1.77 ns    0.75 to 1.21 ns
+``fe_clk`` insertion delay, earliest to latest pin  0.58 to 1.53 ns    0.38 to 0.95 ns    0.26 to 0.63 ns
+model's minimum period, ``clk`` and ``fe_clk``     7.799, 6.554 ns    4.875, 4.117 ns    3.206, 2.711 ns
+================================================== ================== ================== ==================
+
+The earliest pins are the SRAM clock pins, which lead the registers of their clock.
+Each SRAM clock pin is taken off the tree 0.9 to 1.0 ns ahead of the mean register arrival of its clock at slow, so that the SRAMs' clock to output fits the period.
+In S1 the twelve pins led by 0.935 to 1.014 ns, one of them over the bar (``u_outbuf``), and the figures of S2 are to be filled from that run.
+The lead lies inside the block and needs nothing from the chip, but it is the reason the insertion delay has a wide spread.
+
+The models' clock-tree arcs count only where the chip's clock is propagated.
+On an ideal clock they move the block's clock edge early by the insertion delay, and its port timing is then wrong by that much.
 
 Resets
 ------
 
-``rst_n`` and ``fe_rst_n`` are asynchronous, active low, and must each be held low for at least 160 ns with both clocks running.
+============ ========== ============================================== ==========================================
+Reset        Active     Minimum assertion                              Timing inside the block at slow (V1)
+============ ========== ============================================== ==========================================
+``rst_n``    low        160 ns with both clocks running                1.091 ns to its synchronizers, setup in
+``fe_rst_n`` low        160 ns with both clocks running                0.532 ns to its synchronizers, setup in
+============ ========== ============================================== ==========================================
+
+Both resets are asynchronous and may be released at any time relative to either clock.
 At power-up both must be asserted, because the front-end flip-flops are cleared only through the synchronized reset levels.
-The stream source on ``s_axis`` must be reset with ``fe_rst_n``: it must abandon the packet it was sending and start again with a header.
+The stream source on ``s_axis`` must be reset with ``fe_rst_n``, abandon the packet it was sending and start again with a header.
+
+The block bounds each reset's wire to its synchronizers within one core period with ``set_max_delay 7.8 -ignore_clock_latency`` and checks no hold on it.
+A Liberty arc cannot carry such a bound, and the models give the resets setup arcs against ``clk`` and ``fe_clk`` instead.
+The chip must time its reset nets as asynchronous in the same way (a bound on the delay from its reset driver to the block's pin and no hold check), not by those arcs.
 
 Port timing
 -----------
 
-============ ================================= =====================================================
-Ports        Budget outside the block          Reference
-============ ================================= =====================================================
-``s_axis_*`` 45% of the ``fe_clk`` period       input and output delay, from the mean clock arrival at the block's registers
-``m_axis_*`` 40% of the ``clk`` period          input and output delay, from the mean clock arrival at the block's registers
-``scan_*``   40% of 40 ns                      shift mode
-============ ================================= =====================================================
+The block's port budgets count from the mean clock arrival at the block's registers.
+The chip's logic on the other side of a port must fit in the outside share below, with the driver and load that the block's constraints assume.
 
-The block's port registers are driven from the block's own clock tree.
-The chip must deliver ``clk`` and ``fe_clk`` to the block's clock pins with the latency that its timing views assume.
-``m_axis_tready`` has no input register; it reaches the output register's load enable through a short path.
+========================== ========== =============== ================== ==============================
+Ports                      Clock      Outside share   Driver assumed     Load assumed
+========================== ========== =============== ================== ==============================
+``s_axis`` inputs          ``fe_clk`` 45% (4.327 ns)  ``sg13g2_buf_4``
+``s_axis_tready``          ``fe_clk`` 45% (4.327 ns)                     20 fF
+``m_axis_tready``          ``clk``    40% (3.125 ns)  ``sg13g2_buf_4``
+``m_axis`` outputs         ``clk``    40% (3.125 ns)                     10 fF
+``scan_in``, ``scan_out``  own chain  40%             ``sg13g2_buf_4``   10 fF in func, 20 fF in shift
+========================== ========== =============== ================== ==============================
+
+The ``s_axis`` inputs are ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast``, and the ``m_axis`` outputs ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast``.
+
+The models give each port's timing at the block's pins against the clock edge at its clock pin, insertion delay included, so the chip times the ports with its own clock arrival at the block's clock pins.
+A negative setup time means that data may arrive after the edge at the block's clock pin.
+
+=========================================== ================== ================== ==================
+Figure at the pins (V1, worst of the group)  slow               typical            fast
+=========================================== ================== ================== ==================
+``s_axis`` inputs, setup, hold              -0.639, 1.049 ns   -0.394, 0.661 ns   -0.265, 0.435 ns
+``s_axis_tready``, clock to output          2.100 to 2.382 ns  1.294 to 1.472 ns  0.841 to 0.963 ns
+``m_axis_tready``, setup, hold              0.255, 2.066 ns    0.111, 1.329 ns    0.026, 0.921 ns
+``m_axis`` outputs, clock to output          3.002 to 3.501 ns  1.898 to 2.220 ns  1.282 to 1.503 ns
+=========================================== ================== ================== ==================
+
+``m_axis_tready`` is the one input without a register at its pin: it reaches the output and skid registers' load enables directly, which is why its hold time is long.
+
+The models' delay arcs are nominal and their setup and hold arcs carry the block's 5% derates.
+The chip's own 5% cell derates therefore apply to the block's instance like any cell, and no check derate may be applied to it.
+The models carry no clock uncertainty, and the chip adds its own.
+Each model matches the flat block within 5 ps at every port (V1: 4.8 ps at slow, 1.4 ps at fast, 1.7 ps at typical), as ``make liberty-match`` measures.
+
+Power
+-----
+
+The block has two supply pins, ``VDD`` and ``VSS``, each on TopMetal1 and TopMetal2.
+
+=================== ========================================================================
+Layer               Grid
+=================== ========================================================================
+TopMetal2           horizontal straps, 2.2 um wide, 75.6 um pitch, and a 5 um ring round the core
+TopMetal1           vertical straps, 2.2 um wide, 75.6 um pitch, and the same ring
+Metal5              straps over the SRAMs, crossing their Metal4 supply pins
+Metal1              the cells' rails
+=================== ========================================================================
+
+The chip joins the block at its TopMetal2 straps and ring, from above.
+The block is held to a static IR drop of 3% on each rail from its pins, and dropped 0.13% in S1 with its TopMetal2 pins as the sources, at a power of 108 mW on the testbench's workload.
+In a hierarchy the drops add, so the block claims 3% of the chip's budget for each rail, of which it uses 0.13%, and the chip's grid must deliver the supply to the block's pins within the rest.
+
+Keep-out
+--------
+
+The keep-out runs from (2117.76, 1567.32) to (2417.76, 1867.32) um in the block's coordinates, at the northeast corner of its core.
+It holds no cell, no macro and no Metal1 to Metal5 shape of the block.
+The block's TopMetal1 and TopMetal2 grid and its ring cross it.
+
+The abstract leaves Metal1 to Metal5 open from the keep-out's southwest corner to the die's northeast corner, through the 22.68 um margin north of the core and the 20.16 um margin east of it.
+Its OVERLAP layer gives the block an L-shaped outline with that corner cut out, so the chip may place the process monitor there.
+The monitor is placed and routed by the chip, on Metal1 to Metal5 only, and its wiring enters from the north or the east edge of the block, under the ring.
+TopMetal1 and TopMetal2 stay the block's, and the chip must not route on them over the keep-out.
+The monitor may take its supply from the block's TopMetal1 straps above it, which are pins of ``VDD`` and ``VSS``, through TopVia1 stacks of the chip's own, or from the chip's grid.
+The block's IR figure does not include the monitor's current.
+The n-well and p-implant of the block's fill cells reach 0.24 um into the keep-out along its west edge, and the monitor's layout must keep the kit's well spacing to them.
 
 Test
 ----
 
-``test_mode`` is static: 0 in functional operation, 1 in scan test, where it passes the raw core reset to the flip-flops and opens the clock gates under ``scan_en``.
-The 16 scan chains each stay in one clock domain (chain 15 on ``fe_clk``, the others on ``clk``) and hold at most 1,500 flip-flops.
+``test_mode`` is static: 0 in functional operation and 1 in scan test, where it passes the raw ``rst_n`` to the core flip-flops and opens the clock gates under ``scan_en``.
+The flip-flops form 16 scan chains, each within one clock domain, and none inverts (S1).
+
+============ ========== ============== ============================
+Chains       Clock      Length         Ports
+============ ========== ============== ============================
+0 to 14      ``clk``    S2             ``scan_in[k]``, ``scan_out[k]``
+15           ``fe_clk`` S2             ``scan_in[15]``, ``scan_out[15]``
+============ ========== ============== ============================
+
+No chain holds more than 1,500 flip-flops.
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets inactive, and runs both clocks at 40 ns.
+Each ``scan_in[k]`` is taken at the rising edge of its chain's clock, and ``scan_out[k]`` gives the chain's last flip-flop through a buffer, so that a pattern appears at the output after as many edges as the chain is long.
+The shift mode's constraints time the shift alone; capture with ``scan_en`` at 0 has no timing mode of its own.
 
 Number of engines
 -----------------
 
-The block is built with one engine (``ENGINES`` = 1), which finishes a CS-3 block with three passes in 7,678 cycles, or about 16,700 blocks a second, enough for about 330 timeslots.
-A site of 576 timeslots needs two engines, either as two instances of the block or as a build with ``ENGINES`` = 2, which gave about 178,000 cells at its first synthesis against 97,566 for one engine.
+The block is built with one engine (``ENGINES`` = 1), which finishes a CS-3 block with three passes in 7,678 cycles (R3), or about 16,700 blocks a second, enough for about 330 timeslots.
+A site of 576 timeslots needs two engines, either as two instances of the block or as a build with ``ENGINES`` = 2, which synthesized to 190,585 cells (R0) against 97,566 for one engine (R1).
+
+Views
+-----
+
+``make handoff`` builds every view from a clean checkout and gathers them in ``build/handoff`` with a manifest of their sizes and checksums.
+
+=============================== ================================================== =============== =====
+File                            View                                               Make target     Run
+=============================== ================================================== =============== =====
+``clinker_tic.gds``             layout, SRAMs included                             ``final``       V1
+``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       V1
+``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       V1
+``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       V1
+``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       V1
+``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       V1
+``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       V1
+``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       V1
+``clinker_tic.v``               final netlist                                      ``final``       V1
+``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       V1
+``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       V1
+=============================== ================================================== =============== =====
+
+The abstract gives the pins with their layers and the obstructions layer by layer.
+Each Liberty model is written in a session of its own, with that corner alone loaded, from the functional constraints without their driving cells.
+The parasitics are extracted as the sign-off extracts them, so that the typical file is the sign-off's own.

@@ -3,9 +3,10 @@ Clinker-TIC plan
 
 Clinker-TIC is a turbo interference canceller for the GSM/EDGE uplink of a base-station baseband chip, built as one flat block on IHP SG13G2.
 Four-burst blocks of two-branch GMSK samples (GPRS CS-1 to CS-3 and control channels) arrive on a 32-bit AXI4-Stream on the 104 MHz front-end clock.
-Each block is equalized, deinterleaved and decoded up to three times by one of two identical engines on the 128 MHz core clock, with the desired signal regenerated and the combiner re-estimated between passes.
+Each block is equalized, deinterleaved and decoded up to three times by the block's one engine on the 128 MHz core clock, with the desired signal regenerated and the combiner re-estimated between passes.
 The decoded LLRs leave on a 32-bit AXI4-Stream.
-The ports, packets and resets are specified in the interface document; this plan gives the signal processing, the architecture, the schedule, the budgets, the floorplan and the clocking.
+The RTL can also be built with a second engine, as the section "Architecture" describes.
+The ports, packets and resets are specified in the interface document.
 
 Signal processing
 -----------------
@@ -179,8 +180,9 @@ Architecture
 The design is one flat level, ``clinker_tic``.
 The parameter ``ENGINES`` (1 or 2) sets the number of engines, ``u_engine0`` and ``u_engine1``.
 The block is built with one engine, the default.
-The first synthesis gave 177,580 cells with two engines and 97,566 with one, against a plan of about 105,000 placed cells, because each engine came out near 88,700 cells against the 46,000 estimated; the combiner's eight 16 x 16 multipliers for one sample time a cycle, the least-squares unit and the regenerator with its channel correction take most of it.
-One engine serves about 330 timeslots, so a 576-timeslot site needs two blocks or a build with two engines.
+Synthesis gave 190,585 cells with two engines (run R0) and 97,566 with one (run R1), against a plan of about 105,000 placed cells, because each engine came out near 88,700 cells against the 46,000 estimated.
+The combiner's eight 16 x 16 multipliers for one sample time a cycle, the least-squares unit and the regenerator with its channel correction take most of an engine.
+One engine serves about 330 timeslots (7,678 cycles a block in run R3), so a 576-timeslot site needs two blocks or a build with two engines.
 
 ============== ========= ==================================================================
 Unit           Clock     Function

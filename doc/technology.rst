@@ -1,0 +1,180 @@
+Clinker-TIC technology set-up
+=============================
+
+Clinker-TIC is laid out with the IHP SG13G2 standard cells and SRAM macros and the ORFS ``ihp-sg13g2`` platform.
+Nothing of the kit is copied or edited.
+The build reads the installed kit and writes the set-up that the flow needs into ``build/tech/`` with ``make tech``, which runs ``flow/techsetup.py``.
+The set-up is written again whenever the kit's files or the generator change.
+
+Inputs
+------
+
+=================================================== ============================================================
+Read from the kit or the platform                   Used for
+=================================================== ============================================================
+standard-cell Liberty, slow corner                  cell functions, areas, flip-flops, scan and clock-gate cells
+standard-cell LEF                                   cell classes (core, spacer, antenna, well tap) and sizes
+SRAM LEFs of the four macros                        macro sizes for the floorplan
+platform ``config.mk``                              the platform's own don't-use list
+kit's OpenRCX rules (``IHP_rcx_patterns.rules``)    resistance and capacitance of each routing layer
+=================================================== ============================================================
+
+Generated files
+---------------
+
+====================== ===================================================== ================================
+File                   Contents                                              Read by
+====================== ===================================================== ================================
+``dont_use.txt``       cells that no step may choose                         place and route (``DONT_USE_CELLS``)
+``dont_use_synth.txt`` the same, with the cells that only later steps insert synthesis
+``cts_buffers.txt``    clock-tree buffers, root buffer first                 clock tree
+``hold_cells.txt``     delay cells, smallest first                           hold repair, SRAM clock lead
+``scan_map.txt``       each flip-flop and its scan twin                      scan swap after the floorplan
+``tracks.tcl``         routing tracks                                        floorplan (``MAKE_TRACKS``)
+``layer_rc.tcl``       per-layer resistance and capacitance                  placement and global-route estimates, placement timing, checks
+``margins.mk``         extra setup uncertainty of each stage                 every stage's SDC reading
+``macros.txt``         macro names and sizes                                 floorplan
+``tech.mk``            all of the above as make variables, with fill, tie,   flow configuration
+                       antenna and tap cells
+====================== ===================================================== ================================
+
+Cells
+-----
+
+Cells that no step may choose
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's list is kept, less the scan clock gate, and three classes of cells are added from the Liberty.
+
+===================================== ==============================================================================
+Cell                                  Reason
+===================================== ==============================================================================
+``sg13g2_lgcp_1``                     clock gate without a test enable; every gate must open under ``scan_en`` in shift
+``sg13g2_ebufn_2``, ``_4``, ``_8``    three-state drivers; the block has no three-state net
+``sg13g2_einvn_2``, ``_4``, ``_8``    three-state inverters, for the same reason
+``sg13g2_sighold``                    bus holder with no logic function
+``sg13g2_dfrbp_2``                    on the platform's list, which gives no reason; the bar is kept
+===================================== ==============================================================================
+
+The platform also bars ``sg13g2_slgcp_1``.
+The set-up frees it, because ``tic_clock_gate`` instantiates it and its ``SCE`` input takes ``scan_en``.
+
+Cells that only later steps insert
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis is also kept from these, so that each enters the netlist at the step that owns it.
+
+============================================================= ============================================================
+Cells                                                         Inserted by
+============================================================= ============================================================
+``sg13g2_sdfrbp_1``, ``_2``, ``sg13g2_sdfrbpq_1``, ``_2``,    the scan swap after the floorplan, from ``scan_map.txt``
+``sg13g2_sdfbbp_1``
+``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``                hold repair and the SRAM clock lead
+``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``                     filling after detailed routing
+``sg13g2_decap_4``, ``_8``                                    nothing: decap cells break rule M1.b, so none is placed
+``sg13g2_antennanp``                                          antenna repair after global routing
+============================================================= ============================================================
+
+Clock tree, hold and physical cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ========================================================== ==============================================================
+List             Cells                                                      Reason
+================ ========================================================== ==============================================================
+clock tree       ``sg13g2_buf_16`` (root), ``_8``, ``_4``, ``_2``           plain buffers of drive 2 and up, largest first, within the Liberty's fanout limit of 8 on every clock net
+hold repair      ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``             the kit's delay cells, smallest first
+scan twins       ``sg13g2_dfrbp_1``, ``_2`` and ``sg13g2_dfrbpq_1``, ``_2``  same pins plus ``SCD`` and ``SCE`` and the same drive, so the swap keeps each flip-flop's strength
+                 to their ``sg13g2_s`` twins
+fill             ``sg13g2_fill_8``, ``_4``, ``_2``, ``_1``                  spacer cells without decap
+tie              ``sg13g2_tiehi`` (``L_HI``), ``sg13g2_tielo`` (``L_LO``)   the only cells with a constant function
+antenna          ``sg13g2_antennanp``                                       the kit's one antenna cell
+well taps        none                                                       the kit has no well-tap class
+================ ========================================================== ==============================================================
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5.
+Metal1 carries the cells' pins and rails, and TopMetal1 and TopMetal2 carry only the power grid.
+The tracks are laid on the cells' own grid, the 0.48 um site in x and a ninth of the 3.78 um row in y, so that every cell pin lies on a track.
+
+============ ========== ============== ============== =================================
+Layer        Direction  x pitch (um)   y pitch (um)   Use
+============ ========== ============== ============== =================================
+Metal1       x          0.48           0.42           cell pins, rails
+Metal2       y          0.48           0.42           signals
+Metal3       x          0.48           0.42           signals, west and east pins
+Metal4       y          0.48           0.42           signals, SRAM supply pins
+Metal5       x          0.48           0.42           signals, straps over the SRAMs
+TopMetal1    y          3.28           3.28           power straps and ring
+TopMetal2    x          4.0            4.0            power straps and ring
+============ ========== ============== ============== =================================
+
+Per-layer resistance and capacitance
+------------------------------------
+
+Placement, global routing and the placement timing estimate wires with one resistance and capacitance per layer.
+The set-up derives a first table from the kit's OpenRCX rules and corrects it with factors fitted to the extraction of this block.
+The resistance is that of a minimum-width wire.
+The capacitance is that of a minimum-width wire between the layers below and above it, at the spacing that the tracks leave, with a neighbour on each side half of the time.
+Vias take the technology LEF's resistance per cut.
+
+The fit is made by ``make correlation`` on a routed layout.
+It extracts every net with the rules and the capacitance scaling of the sign-off's slow corner, fits each layer's resistance and capacitance to the nets' routed length on that layer by least squares, and writes the fitted table beside its report.
+A layer is judged when it carries at least 1% of the wire, and passes when its fit lies within 10% of the table.
+
+The first table missed on every signal layer in run S1, where extraction gave 1.11 to 1.22 times the table's capacitance on Metal2 to Metal5.
+The fitted table and its figures come from the closure run S2, and the entries marked S2 below are to be filled from that run's correlation report.
+
+========= ============================ ============================ ============== ============== ==========
+Layer     R (kohm/um), fitted          C (pF/um), fitted            R residual     C residual     Judged
+========= ============================ ============================ ============== ============== ==========
+Metal1    S2                           S2                           S2             S2             S2
+Metal2    S2                           S2                           S2             S2             S2
+Metal3    S2                           S2                           S2             S2             S2
+Metal4    S2                           S2                           S2             S2             S2
+Metal5    S2                           S2                           S2             S2             S2
+========= ============================ ============================ ============== ============== ==========
+
+The table is judged together with the placement slack of the worst 1,000 endpoints, each of which must lie within 5% of its clock's period (0.391 ns on ``clk``, 0.481 ns on ``fe_clk``) of the slack after routing and extraction.
+
+======================================== ===================== =====================
+Figure                                   S1                    S2
+======================================== ===================== =====================
+endpoints within the window              267 of 1,000          S2
+mean offset, placement against route     +0.483 ns             S2
+largest offset, in windows               2.41                  S2
+======================================== ===================== =====================
+
+Stage margins
+-------------
+
+Each stage before routing times the design with an extra setup uncertainty on top of the sign-off's (0.235 ns on ``clk``, 0.29 ns on ``fe_clk``).
+A stage's margin must cover the slack that its worst 1,000 endpoints lose by the time the layout is routed and extracted, so that a stage that meets its target leaves a routed layout that meets the sign-off.
+The margins step down to zero at routing, where the sign-off's uncertainty alone applies.
+The loss is measured by the correlation run with the margins taken out of both slacks.
+The margins and losses of the closure run S2 are to be filled from its correlation report.
+
+=========== ============ ============ ========================================= =======
+Stage       clk margin   fe_clk       Loss of the worst 1,000 endpoints          Run
+                         margin       (median, 90th percentile, largest)
+=========== ============ ============ ========================================= =======
+synthesis   S2           S2           S2                                        S2
+placement   S2           S2           S2                                        S2
+clock tree  S2           S2           S2                                        S2
+routing     0            0            none: sign-off uncertainty only            S2
+=========== ============ ============ ========================================= =======
+
+In S1 the placement margin of 0.25 ns and the clock-tree margin of 0.10 ns on ``clk`` covered neither stage's median loss (0.469 ns and 0.196 ns).
+
+Another block
+-------------
+
+Another block on this kit regenerates the set-up with ``make tech``, which needs nothing but the installed kit and the platform.
+The cell lists, scan twins and tracks carry over unchanged.
+Four things belong to the block and must be set or measured again:
+
+- the macro list of the generator, for the block's own SRAMs;
+- the scan clock gate, which is freed only because this block's RTL instantiates it;
+- the per-layer fit, which depends on the block's wiring: the block is taken to a routed layout on the first table, ``make correlation`` is run, and the fitted factors that it writes are committed beside the generator;
+- the stage margins, set from the losses that the same correlation run measures, and judged again on a second routed layout.

@@ -1,0 +1,84 @@
+Hand-off views V1
+=================
+
+Run V1 wrote the hand-off views of the layout that commit 3213bad builds, with the view scripts and the Liberty match check of commit 6b8f27d, on one thread (``make views liberty-match liberty-match-selftest abstract-selftest handoff``).
+The layout is that of S1: its OpenRCX extraction is the same file as the sign-off's typical-corner parasitics of S1, apart from the date line.
+
+Parasitics.
+The views first took the place-and-route tool's own extraction, with the sign-off's rules and scaling.
+On this layout it gave 2.5% more capacitance than the sign-off's OpenRCX extraction (median ratio over the nets above 5 fF, 1.079 at the 90th percentile).
+The block then timed at -0.04 ns of setup slack at slow in the views' session, and the slow model's ``clk`` pin carried a minimum period of 7.850 ns, over the 7.8125 ns period.
+The views now take OpenROAD's extraction with the sign-off's rules and scale its capacitance by 1.12 at slow and 0.88 at fast, as the sign-off does.
+The typical SPEF is then the sign-off's own, and the slow model's minimum period is 7.799 ns.
+
+Derates.
+The models' delay arcs are nominal, while their setup and hold arcs carry the block's 5% derates.
+Timed without derates on the first extraction, the wrapper gave outputs 0.16 ns early at slow (``m_axis_tvalid`` late arrival 3.274 ns against 3.436 ns flat) and inputs unchanged.
+The check therefore gives the wrapper the block's own derates, as the chip's constraints will.
+A model's clock-tree arcs count only on a propagated clock: on an ideal clock the wrapper moved the ``clk`` edge 2.77 ns early at the block's pin.
+
+Tool traps.
+With the SDC's driving cells kept, and with the fast model written from a session with both slow and fast loaded (``-corner fast``), the models matched as closely as the views as written.
+Without the corner named, such a session refuses to write a model.
+The views still leave the driving cells out and load one corner a session.
+
+Keep-out.
+``write_abstract_lef -bloat_occupied_layers`` obstructs every occupied layer over the whole die, the keep-out included:
+
+::
+
+    LAYER Metal1 ;
+     RECT  0 0 2437.92 1890 ;
+    ...
+    LAYER TopMetal2 ;
+     RECT  0 0 2437.92 1890 ;
+
+The abstract now opens Metal1 to Metal5 from the keep-out's southwest corner (2117.76, 1567.32) to the die's northeast corner, and gives the block an L-shaped outline on the OVERLAP layer:
+
+::
+
+    LAYER Metal1 ;
+     RECT  0.000 0.000 2437.920 1567.320 ;
+     RECT  0.000 1567.320 2117.760 1890.000 ;
+    ...
+    LAYER TopMetal1 ;
+     RECT  0 0 2437.92 1890 ;
+
+Before it writes the abstract, the script reads the GDS and stops if any Metal1 to Metal5 or Via1 to Via4 shape lies in the opening.
+None did: the opening holds only the TopMetal1 and TopMetal2 grid and ring, their TopVia2 cuts, and the n-well and p-implant of the fill cells along the keep-out's west edge, which reach 0.24 um into it.
+``abstract-selftest`` moved the opening's west edge 200 um further west and saw the script refuse it (``the GDS has shapes in the opening: Metal1 17346, Metal2 480, ...``).
+
+Liberty match.
+Every port was timed flat, with the corner's SPEF, and through the model in a wrapper, with port delays of 0 at the clock pins and no uncertainty.
+The worst difference of each group, as the model's pessimism (the flat slack less the model's slack):
+
+============= ======= ======= ======= ====================================================
+Ports         slow    fast    typ     Check
+============= ======= ======= ======= ====================================================
+s_axis inputs +0.1 ps +0.1 ps -0.1 ps setup and hold on ``fe_clk``
+s_axis_tready +0.7 ps +0.4 ps +0.3 ps clock to output on ``fe_clk``
+m_axis_tready 0.0 ps  0.0 ps  0.0 ps  setup and hold on ``clk``
+m_axis        +1.9 ps +0.9 ps +1.7 ps clock to output on ``clk``
+scan_in       +0.1 ps -0.1 ps -0.1 ps setup and hold on ``clk``, chain 15 on ``fe_clk``
+scan_out      +4.8 ps +1.4 ps +1.7 ps clock to output on ``clk``, chain 15 on ``fe_clk``
+============= ======= ======= ======= ====================================================
+
+============================================= ============================ ============================
+Figure                                        own extraction               OpenRCX (as written)
+============================================= ============================ ============================
+worst difference at slow, fast, typical       5.6, 1.4, 1.7 ps             4.8, 1.4, 1.7 ps
+verdict at slow                               FAIL (``scan_out[12]`` late)  PASS
+minimum period of ``clk``, ``fe_clk`` at slow 7.850 ns, 6.597 ns           7.799 ns, 6.554 ns
+============================================= ============================ ============================
+
+The largest differences are on scan outputs whose buffers drive long port wires (0.033 pF on ``scan_out[11]``, 0.089 pF on ``scan_out[12]``).
+The model's load axis for such an arc starts at the wire's own capacitance, so the lookup at the port's 10 fF extrapolates.
+The tolerance is 5 ps, and slow passes with 0.2 ps to spare.
+``liberty-match-selftest`` raised the late clock-to-output arc of ``m_axis_tvalid`` in the slow model by 50 ps, and the check failed on that arc alone (``FAIL m_axis_tvalid clk late: flat 3.4213, model 3.4752 ns``).
+
+Not judged or not done.
+The reset pins are listed, not judged, because the block bounds them by ``set_max_delay -ignore_clock_latency``, which no Liberty arc carries: flat, the wire to the synchronizers takes 1.091 ns from ``rst_n`` and 0.532 ns from ``fe_rst_n`` at slow.
+``scan_en`` and ``test_mode`` are held by case analysis in the functional mode and have no arcs.
+No model was written for the shift mode.
+The abstract was not read into a chip's floorplan, so the L-shaped outline has not been seen placed or routed around.
+The slow and fast SPEF files scale the values where the sign-off's scale the unit, and were not compared with them file for file.
