@@ -1,13 +1,9 @@
 #!/usr/bin/env python3
-"""Liberty match: the block's port timing flat against its Liberty model.
+"""The block's port timing, flat against its Liberty model.
 
     liberty_match.py wrapper NETLIST OUT.v
     liberty_match.py compare --flat FLAT.tsv --model MODEL.tsv --corner NAME [--tolerance NS] --out REPORT
     liberty_match.py shift IN.lib OUT.lib --pin PIN --group late|early --by NS
-
-The wrapper instantiates the Liberty cell clinker_tic as u_block with the
-netlist's ports. The comparison fails on a difference over the tolerance, on a
-port timed on one side only, and on any line it cannot read.
 """
 import argparse
 import re

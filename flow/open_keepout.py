@@ -1,13 +1,7 @@
 #!/usr/bin/env python3
-"""Opens the keep-out in a bloated LEF abstract.
+"""Opens the keep-out of a bloated LEF abstract on the named layers.
 
     open_keepout.py IN.lef OUT.lef --gds GDS --layer-map MAP --layers L... --open X0 Y0 X1 Y1
-
-The opening runs from the keep-out's southwest corner to the die's northeast
-corner. On each listed layer the obstruction becomes the die less the opening,
-and an OVERLAP obstruction gives the block's L-shaped outline. The GDS must hold
-no shape of those layers (or of the cuts between them) in the opening, else
-nothing is written.
 """
 import argparse
 import re

@@ -1,9 +1,7 @@
-# The functional SDC as the hand-off views read it. Sourced by flow/views.tcl and
-# by the Liberty match check, so that both time the block under one set of
-# constraints.
+# the functional SDC as the views read it, shared with the Liberty match check
 
-# The driving cells name the slow library and would count into every arc, the
-# clock ports' included: the views are written without them.
+# The driving cells name the slow library, and some timers count the clock
+# port's driver into every arc of a model: the views are written without them.
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
