@@ -76,6 +76,30 @@ The model's load axis for such an arc starts at the wire's own capacitance, so t
 The tolerance is 5 ps, and slow passes with 0.2 ps to spare.
 ``liberty-match-selftest`` raised the late clock-to-output arc of ``m_axis_tvalid`` in the slow model by 50 ps, and the check failed on that arc alone (``FAIL m_axis_tvalid clk late: flat 3.4213, model 3.4752 ns``).
 
+Figures of the models.
+The models' clock-tree arcs and minimum periods, at a clock slew of 0:
+
+=============================================== ================== ================== ==================
+Figure                                          slow               typical            fast
+=============================================== ================== ================== ==================
+``clk`` clock-tree arc, earliest and latest     1.698, 2.764 ns    1.091, 1.775 ns    0.754, 1.209 ns
+``fe_clk`` clock-tree arc, earliest and latest  0.584, 1.525 ns    0.382, 0.951 ns    0.261, 0.630 ns
+minimum period, ``clk`` and ``fe_clk``          7.799, 6.554 ns    4.875, 4.117 ns    3.206, 2.711 ns
+=============================================== ================== ================== ==================
+
+The flat side of the check gives the ports' timing at the pins, against the clock edge at the clock pin (worst of each group):
+
+============================================= ================== ================== ==================
+Figure                                        slow               typical            fast
+============================================= ================== ================== ==================
+``s_axis`` inputs, setup and hold             -0.639, 1.049 ns   -0.394, 0.661 ns   -0.265, 0.435 ns
+``s_axis_tready``, clock to output            2.100 to 2.382 ns  1.294 to 1.472 ns  0.841 to 0.963 ns
+``m_axis_tready``, setup and hold             0.255, 2.066 ns    0.111, 1.329 ns    0.026, 0.921 ns
+``m_axis`` outputs, clock to output           3.002 to 3.501 ns  1.898 to 2.220 ns  1.282 to 1.503 ns
+============================================= ================== ================== ==================
+
+The flow's own report of the SRAM clock lead on this layout (``final/sram_lead.txt``, latest rising arrivals at slow) places the SRAM clock pins of ``clk`` at 1.828 to 1.895 ns, against 2.799 and 2.816 ns for the registers, and the landing stores' ``fe_clk`` pins at 0.677 and 0.683 ns, against 1.607 ns.
+
 Not judged or not done.
 The reset pins are listed, not judged, because the block bounds them by ``set_max_delay -ignore_clock_latency``, which no Liberty arc carries: flat, the wire to the synchronizers takes 1.091 ns from ``rst_n`` and 0.532 ns from ``fe_rst_n`` at slow.
 ``scan_en`` and ``test_mode`` are held by case analysis in the functional mode and have no arcs.
