@@ -30,8 +30,8 @@ The sign-off measured 2.74 ns of clock latency and 0.131 ns of skew at the block
 ================================================== ================== ================== ==================
 Figure                                             slow               typical            fast
 ================================================== ================== ================== ==================
-``clk`` insertion delay, earliest to latest pin     1.70 to 2.76 ns    1.09 to 1.77 ns    0.75 to 1.21 ns
-``fe_clk`` insertion delay, earliest to latest pin  0.58 to 1.53 ns    0.38 to 0.95 ns    0.26 to 0.63 ns
+``clk`` insertion delay, earliest to latest pin     1.698 to 2.764 ns  1.091 to 1.775 ns  0.754 to 1.209 ns
+``fe_clk`` insertion delay, earliest to latest pin  0.584 to 1.525 ns  0.382 to 0.951 ns  0.261 to 0.630 ns
 model's minimum period, ``clk`` and ``fe_clk``     7.799, 6.554 ns    4.875, 4.117 ns    3.206, 2.711 ns
 ================================================== ================== ================== ==================
 

@@ -17,6 +17,7 @@ R4    one engine                       GDS            +0.52     0     +0.10   3 
                                                                                                   1,581,885 um2
 S1    one engine, clean checkout       sign-off       +0.235    0     +0.070  6 edges       0     108,736 placed,         ``signoff_s1.rst``
                                                                                                   1,585,220 um2
+V1    one engine, layout of S1         hand-off views --        --    --      --            --    --                      ``views_v1.rst``
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S1, drawn by ``make pictures`` and scaled down to 640 pixels.
