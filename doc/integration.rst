@@ -91,7 +91,7 @@ Figure at the pins (V1, worst of the group)  slow               typical         
 ``m_axis`` outputs, clock to output          3.002 to 3.501 ns  1.898 to 2.220 ns  1.282 to 1.503 ns
 =========================================== ================== ================== ==================
 
-``m_axis_tready`` is the one input without a register at its pin: it reaches the output and skid registers' load enables directly, which is why its hold time is long.
+``m_axis_tready`` is the one input without a register at its pin. It reaches the output and skid registers' load enables directly, which is why its hold time is long.
 
 The models' delay arcs are nominal and their setup and hold arcs carry the block's 5% derates.
 The chip's own 5% cell derates therefore apply to the block's instance like any cell, and no check derate may be applied to it.
@@ -134,7 +134,7 @@ The n-well and p-implant of the block's fill cells reach 0.24 um into the keep-o
 Test
 ----
 
-``test_mode`` is static: 0 in functional operation and 1 in scan test, where it passes the raw ``rst_n`` to the core flip-flops and opens the clock gates under ``scan_en``.
+``test_mode`` is static, 0 in functional operation and 1 in scan test, where it passes the raw ``rst_n`` to the core flip-flops and opens the clock gates under ``scan_en``.
 The flip-flops form 16 scan chains, each within one clock domain, and none inverts (S1).
 
 ============ ========== ============== ============================
@@ -147,7 +147,7 @@ Chains       Clock      Length         Ports
 No chain holds more than 1,500 flip-flops.
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets inactive, and runs both clocks at 40 ns.
 Each ``scan_in[k]`` is taken at the rising edge of its chain's clock, and ``scan_out[k]`` gives the chain's last flip-flop through a buffer, so that a pattern appears at the output after as many edges as the chain is long.
-The shift mode's constraints time the shift alone; capture with ``scan_en`` at 0 has no timing mode of its own.
+The shift mode's constraints time the shift alone, and capture with ``scan_en`` at 0 has no timing mode of its own.
 
 Number of engines
 -----------------

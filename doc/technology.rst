@@ -49,11 +49,11 @@ The platform's list is kept, less the scan clock gate, and three classes of cell
 ===================================== ==============================================================================
 Cell                                  Reason
 ===================================== ==============================================================================
-``sg13g2_lgcp_1``                     clock gate without a test enable; every gate must open under ``scan_en`` in shift
-``sg13g2_ebufn_2``, ``_4``, ``_8``    three-state drivers; the block has no three-state net
+``sg13g2_lgcp_1``                     clock gate without a test enable, which could not open under ``scan_en`` in shift
+``sg13g2_ebufn_2``, ``_4``, ``_8``    three-state drivers, for a block without a three-state net
 ``sg13g2_einvn_2``, ``_4``, ``_8``    three-state inverters, for the same reason
 ``sg13g2_sighold``                    bus holder with no logic function
-``sg13g2_dfrbp_2``                    on the platform's list, which gives no reason; the bar is kept
+``sg13g2_dfrbp_2``                    on the platform's list, which gives no reason, and kept
 ===================================== ==============================================================================
 
 The platform also bars ``sg13g2_slgcp_1``.
@@ -174,7 +174,7 @@ Another block on this kit regenerates the set-up with ``make tech``, which needs
 The cell lists, scan twins and tracks carry over unchanged.
 Four things belong to the block and must be set or measured again:
 
-- the macro list of the generator, for the block's own SRAMs;
-- the scan clock gate, which is freed only because this block's RTL instantiates it;
-- the per-layer fit, which depends on the block's wiring: the block is taken to a routed layout on the first table, ``make correlation`` is run, and the fitted factors that it writes are committed beside the generator;
-- the stage margins, set from the losses that the same correlation run measures, and judged again on a second routed layout.
+- the macro list of the generator, for the block's own SRAMs.
+- the scan clock gate, which is freed only because this block's RTL instantiates it.
+- the per-layer fit, which depends on the block's wiring. The block is taken to a routed layout on the first table, ``make correlation`` is run, and the fitted factors that it writes are committed beside the generator.
+- the stage margins, set from the losses that the same correlation run measures and judged again on a second routed layout.
