@@ -125,6 +125,7 @@ The block's TopMetal1 and TopMetal2 grid and its ring cross it.
 
 The abstract leaves Metal1 to Metal5 open from the keep-out's southwest corner to the die's northeast corner, through the 22.68 um margin north of the core and the 20.16 um margin east of it.
 Its OVERLAP layer gives the block an L-shaped outline with that corner cut out, so the chip may place the process monitor there.
+A placer that ignores the OVERLAP layer sees the block's full rectangle, and the monitor must then be placed by hand.
 The monitor is placed and routed by the chip, on Metal1 to Metal5 only, and its wiring enters from the north or the east edge of the block, under the ring.
 TopMetal1 and TopMetal2 stay the block's, and the chip must not route on them over the keep-out.
 The monitor may take its supply from the block's TopMetal1 straps above it, which are pins of ``VDD`` and ``VSS``, through TopVia1 stacks of the chip's own, or from the chip's grid.

@@ -47,6 +47,7 @@ The abstract now opens Metal1 to Metal5 from the keep-out's southwest corner (21
 
 Before it writes the abstract, the script reads the GDS and stops if any Metal1 to Metal5 or Via1 to Via4 shape lies in the opening.
 None did: the opening holds only the TopMetal1 and TopMetal2 grid and ring, their TopVia2 cuts, and the n-well and p-implant of the fill cells along the keep-out's west edge, which reach 0.24 um into it.
+OpenROAD reads the abstract as a block of 110 pins with two obstruction rectangles on each of Metal1 to Metal5 and on OVERLAP, and one on each top metal.
 ``abstract-selftest`` moved the opening's west edge 200 um further west and saw the script refuse it (``the GDS has shapes in the opening: Metal1 17346, Metal2 480, ...``).
 
 Liberty match.
@@ -105,5 +106,5 @@ Not judged or not done.
 The reset pins are listed, not judged, because the block bounds them by ``set_max_delay -ignore_clock_latency``, which no Liberty arc carries: flat, the wire to the synchronizers takes 1.091 ns from ``rst_n`` and 0.532 ns from ``fe_rst_n`` at slow.
 ``scan_en`` and ``test_mode`` are held by case analysis in the functional mode and have no arcs.
 No model was written for the shift mode.
-The abstract was not read into a chip's floorplan, so the L-shaped outline has not been seen placed or routed around.
+The abstract was not placed in a chip's floorplan, so no monitor has been seen placed or routed in the cut corner.
 The slow and fast SPEF files scale the values where the sign-off's scale the unit, and were not compared with them file for file.
