@@ -245,8 +245,8 @@ equiv-selftest: $(EQUIV_NETLIST)
 ################################################################################
 MATCH := $(C)/liberty_match
 # The model's tables are read at the port's load. An output with a long port
-# wire has its load axis start at that wire, so the lookup extrapolates there:
-# 4.8 ps at slow on scan_out[11] in run V1, against 2 ps on the other ports.
+# wire has its load axis start at that wire, so the lookup extrapolates there.
+# Run V1 saw 2.3 ps at most, and 4.8 ps on scan_out[11] with the kit's Liberty.
 MATCH_TOLERANCE ?= 0.005
 
 .PHONY: liberty-match liberty-match-selftest

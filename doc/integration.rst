@@ -30,9 +30,9 @@ The sign-off measured 2.74 ns of clock latency and 0.131 ns of skew at the block
 ================================================== ================== ================== ==================
 Figure                                             slow               typical            fast
 ================================================== ================== ================== ==================
-``clk`` insertion delay, earliest to latest pin     1.698 to 2.764 ns  1.091 to 1.775 ns  0.754 to 1.209 ns
-``fe_clk`` insertion delay, earliest to latest pin  0.584 to 1.525 ns  0.382 to 0.951 ns  0.261 to 0.630 ns
-model's minimum period, ``clk`` and ``fe_clk``     7.799, 6.554 ns    4.875, 4.117 ns    3.206, 2.711 ns
+``clk`` insertion delay, earliest to latest pin     1.702 to 2.735 ns  1.094 to 1.753 ns  0.757 to 1.192 ns
+``fe_clk`` insertion delay, earliest to latest pin  0.594 to 1.513 ns  0.384 to 0.942 ns  0.264 to 0.622 ns
+model's minimum period, ``clk`` and ``fe_clk``     7.579, 6.416 ns    4.666, 4.015 ns    3.044, 2.631 ns
 ================================================== ================== ================== ==================
 
 The earliest pins are the SRAM clock pins, which lead the registers of their clock.
@@ -49,8 +49,8 @@ Resets
 ============ ========== ============================================== ==========================================
 Reset        Active     Minimum assertion                              Timing inside the block at slow (V1)
 ============ ========== ============================================== ==========================================
-``rst_n``    low        160 ns with both clocks running                1.091 ns to its synchronizers, setup in
-``fe_rst_n`` low        160 ns with both clocks running                0.532 ns to its synchronizers, setup in
+``rst_n``    low        160 ns with both clocks running                1.087 ns to its synchronizers, setup in
+``fe_rst_n`` low        160 ns with both clocks running                0.529 ns to its synchronizers, setup in
 ============ ========== ============================================== ==========================================
 
 Both resets are asynchronous and may be released at any time relative to either clock.
@@ -85,10 +85,10 @@ A negative setup time means that data may arrive after the edge at the block's c
 =========================================== ================== ================== ==================
 Figure at the pins (V1, worst of the group)  slow               typical            fast
 =========================================== ================== ================== ==================
-``s_axis`` inputs, setup, hold              -0.639, 1.049 ns   -0.394, 0.661 ns   -0.265, 0.435 ns
-``s_axis_tready``, clock to output          2.100 to 2.382 ns  1.294 to 1.472 ns  0.841 to 0.963 ns
-``m_axis_tready``, setup, hold              0.255, 2.066 ns    0.111, 1.329 ns    0.026, 0.921 ns
-``m_axis`` outputs, clock to output          3.002 to 3.501 ns  1.898 to 2.220 ns  1.282 to 1.503 ns
+``s_axis`` inputs, setup, hold              -0.656, 1.034 ns   -0.406, 0.649 ns   -0.275, 0.426 ns
+``s_axis_tready``, clock to output          2.118 to 2.364 ns  1.308 to 1.459 ns  0.851 to 0.952 ns
+``m_axis_tready``, setup, hold              0.131, 2.026 ns    0.021, 1.301 ns    -0.047, 0.900 ns
+``m_axis`` outputs, clock to output          3.038 to 3.467 ns  1.925 to 2.194 ns  1.303 to 1.483 ns
 =========================================== ================== ================== ==================
 
 ``m_axis_tready`` is the one input without a register at its pin. It reaches the output and skid registers' load enables directly, which is why its hold time is long.
@@ -96,7 +96,7 @@ Figure at the pins (V1, worst of the group)  slow               typical         
 The models' delay arcs are nominal and their setup and hold arcs carry the block's 5% derates.
 The chip's own 5% cell derates therefore apply to the block's instance like any cell, and no check derate may be applied to it.
 The models carry no clock uncertainty, and the chip adds its own.
-Each model matches the flat block within 5 ps at every port (V1: 4.8 ps at slow, 1.4 ps at fast, 1.7 ps at typical), as ``make liberty-match`` measures.
+Each model matches the flat block within 5 ps at every port (V1: 2.3 ps at slow, 1.3 ps at fast, 1.7 ps at typical), as ``make liberty-match`` measures.
 
 Power
 -----
@@ -179,4 +179,4 @@ File                            View                                            
 
 The abstract gives the pins with their layers and the obstructions layer by layer.
 Each Liberty model is written in a session of its own, with that corner alone loaded, from the functional constraints without their driving cells.
-The parasitics are extracted as the sign-off extracts them, so that the typical file is the sign-off's own.
+The parasitics are extracted as the sign-off extracts them, so that the typical file is the sign-off's own, and the models are timed with the sign-off's standard-cell Liberty.

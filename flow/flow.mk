@@ -265,13 +265,17 @@ VIEW_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pat
 CAP_SCALE_slow := 1.12
 CAP_SCALE_fast := 0.88
 CAP_SCALE_typ  := 1.0
-LIBS_slow := $(SLOW_LIBS) $(SRAM_SLOW_LIBS)
-LIBS_fast := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+# The sign-off times the block with the platform's standard-cell Liberty, whose
+# pin capacitances differ from the kit's: on the S1 layout the kit's gave 0.22 ns
+# less setup slack at slow. The views take the platform's, and the SRAMs' own.
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+LIBS_fast := $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-LIBS_typ  := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+LIBS_typ  := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 VIEW_CORNERS := slow fast typ
-VIEW_SCRIPTS := $(ROOT)/flow/views.tcl $(ROOT)/flow/view_constraints.tcl $(SDC_FUNC)
+VIEW_SCRIPTS := $(ROOT)/flow/views.tcl $(ROOT)/flow/view_constraints.tcl $(ROOT)/flow/flow.mk $(SDC_FUNC)
 KEEPOUT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 VIEWS := $(B)/views/clinker_tic.lef $(foreach c,$(VIEW_CORNERS),$(B)/views/clinker_tic_$(c).lib $(B)/views/clinker_tic_$(c).spef) \
          $(B)/views/clinker_tic.v $(B)/views/clinker_tic.gds $(B)/views/clinker_tic_func.sdc $(B)/views/clinker_tic_shift.sdc
