@@ -91,6 +91,14 @@ antenna          ``sg13g2_antennanp``                                       the 
 well taps        none                                                       the kit has no well-tap class
 ================ ========================================================== ==============================================================
 
+Timing libraries
+----------------
+
+Two copies of the standard-cell Liberty are installed: the kit's (revision 0.1.4) and the ORFS platform's (revision 0.1.3).
+Their delay and check tables are the same, and their pin capacitances differ.
+The place-and-route steps, the sign-off and the hand-off views read the platform's, while synthesis, the placement timing report and the checks read the kit's.
+On the S1 layout the kit's copy gave 0.22 ns less setup slack at slow than the platform's (run V1), so figures from the two sides are compared only with that in mind.
+
 Routing
 -------
 
