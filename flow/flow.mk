@@ -298,8 +298,7 @@ $(B)/views/clinker_tic_%.spef: $(B)/views/clinker_tic_nominal.spef $(ROOT)/flow/
 	python3 $(ROOT)/flow/scale_spef.py $< $@.tmp $(CAP_SCALE_$*)
 	@mv $@.tmp $@
 
-# one session a corner: with several corners loaded, every view takes the slow
-# corner's clock-to-output
+# one session a corner, so that no model can take another corner's delays
 $(B)/views/clinker_tic_%.lib: $(B)/views/clinker_tic_%.spef $(B)/final/clinker_tic.gds $(VIEW_SCRIPTS)
 	IN_DB=$(B)/final/clinker_tic.odb SDC=$(SDC_FUNC) CORNER=$* LIBS="$(LIBS_$*)" SPEF=$< CLINKER_FLOW=$(ROOT)/flow OUT=$@.tmp \
 	  $(PNR_CMD) $(ROOT)/flow/views.tcl > $(B)/views/$*.log 2>&1 || { tail -20 $(B)/views/$*.log; exit 1; }
