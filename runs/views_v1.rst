@@ -1,9 +1,9 @@
 Hand-off views V1
 =================
 
-Run V1 wrote the hand-off views of the layout that commit 3213bad builds, with the view scripts and the Liberty match check of commit 6b8f27d, on one thread (``make views liberty-match liberty-match-selftest abstract-selftest handoff``).
+Run V1 wrote the hand-off views of the layout that commit 3213bad builds, with the view scripts and the Liberty match check of commit 6a22c4f, on one thread (``make views liberty-match liberty-match-selftest abstract-selftest handoff``).
 The layout is that of S1: its OpenRCX extraction is the same file as the sign-off's typical-corner parasitics of S1, apart from the date line.
-``make handoff`` at commit ca09ac5, from an empty build folder on one thread, took about 8 minutes and gave the same views: the Liberty models byte for byte, the SPEF files but for their date line, the same netlist and abstract, and a GDS of the same geometry.
+``make handoff`` at commit 6a22c4f, from an empty build folder on one thread, took about 9 minutes and gave the same views: the Liberty models byte for byte, the SPEF files but for their date line, the same netlist and abstract, and a GDS of the same geometry.
 
 Parasitics and libraries.
 The views first took the place-and-route tool's own extraction, with the sign-off's rules and scaling, and the kit's standard-cell Liberty, as the flow's synthesis and checks do.
