@@ -49,8 +49,7 @@ own-checks: $(B)/final/clinker_tic.gds
 ci: model-test cases-check bench check-place-selftest check-place early layout-signoff own-checks
 
 # the models are measured before the hand-off counts as built
-handoff: $(B)/handoff/manifest.txt
-	$(MAKE) --no-print-directory liberty-match
+handoff: $(B)/handoff/manifest.txt liberty-match
 
 signoff: final views own-checks
 	$(SIGNOFF) --out $(B)/signoff/clinker_tic -j $(SIGNOFF_CPUS)
