@@ -4,15 +4,17 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/flow.mk
 include checks/checks.mk
 
-SIGNOFF := signoff run signoff/clinker_tic.toml
-SIGNOFF_CPUS ?= 8
+# sign-off runs beside the flow's, which holds FLOW_CPUS
+SIGNOFF_CPUS    ?= 8
+SIGNOFF_CPU_SET ?= 6-14
+SIGNOFF := taskset -c $(SIGNOFF_CPU_SET) signoff run signoff/clinker_tic.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= placement,macros,routing,grid,antenna,constrained,sdc,exceptions,slack,electrical,clocks
 
 # an own check whose miss signoff/pending lists by its name passes
 listed = sh checks/listed.sh $(1) $(MAKE) --no-print-directory $(2)
 
-.PHONY: all ci model-test cases-check bench early layout-signoff own-checks signoff handoff
+.PHONY: all ci ci-rtl ci-layout model-test cases-check bench early layout-signoff own-checks signoff handoff
 
 all: final views
 
@@ -39,17 +41,25 @@ layout-signoff: $(B)/final/clinker_tic.gds
 
 # what the sign-off does not measure
 own-checks: $(B)/final/clinker_tic.gds
-	$(MAKE) --no-print-directory scan-shift scan-shift-selftest xprop xprop-selftest targets-selftest
-	$(call listed,targets,targets)
-	$(call listed,correlation,correlation)
-	$(MAKE) --no-print-directory correlation-selftest
-	$(MAKE) --no-print-directory equiv equiv-selftest CHECK_STAGE=place
-	$(call listed,equiv_routed,equiv CHECK_STAGE=final)
+	$(MAKE) -j1 --no-print-directory scan-shift scan-shift-selftest xprop xprop-selftest targets-selftest
+	$(MAKE) -j1 --no-print-directory targets
+	$(call listed,correlation,-j1 correlation)
+	$(MAKE) -j1 --no-print-directory correlation-selftest
+	$(MAKE) -j1 --no-print-directory equiv equiv-selftest CHECK_STAGE=final
 
-ci: model-test cases-check bench check-place-selftest check-place early layout-signoff own-checks
+# The bench, coverage and mutants run beside the flow, and the own checks beside
+# the layout's sign-off: two jobs at a time, on CPU sets of their own.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-rtl ci-layout
+	$(MAKE) --no-print-directory -j2 layout-signoff own-checks
+
+ci-rtl: model-test cases-check bench
+
+ci-layout: check-place-selftest check-place early final
 
 # the models are measured before the hand-off counts as built
 handoff: $(B)/handoff/manifest.txt liberty-match
 
+# SIGNOFF_FLAGS may add --record or --release
 signoff: final views own-checks
-	$(SIGNOFF) --out $(B)/signoff/clinker_tic -j $(SIGNOFF_CPUS)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(B)/signoff/clinker_tic -j $(SIGNOFF_CPUS)

@@ -9,14 +9,10 @@ CHECK_STAGES := place cts grt route final
 CHECK_STAGE  ?= $(or $(lastword $(foreach s,$(CHECK_STAGES),$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),place)
 CHECK_DB     := $(B)/$(CHECK_STAGE)/clinker_tic.odb
 CHECK_DEF    := $(B)/$(CHECK_STAGE)/clinker_tic.def
-# the stitched chains' lengths and domains, which the reorder after the tree keeps.
-# the list written after the tree stops where a chain passes a hold delay cell
-CHECK_CHAINS ?= $(B)/place/scan_chains.txt
 ROUTE_STAGE  ?= $(or $(lastword $(foreach s,route final,$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),route)
 
 CHECK_FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-RCX_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 PHYSICAL_CELLS   = $(TECH_FILL_CELLS) $(TECH_DECAP_CELLS) $(TECH_ANTENNA_CELL) $(TECH_TAP_CELLS)
 CHECK_PARAMS     = $(SYNTH_PARAMS)
 
@@ -28,7 +24,7 @@ TARGET_INSERTION_fe_clk  ?= 3.0
 CORRELATION_TOLERANCE    ?= 0.10
 EQUIV_BUDGET_S           ?= 1200
 
-.PHONY: scan-shift xprop targets correlation equiv \
+.PHONY: scan-shift xprop targets correlation layer-rc-fit equiv \
         scan-shift-selftest xprop-selftest targets-selftest correlation-selftest equiv-selftest
 
 # the kit's simulation models of the SRAMs and cells
@@ -47,20 +43,47 @@ netlist = IN_DB=$(1) OUT_NETLIST=$(2) REMOVE_PORTS="$(3)" PHYSICAL_CELLS="$(PHYS
 # scan shift through every chain of the last netlist
 ################################################################################
 SHIFT := $(C)/scan_shift
+# the chains as traced through the netlist that is simulated
+CHECK_CHAINS := $(SHIFT)/scan_chains.txt
+
+# $(call trace_chains,NETLIST,CHAIN LIST)
+trace_chains = python3 $(CHECKS)/trace_chains.py $(1) $(2) $(foreach l,$(SLOW_LIBS),--liberty $(l))
 
 scan-shift:
 	$(call need,$(CHECK_DB),$(CHECK_STAGE) database)
-	$(call need,$(CHECK_CHAINS),scan chain list)
 	@mkdir -p $(SHIFT)
 	$(call netlist,$(CHECK_DB),$(SHIFT)/clinker_tic.v,)
-	python3 $(CHECKS)/scan_chains.py $(CHECK_CHAINS) $(SHIFT)/scan_chains.svh --domains $(B)/place/scan_chains.txt
+	rm -f $(CHECK_CHAINS)
+	$(call trace_chains,$(SHIFT)/clinker_tic.v,$(CHECK_CHAINS))
+	python3 $(CHECKS)/scan_chains.py $(CHECK_CHAINS) $(SHIFT)/scan_chains.svh
 	printf '%s\n' -I$(SHIFT) $(CHECKS)/scan_shift_tb.sv $(SHIFT)/clinker_tic.v $(KIT_MODELS) > $(SHIFT)/files.f
 	cd $(SHIFT) && $(call sim_run,files.f,scan_shift_tb,) > scan_shift.log 2>&1; \
 	  status=$$?; grep "^scan_shift:\|^SCAN SHIFT" scan_shift.log; \
 	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" scan_shift.log || { tail -5 scan_shift.log; exit 1; }
 
-# The bench must fail a netlist in which one scan flop captures its functional input.
+# $(call trace_must_fail,NETLIST,WHAT,MESSAGE): the trace must stop on the netlist with MESSAGE
+define trace_must_fail
+	@if $(call trace_chains,$(1),$(1).chains) > $(1).log 2>&1; then \
+	  echo "selftest: the trace passed $(2)"; exit 1; \
+	elif grep -q "$(3)" $(1).log; then cat $(1).log; echo "selftest: the trace failed $(2), as it must"; \
+	else cat $(1).log; echo "selftest: the trace failed $(2) for another reason"; exit 1; fi
+endef
+
+# The trace must fail a netlist in which chain 3 is cut after its 99th flop, and
+# one whose scan_out[3] is driven through an inverter. The bench must fail a
+# netlist in which one scan flop captures its functional input.
 scan-shift-selftest: scan-shift
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  flop = open(sys.argv[2]).read().split('chain 3 ')[1].splitlines()[100].strip(); \
+	  at = re.search(r'\s\\\\?' + re.escape(flop) + r'\s*\(', text).start(); end = text.index(');', at); \
+	  open(sys.argv[3], 'w').write(text[:at] + re.sub(r'\.SCD\([^)]*\)', \".SCD(1'b0)\", text[at:end], count=1) + text[end:])" \
+	  $(SHIFT)/clinker_tic.v $(CHECK_CHAINS) $(SHIFT)/cut.v
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r'sg13g2_buf_(\d+) scan_out_buf_3 (\([^;]*?)\.X\(', r'sg13g2_inv_\1 scan_out_buf_3 \2.Y(', text, count=1); \
+	  open(sys.argv[2], 'w').write(text)" $(SHIFT)/clinker_tic.v $(SHIFT)/inverted.v
+	@for mutant in cut inverted; do if cmp -s $(SHIFT)/clinker_tic.v $(SHIFT)/$$mutant.v; then echo "selftest: no $$mutant netlist made"; exit 1; fi; done
+	$(call trace_must_fail,$(SHIFT)/cut.v,the cut chain,chain 3 stops after flop 99 )
+	$(call trace_must_fail,$(SHIFT)/inverted.v,the inverted chain,chain 3 inverts its data)
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); at = text.index(' sg13g2_sdfrbpq_1 '); \
 	  end = text.index(');', at); open(sys.argv[2], 'w').write(text[:at] + re.sub(r'\.SCE\([^)]*\)', \".SCE(1'b0)\", \
 	  text[at:end], count=1) + text[end:])" $(SHIFT)/clinker_tic.v $(SHIFT)/broken.v
@@ -102,10 +125,17 @@ xprop-selftest:
 TARGETS := $(C)/targets
 SPEF_OF  = $(C)/$(1)/clinker_tic.spef
 
-# parasitics extracted from a routed database by the kit's rules
-$(C)/%/clinker_tic.spef: $(B)/%/clinker_tic.odb
+# Parasitics of a routed layout at the slow corner, as sign-off extracts them: by
+# OpenROAD's extractor from the DEF, with flow/flow.mk's rules and capacitance
+# scale (in the unit). The router's own extractor reads 2.5% more capacitance.
+EXTRACT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+$(C)/%/clinker_tic.spef: $(B)/%/clinker_tic.def $(CHECKS)/extract.tcl
 	@mkdir -p $(dir $@)
-	IN_DB=$< RCX_RULES=$(RCX_RULES) OUT_SPEF=$@.tmp $(PNR_CMD) $(CHECKS)/extract.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	IN_DEF=$< LEFS="$(EXTRACT_LEFS)" RCX_RULES=$(RCX_RULES) OUT_SPEF=$@.tmp \
+	  $(PIN) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(CHECKS)/extract.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	sed -i '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_slow) PF/' $@.tmp
+	@grep -q -m1 '^\*C_UNIT $(CAP_SCALE_slow) PF$$' $@.tmp || { echo "checks: no capacitance unit to scale in $@.tmp"; exit 1; }
 	@mv $@.tmp $@
 
 CLOCKED = $(filter cts grt route final,$(CHECK_STAGE))
@@ -149,7 +179,7 @@ CORRELATION := $(C)/correlation
 ROUTE_DB    := $(B)/$(ROUTE_STAGE)/clinker_tic.odb
 
 # $(call slack,DB,SPEF,CLOCK TREE,OUT)
-slack = env IN_DB=$(1) LIBS="$(SLOW_LIBS) $(SRAM_SLOW_LIBS)" SPEF=$(2) CLOCK_TREE=$(3) RC=$(B)/tech/layer_rc.tcl \
+slack = env IN_DB=$(1) LIBS="$(LAYOUT_SLOW_LIBS)" SPEF=$(2) CLOCK_TREE=$(3) RC=$(B)/tech/layer_rc.tcl \
         SDC=$(SDC_FUNC) OUT=$(4) $(PNR_CMD) $(CHECKS)/endpoint_slack.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
 
 ROUTE_SPEF  := $(call SPEF_OF,$(ROUTE_STAGE))
@@ -175,12 +205,20 @@ correlate = python3 $(CHECKS)/correlation.py --design $(ROOT)/design.json --laye
 	  --route-slack $(CORRELATION)/route.tsv --place-slack $(CORRELATION)/place.tsv \
 	  $(if $(wildcard $(B)/cts/clinker_tic.odb),--cts-slack $(CORRELATION)/cts.tsv) \
 	  --synth-paths $(B)/synth/clinker_tic.paths.txt --margins $(B)/tech/margins.mk \
-	  --tolerance $(CORRELATION_TOLERANCE) --out $(2)
+	  --fit-factors $(ROOT)/flow/layer_rc_fit.tsv --tolerance $(CORRELATION_TOLERANCE) --out $(2)
 
 correlation: $(CORRELATION_INPUTS)
 	$(call need,$(B)/place/clinker_tic.odb,placed database)
 	$(call need,$(ROUTE_DB),routed database)
 	$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt)
+
+# The set-up's factors refitted to this extraction, for flow/layer_rc_fit.tsv.
+layer-rc-fit: $(CORRELATION_INPUTS)
+	$(call need,$(ROUTE_DB),routed database)
+	-$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt) > /dev/null
+	$(call need,$(CORRELATION)/correlation_layer_rc_fit.tsv,fitted factors)
+	cp $(CORRELATION)/correlation_layer_rc_fit.tsv $(ROOT)/flow/layer_rc_fit.tsv
+	@grep -h "^Metal\|^PASS layer_rc\|^FAIL layer_rc" $(CORRELATION)/correlation.rpt
 
 # The check must pass the table fitted to this extraction and fail the same table
 # with its Metal3 capacitance 30% low.
@@ -200,7 +238,7 @@ correlation-selftest: $(CORRELATION_INPUTS)
 ################################################################################
 # equivalence of the last netlist with the RTL
 ################################################################################
-EQUIV := $(C)/equiv
+EQUIV := $(C)/equiv/$(CHECK_STAGE)
 
 # The checker refuses paths through links and inputs in its own folder: it runs in
 # the real folder, with every input one folder below.

@@ -302,6 +302,35 @@ The lead of the macro clock pins exists only once the clock tree is built.
 The constraints used before the tree therefore give every macro clock pin the planned lead as ideal latency and drop it when clocks are propagated.
 Without it, placement timing misses the lead and the worst 1,000 endpoints, mostly DOUT registers, fall outside the 5% correlation window.
 
+Stage margins
+-------------
+
+Each stage of the flow times setup at the slow corner with the sign-off uncertainty plus a margin of its own, which steps down to zero at routing.
+Wires are estimated from the per-layer R and C of the technology set-up: the kit's extraction rules, times per-layer factors fitted to the extraction of this block, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off's timing takes them.
+The placement is timed with ideal clocks and the macro clock lead as ideal latency.
+No estimate of the clock tree is added there, because the repair after the tree won back its cost in the fitted runs (0.008 ns at the median of the worst 1,000 endpoints in C3, against 0.256 ns in C1).
+
+A stage's loss is the slack that its worst 1,000 endpoints lose by the extracted route, with the stage margin taken out of both slacks.
+The margin of placement and of the clock tree on ``clk`` is the largest loss measured in C3, rounded up, and synthesis keeps a margin above placement's, since it reads its paths more than 0.8 ns slower than the route.
+No ``fe_clk`` endpoint is among the worst 1,000 of any stage, so the ``fe_clk`` margins are not derived from a measurement.
+Its worst endpoint keeps 4.0 ns of slack at every stage.
+
+========== ====================== ====================== ======================= ======================
+Stage      Margin clk, fe_clk     Loss in C3, median,    Loss in C4, median,     Covered in C4
+                                  90th percentile, max   90th percentile, max
+========== ====================== ====================== ======================= ======================
+synthesis  0.45, 0.45 ns          (20 ends) -1.923,      -1.417, -1.061,         yes
+                                  -1.691, -1.654 ns      -0.798 ns
+placement  0.42, 0.30 ns          -0.045, +0.098,        +0.056, +0.258,         no, 33 ends over
+                                  +0.414 ns              +0.718 ns
+clock tree 0.32, 0.12 ns          -0.084, +0.051,        -0.011, +0.096,         no
+                                  +0.318 ns              +0.531 ns
+route      0, 0                   --                     --                      --
+========== ====================== ====================== ======================= ======================
+
+The largest losses in C4 lie on the read data of the middle row's sample store into the regenerator (28 of the 33 endpoints outside the correlation window), whose nets the estimate reads 0.03 to 0.05 pF lighter than extraction because their routes detour in the crowded band under the store's pins or run beside parallel wires.
+The margins therefore cover the 90th percentile of each stage's loss but not its largest, and the correlation check, which asks for the largest, still fails (run record "Correlation runs C1 to C4", section "Causes by path class").
+
 Resets and modes
 ----------------
 
@@ -353,9 +382,21 @@ Clocking
 --------
 
 Each clock port feeds one tree built within the fanout limit of 8, and the engine's datapath runs behind one clock gate (``tic_clock_gate``).
-Each SRAM clock pin is taken off the tree and hung from the clock's port through its own buffers and delay cells, so that it leads the registers of its clock by about 0.95 ns at the slow corner; the pins behind the engine's clock gate hang from a copy of that gate.
+The engine's stores have a clock gate of their own with the same enable.
+Each SRAM clock pin is taken off the tree and hung from the clock's port through its own buffers and delay cells, so that it leads the mean arrival at the registers of its clock by about 0.95 ns at the slow corner.
+The stores' clock gate is moved to the clock port for this, and its pins hang from it.
 The lead is set on placement estimates and trimmed again on global routes and on extracted wires.
-The scan enable has a buffer tree of four levels, and each chain is reordered by clock-tree leaf after the tree is built.
+
+Each scan chain is reordered by clock-tree leaf after the tree is built, over its whole length from ``scan_in`` to ``scan_out``.
+A chain keeps its flops and its ends, so the lengths of the stitch stand: 15 chains of 690 or 691 flops on ``clk`` and one of 243 on ``fe_clk``.
+A flop that gets a new predecessor takes that flop's output directly, the buffers and delay cells of the replaced link are removed, and hold repair after the tree adds delay cells where the built tree needs them.
+
+``scan_en`` is static in both modes (case analysis holds it at 0 in ``func`` and at 1 in ``shift``), so its buffer tree is sized by the electrical limits alone.
+The constraints add no limits of their own to Liberty's, which are a transition of 2.51 ns on the standard cells' pins, 0.3 pF on an ``sg13g2_buf_1`` output and a fanout of 8.
+An ``sg13g2_buf_1`` with eight scan-enable pins of 4.4 fF and their wire drives 55 fF on average in run K2, a fifth of its capacitance limit, so the fanout limit binds.
+The 10,605 scan flops therefore need 10,605 / 8 = 1,326 leaf buffers (rounded up), and the levels above them 166, 21 and 3, whose three top buffers the port drives together with the clock gates' test enables: 1,516 buffers in four levels.
+Each buffer is the smallest that holds the transition at its loads to 1.25 ns, half the limit, and the tree is kept from repair.
+In run K2 the worst transition at a scan-enable pin is 1.25 ns, and the tree's delay of 5.0 ns at the slow corner is an eighth of the 40 ns shift period.
 
 The design is one level, so the sign-off's timing of the flat layout is already the flat timing across the hierarchy.
 
@@ -364,3 +405,10 @@ RTL freeze
 
 The RTL is frozen at the commit that adds this section, after the first full pass reached GDS and the sign-off.
 Later RTL changes need a reason from a report, a review finding or a failing test.
+
+One change has been made since the freeze.
+The engine's stores took their clock from the engine's clock gate, which also clocks its registers, so the clock tree step drew a copy of that gate at the clock port for the stores' lead.
+The equivalence checker could not match the copy with the RTL and left 37 points of the routed netlist undecided (run S1).
+The stores now have a clock gate of their own in the RTL (``u_gate_mem``, same enable and test enable as ``u_gate``), and each SRAM wrapper a clock input for its macro apart from the one for its read data registers.
+The clock tree step moves that gate to the clock port instead of copying one.
+Behaviour at the ports is unchanged, and the bench gives the same results.

@@ -15,7 +15,7 @@ export PLATFORM        = ihp-sg13g2
 # --- tools --------------------------------------------------------------------
 export OPENROAD_EXE = $(PNR_EXE)
 export NUM_CORES    = $(FLOW_THREADS)
-export PNR_HOOK_SETTINGS
+export PNR_HOOK_SETTINGS PNR_HOOK_ROUTE_REPAIR
 
 # --- netlist and constraints ----------------------------------------------------
 export VERILOG_FILES       = $(sort $(wildcard $(ROOT)/rtl/*.v))
@@ -52,6 +52,8 @@ export TECH_SCAN_MAP TECH_HOLD_CELLS
 
 # --- floorplan ------------------------------------------------------------------
 export FP_UTIL         ?= 0.62
+# the core (width, height in um) as the utilization gave it at RTL freeze
+export FP_CORE_SIZE    ?= 2397.60 1844.64
 export FP_ASPECT       ?= 1.3
 export FP_KEEPOUT      ?= 300
 export FP_GAP          ?= 15
@@ -101,4 +103,7 @@ export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/hooks/post_detail_route.tcl
 export TECH_ANTENNA_CELL
 
 # --- final ------------------------------------------------------------------------------
+# the extraction rules of sign-off and of the technology set-up, not the platform's copy
+override RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES
 export POST_FINAL_REPORT_TCL = $(ROOT)/flow/hooks/post_final_report.tcl

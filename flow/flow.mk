@@ -47,6 +47,10 @@ SRAMS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
              RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+# Placement, clock tree, routing and sign-off time the cells by the platform's copy
+# of their Liberty (revision 0.1.3), which reads some paths 0.2 ns apart from the
+# kit's (0.1.4): timing reports and checks of a layout take the same.
+LAYOUT_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 SRAM_LEFS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
 TECH_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -62,8 +66,9 @@ define stamp
 	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); echo "flow: inputs of $(1) changed"; fi
 endef
 
-# $(call orfs,STAGE,TARGETS): ORFS's dependency-free do- targets, with the stage's margins
-orfs = cd $(ORFS_WORK) && env $(call stage_env,$(1)) $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call orfs,STAGE,TARGETS): ORFS's dependency-free do- targets, with the stage's margins,
+# one after another whatever -j the top make has
+orfs = cd $(ORFS_WORK) && env $(call stage_env,$(1)) $(PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_BUILD=$(B) WORK_HOME=$(ORFS_WORK) $(2)
 
 # $(call pnr_def,ODB,DEF): a DEF of a saved database, by the place-and-route tool
@@ -75,9 +80,15 @@ FORCE:
 ################################################################################
 # technology set-up
 ################################################################################
-TECH_INPUTS := $(ROOT)/flow/techsetup.py $(SLOW_LIBS) $(CELL_LEF) $(SRAM_LEFS) \
-               $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk \
-               $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Extraction rules and the corners' capacitance scales, as sign-off's timing takes
+# them. The set-up's table, the views and the correlation check all use these.
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
+CAP_SCALE_typ  := 1.0
+
+TECH_INPUTS := $(ROOT)/flow/techsetup.py $(ROOT)/flow/layer_rc_fit.tsv $(SLOW_LIBS) $(CELL_LEF) $(SRAM_LEFS) \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(RCX_RULES)
 
 tech: $(B)/tech/tech.mk
 $(STAMPS)/tech: FORCE
@@ -162,7 +173,7 @@ timing: $(B)/place/timing.rpt
 $(STAMPS)/timing: $(B)/place/clinker_tic.def FORCE
 	$(call stamp,timing,$(TIMING_INPUTS),)
 $(B)/place/timing.rpt: $(STAMPS)/timing
-	env $(call stage_env,place) IN_DB=$(B)/place/clinker_tic.odb SDC=$(SDC_FUNC) LIBS="$(SLOW_LIBS) $(SRAM_SLOW_LIBS)" \
+	env $(call stage_env,place) IN_DB=$(B)/place/clinker_tic.odb SDC=$(SDC_FUNC) LIBS="$(LAYOUT_SLOW_LIBS)" \
 	  RC=$(B)/tech/layer_rc.tcl OUT=$@.tmp $(PNR_CMD) $(ROOT)/flow/report_timing.tcl > $(B)/place/timing.log 2>&1 \
 	  || { tail -20 $(B)/place/timing.log; exit 1; }
 	@mv $@.tmp $@
@@ -171,7 +182,7 @@ $(B)/place/timing.rpt: $(STAMPS)/timing
 ################################################################################
 # clock tree: registers first, SRAM clock pins hung with their lead, repair
 ################################################################################
-CTS_INPUTS = $(B)/place/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
+CTS_INPUTS = $(B)/place/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan.tcl \
              $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
 cts: $(B)/cts/clinker_tic.def
@@ -249,7 +260,9 @@ $(B)/final/clinker_tic.gds: $(STAMPS)/final
 	cp $(B)/route/clinker_tic.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(call orfs,route,do-finish do-gds) > $(B)/final/orfs.log 2>&1 \
 	  || { grep -E "Error|ERROR" $(B)/final/orfs.log | tail -20; exit 1; }
-	for f in odb def v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$f $(B)/final/clinker_tic.$$f; done
+	for f in odb v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$f $(B)/final/clinker_tic.$$f; done
+	# ORFS's final DEF drops the routing obstructions: the keep-out's stay in ours
+	$(call pnr_def,$(B)/final/clinker_tic.odb,$(B)/final/clinker_tic.def)
 	cp $(ORFS_RESULTS)/sram_lead_final.txt $(B)/final/sram_lead.txt
 	cp $(ORFS_REPORTS)/6_finish.rpt $(B)/final/finish.rpt
 	cp $(ORFS_RESULTS)/6_final.gds $@
@@ -259,17 +272,10 @@ $(B)/final/clinker_tic.def $(B)/final/clinker_tic.odb: $(B)/final/clinker_tic.gd
 ################################################################################
 # hand-off views: abstract LEF, Liberty and SPEF per corner, netlist, SDC
 ################################################################################
-# Parasitics as sign-off takes them: the kit's OpenRCX rules, with the
-# capacitance times 1.12 at slow and 0.88 at fast.
-VIEW_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-CAP_SCALE_slow := 1.12
-CAP_SCALE_fast := 0.88
-CAP_SCALE_typ  := 1.0
-# The sign-off times the block with the platform's standard-cell Liberty, whose
-# pin capacitances differ from the kit's: on the S1 layout the kit's gave 0.22 ns
-# less setup slack at slow. The views take the platform's, and the SRAMs' own.
+# The platform's copy of the cells' Liberty at every corner, as sign-off reads it,
+# with the SRAMs' own.
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+LIBS_slow := $(LAYOUT_SLOW_LIBS)
 LIBS_fast := $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 LIBS_typ  := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -284,12 +290,13 @@ views: $(VIEWS)
 
 # The place-and-route tool's own extraction of the S1 layout gave 2.5% more
 # capacitance than the sign-off's (median over nets, 8% at the 90th percentile),
-# so the views take OpenROAD's extraction, as the sign-off does.
+# so the views take OpenROAD's extraction with the set-up's rules, as the
+# sign-off does.
 VIEW_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 $(B)/views/clinker_tic_nominal.spef: $(B)/final/clinker_tic.gds $(ROOT)/flow/extract.tcl
 	@mkdir -p $(B)/views
-	DEF_FILE=$(B)/final/clinker_tic.def LEF_FILES="$(VIEW_LEFS)" RCX=$(VIEW_RCX_RULES) OUT=$@.tmp \
+	DEF_FILE=$(B)/final/clinker_tic.def LEF_FILES="$(VIEW_LEFS)" RCX=$(RCX_RULES) OUT=$@.tmp \
 	  $(PIN) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(ROOT)/flow/extract.tcl > $(B)/views/extract.log 2>&1 \
 	  || { tail -20 $(B)/views/extract.log; exit 1; }
 	@mv $@.tmp $@
