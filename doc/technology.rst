@@ -16,7 +16,8 @@ standard-cell Liberty, slow corner                  cell functions, areas, flip-
 standard-cell LEF                                   cell classes (core, spacer, antenna, well tap) and sizes
 SRAM LEFs of the four macros                        macro sizes for the floorplan
 platform ``config.mk``                              the platform's own don't-use list
-kit's OpenRCX rules (``IHP_rcx_patterns.rules``)    resistance and capacitance of each routing layer
+kit's OpenRCX rules (``IHP_rcx_patterns.rules``)    nominal resistance and capacitance of each routing layer
+``flow/layer_rc_fit.tsv`` (committed)               each layer's factors and wire share, fitted to this block's extraction
 =================================================== ============================================================
 
 Generated files
@@ -96,8 +97,9 @@ Timing libraries
 
 Two copies of the standard-cell Liberty are installed: the kit's (revision 0.1.4) and the ORFS platform's (revision 0.1.3).
 Their delay and check tables are the same, and their pin capacitances differ.
-The place-and-route steps, the sign-off and the hand-off views read the platform's, while synthesis, the placement timing report and the checks read the kit's.
-On the S1 layout the kit's copy gave 0.22 ns less setup slack at slow than the platform's (run V1), so figures from the two sides are compared only with that in mind.
+The place-and-route steps, the placement timing report, the correlation check, the hand-off views and the sign-off read the platform's (``LAYOUT_SLOW_LIBS`` at slow).
+Synthesis, the targets check and the set-up itself read the kit's.
+On the S1 layout the kit's copy gave 0.22 ns less setup slack at slow than the platform's (run C1, and again in run V1).
 
 Routing
 -------
@@ -122,37 +124,39 @@ Per-layer resistance and capacitance
 ------------------------------------
 
 Placement, global routing and the placement timing estimate wires with one resistance and capacitance per layer.
-The set-up derives a first table from the kit's OpenRCX rules and corrects it with factors fitted to the extraction of this block.
-The resistance is that of a minimum-width wire.
-The capacitance is that of a minimum-width wire between the layers below and above it, at the spacing that the tracks leave, with a neighbour on each side half of the time.
-Vias take the technology LEF's resistance per cut.
+The set-up takes each layer's nominal values from the kit's OpenRCX rules and multiplies them by factors fitted to the extraction of this block (``flow/layer_rc_fit.tsv``, committed beside the generator).
+The nominal resistance is that of a minimum-width wire.
+The nominal capacitance is that of a minimum-width wire between the layers below and above it, at the spacing that the tracks leave, with a neighbour on each side half of the time.
+The signal and clock wire values are the layers' values weighted by their shares of the routed wire, and vias take the technology LEF's resistance per cut.
 
-The fit is made by ``make correlation`` on a routed layout.
-It extracts every net with the rules and the capacitance scaling of the sign-off's slow corner, fits each layer's resistance and capacitance to the nets' routed length on that layer by least squares, and writes the fitted table beside its report.
+The fit is made against the extraction that the sign-off times with: OpenROAD's extractor with the kit's rules, its capacitance times 1.12 at slow.
+``make correlation`` fits each layer's resistance and capacitance to the routed nets' lengths and vias by least squares.
 A layer is judged when it carries at least 1% of the wire, and passes when its fit lies within 10% of the table.
+The sign-off's extraction read 1.24 to 1.33 times the capacitance of the first, unfitted table on Metal2 to Metal5 (run C1), and the factors come from C1's extraction.
+The figures below are those of run C4, and the closure run S2 measures them again.
 
-The first table missed on every signal layer in run S1, where extraction gave 1.11 to 1.22 times the table's capacitance on Metal2 to Metal5.
-The fitted table and its figures come from the closure run S2, and the entries marked S2 below are to be filled from that run's correlation report.
-
-========= ============================ ============================ ============== ============== ==========
-Layer     R (kohm/um), fitted          C (pF/um), fitted            R residual     C residual     Judged
-========= ============================ ============================ ============== ============== ==========
-Metal1    S2                           S2                           S2             S2             S2
-Metal2    S2                           S2                           S2             S2             S2
-Metal3    S2                           S2                           S2             S2             S2
-Metal4    S2                           S2                           S2             S2             S2
-Metal5    S2                           S2                           S2             S2             S2
-========= ============================ ============================ ============== ============== ==========
+========= =========== ==================== ==================== ====== ==================== ====================
+Layer     Wire share  C, table (fF/um)     C, fit (fF/um)       Ratio  R, table (ohm/um)    R, fit (ohm/um)
+========= =========== ==================== ==================== ====== ==================== ====================
+Metal2    19.1%       0.1591               0.1605               1.009  0.441                0.442
+Metal3    33.2%       0.1742               0.1883               1.081  0.442                0.443
+Metal4    22.6%       0.1676               0.1639               0.978  0.436                0.435
+Metal5    25.2%       0.1658               0.1591               0.959  0.440                0.441
+========= =========== ==================== ==================== ====== ==================== ====================
 
 The table is judged together with the placement slack of the worst 1,000 endpoints, each of which must lie within 5% of its clock's period (0.391 ns on ``clk``, 0.481 ns on ``fe_clk``) of the slack after routing and extraction.
+Both slacks are taken without the stage margins.
 
-======================================== ===================== =====================
-Figure                                   S1                    S2
-======================================== ===================== =====================
-endpoints within the window              267 of 1,000          S2
-mean offset, placement against route     +0.483 ns             S2
-largest offset, in windows               2.41                  S2
-======================================== ===================== =====================
+======================================== ============ ============ ============ ============ =======
+Figure                                   C1           C2           C3           C4           S2
+======================================== ============ ============ ============ ============ =======
+endpoints within the window              478          851          978          967          S2
+offset, median (ns)                      +0.427       -0.241       -0.045       +0.056       S2
+largest offset, in windows               2.79         1.89         1.78         1.84         S2
+======================================== ============ ============ ============ ============ =======
+
+Run C1 had the first table, C2 the fitted one, C3 kept the repair on global routes to failing paths, and C4 set the margins below.
+The window still misses in C4, because a few nets in the middle row detour or run beside parallel wires, which no estimate before routing sees.
 
 Stage margins
 -------------
@@ -160,29 +164,30 @@ Stage margins
 Each stage before routing times the design with an extra setup uncertainty on top of the sign-off's (0.235 ns on ``clk``, 0.29 ns on ``fe_clk``).
 A stage's margin must cover the slack that its worst 1,000 endpoints lose by the time the layout is routed and extracted, so that a stage that meets its target leaves a routed layout that meets the sign-off.
 The margins step down to zero at routing, where the sign-off's uncertainty alone applies.
-The loss is measured by the correlation run with the margins taken out of both slacks.
-The margins and losses of the closure run S2 are to be filled from its correlation report.
+The loss is measured by the correlation check with the margins taken out of both slacks.
 
 =========== ============ ============ ========================================= =======
-Stage       clk margin   fe_clk       Loss of the worst 1,000 endpoints          Run
+Stage       clk margin   fe_clk       Loss on clk of the worst 1,000 endpoints  Run
                          margin       (median, 90th percentile, largest)
 =========== ============ ============ ========================================= =======
-synthesis   S2           S2           S2                                        S2
-placement   S2           S2           S2                                        S2
-clock tree  S2           S2           S2                                        S2
-routing     0            0            none: sign-off uncertainty only            S2
+synthesis   0.45 ns      0.45 ns      -1.417, -1.061, -0.798 ns                 C4
+placement   0.42 ns      0.30 ns      +0.056, +0.258, +0.718 ns                 C4
+clock tree  0.32 ns      0.12 ns      -0.011, +0.096, +0.531 ns                 C4
+routing     0            0            none, sign-off uncertainty only
 =========== ============ ============ ========================================= =======
 
-In S1 the placement margin of 0.25 ns and the clock-tree margin of 0.10 ns on ``clk`` covered neither stage's median loss (0.469 ns and 0.196 ns).
+The ``clk`` margins of placement and the clock tree are the largest losses of run C3, and cover the 90th percentile of C4 but not its largest loss.
+The ``fe_clk`` margins were not derived from a measurement.
+The closure run S2 measures the losses again, and its figures replace these.
 
 Another block
 -------------
 
-Another block on this kit regenerates the set-up with ``make tech``, which needs nothing but the installed kit and the platform.
+Another block on this kit regenerates the set-up with ``make tech``, which needs nothing but the installed kit, the platform and the committed factors.
 The cell lists, scan twins and tracks carry over unchanged.
 Four things belong to the block and must be set or measured again:
 
 - the macro list of the generator, for the block's own SRAMs.
 - the scan clock gate, which is freed only because this block's RTL instantiates it.
-- the per-layer fit, which depends on the block's wiring. The block is taken to a routed layout on the first table, ``make correlation`` is run, and the fitted factors that it writes are committed beside the generator.
+- the per-layer fit, which depends on the block's wiring. The block is taken to a routed layout with factors of 1, ``make layer-rc-fit`` writes the fitted factors and wire shares, and they are committed in place of this block's.
 - the stage margins, set from the losses that the same correlation run measures and judged again on a second routed layout.
