@@ -6,8 +6,8 @@ It is placed in the chip as a macro, timed by its Liberty models, and joined to 
 A 300 x 300 um keep-out at the northeast corner of its core is left for the chip's process monitor.
 The ports and their behaviour are specified in the interface document, and this document gives what the chip must provide around the block.
 
-Figures come from the sign-off run S1 and from the views run V1, which was made on the same layout.
-Entries marked S2 are to be filled from the closure run S2, whose views replace those of V1.
+Figures come from the sign-off run S1, the layout runs R5 and K2, and the views run V2, which built the present design.
+The closure run S2 signs off the layout whose views are handed over, and its figures replace these.
 
 Clocks
 ------
@@ -25,19 +25,19 @@ Both clocks must run while either reset is asserted.
 
 The insertion delay from a clock port to the block's clock pins is given by the models' clock-tree arcs.
 The latest pins are registers, and a chip that balances its own registers against the block's balances them against that figure.
-The sign-off measured 2.74 ns of clock latency and 0.131 ns of skew at the block's registers in S1.
+The sign-off measured 0.148 ns of skew at the block's registers in R5 (2.74 ns of latency and 0.131 ns of skew in S1).
 
 ================================================== ================== ================== ==================
 Figure                                             slow               typical            fast
 ================================================== ================== ================== ==================
-``clk`` insertion delay, earliest to latest pin     1.702 to 2.735 ns  1.094 to 1.753 ns  0.757 to 1.192 ns
-``fe_clk`` insertion delay, earliest to latest pin  0.594 to 1.513 ns  0.384 to 0.942 ns  0.264 to 0.622 ns
-model's minimum period, ``clk`` and ``fe_clk``     7.579, 6.416 ns    4.666, 4.015 ns    3.044, 2.631 ns
+``clk`` insertion delay, earliest to latest pin     1.550 to 2.571 ns  1.002 to 1.670 ns  0.694 to 1.149 ns
+``fe_clk`` insertion delay, earliest to latest pin  0.424 to 1.379 ns  0.276 to 0.857 ns  0.192 to 0.569 ns
+model's minimum period, ``clk`` and ``fe_clk``     7.181, 5.195 ns    4.463, 3.258 ns    3.000, 2.145 ns
 ================================================== ================== ================== ==================
 
 The earliest pins are the SRAM clock pins, which lead the registers of their clock.
 Each SRAM clock pin is taken off the tree 0.9 to 1.0 ns ahead of the mean register arrival of its clock at slow, so that the SRAMs' clock to output fits the period.
-In S1 the twelve pins led by 0.935 to 1.014 ns, one of them over the bar (``u_outbuf``), and the figures of S2 are to be filled from that run.
+In R5 the twelve pins led by 0.923 to 0.999 ns.
 The lead lies inside the block and needs nothing from the chip, but it is the reason the insertion delay has a wide spread.
 
 The models' clock-tree arcs count only where the chip's clock is propagated.
@@ -47,10 +47,10 @@ Resets
 ------
 
 ============ ========== ============================================== ==========================================
-Reset        Active     Minimum assertion                              Timing inside the block at slow (V1)
+Reset        Active     Minimum assertion                              Timing inside the block at slow (V2)
 ============ ========== ============================================== ==========================================
-``rst_n``    low        160 ns with both clocks running                1.087 ns to its synchronizers, setup in
-``fe_rst_n`` low        160 ns with both clocks running                0.529 ns to its synchronizers, setup in
+``rst_n``    low        160 ns with both clocks running                1.579 ns to its synchronizers, setup in
+``fe_rst_n`` low        160 ns with both clocks running                0.591 ns to its synchronizers, setup in
 ============ ========== ============================================== ==========================================
 
 Both resets are asynchronous and may be released at any time relative to either clock.
@@ -83,12 +83,12 @@ The models give each port's timing at the block's pins against the clock edge at
 A negative setup time means that data may arrive after the edge at the block's clock pin.
 
 =========================================== ================== ================== ==================
-Figure at the pins (V1, worst of the group)  slow               typical            fast
+Figure at the pins (V2, worst of the group)  slow               typical            fast
 =========================================== ================== ================== ==================
-``s_axis`` inputs, setup, hold              -0.656, 1.034 ns   -0.406, 0.649 ns   -0.275, 0.426 ns
-``s_axis_tready``, clock to output          2.118 to 2.364 ns  1.308 to 1.459 ns  0.851 to 0.952 ns
-``m_axis_tready``, setup, hold              0.131, 2.026 ns    0.021, 1.301 ns    -0.047, 0.900 ns
-``m_axis`` outputs, clock to output          3.038 to 3.467 ns  1.925 to 2.194 ns  1.303 to 1.483 ns
+``s_axis`` inputs, setup, hold              -0.552, 0.947 ns   -0.336, 0.590 ns   -0.228, 0.385 ns
+``s_axis_tready``, clock to output          2.002 to 2.233 ns  1.240 to 1.382 ns  0.816 to 0.909 ns
+``m_axis_tready``, setup, hold              0.032, 1.923 ns    -0.063, 1.259 ns   -0.124, 0.874 ns
+``m_axis`` outputs, clock to output          2.892 to 3.317 ns  1.850 to 2.115 ns  1.253 to 1.426 ns
 =========================================== ================== ================== ==================
 
 ``m_axis_tready`` is the one input without a register at its pin. It reaches the output and skid registers' load enables directly, which is why its hold time is long.
@@ -96,7 +96,7 @@ Figure at the pins (V1, worst of the group)  slow               typical         
 The models' delay arcs are nominal and their setup and hold arcs carry the block's 5% derates.
 The chip's own 5% cell derates therefore apply to the block's instance like any cell, and no check derate may be applied to it.
 The models carry no clock uncertainty, and the chip adds its own.
-Each model matches the flat block within 5 ps at every port (V1: 2.3 ps at slow, 1.3 ps at fast, 1.7 ps at typical), as ``make liberty-match`` measures.
+Each model matches the flat block within 5 ps at every port (V2: 2.3 ps at slow, 1.5 ps at fast, 1.7 ps at typical), as ``make liberty-match`` measures.
 
 Power
 -----
@@ -136,16 +136,16 @@ Test
 ----
 
 ``test_mode`` is static, 0 in functional operation and 1 in scan test, where it passes the raw ``rst_n`` to the core flip-flops and opens the clock gates under ``scan_en``.
-The flip-flops form 16 scan chains, each within one clock domain, and none inverts (S1).
+The flip-flops form 16 scan chains, each within one clock domain, and none inverts (K2).
 
 ============ ========== ============== ============================
 Chains       Clock      Length         Ports
 ============ ========== ============== ============================
-0 to 14      ``clk``    S2             ``scan_in[k]``, ``scan_out[k]``
-15           ``fe_clk`` S2             ``scan_in[15]``, ``scan_out[15]``
+0 to 14      ``clk``    690 or 691     ``scan_in[k]``, ``scan_out[k]``
+15           ``fe_clk`` 243            ``scan_in[15]``, ``scan_out[15]``
 ============ ========== ============== ============================
 
-No chain holds more than 1,500 flip-flops.
+The 10,605 scan flip-flops are balanced within each domain (run K2), and no chain may hold more than 1,500.
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets inactive, and runs both clocks at 40 ns.
 Each ``scan_in[k]`` is taken at the rising edge of its chain's clock, and ``scan_out[k]`` gives the chain's last flip-flop through a buffer, so that a pattern appears at the output after as many edges as the chain is long.
 The shift mode's constraints time the shift alone, and capture with ``scan_en`` at 0 has no timing mode of its own.
@@ -164,17 +164,17 @@ Views
 =============================== ================================================== =============== =====
 File                            View                                               Make target     Run
 =============================== ================================================== =============== =====
-``clinker_tic.gds``             layout, SRAMs included                             ``final``       V1
-``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       V1
-``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       V1
-``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       V1
-``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       V1
-``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       V1
-``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       V1
-``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       V1
-``clinker_tic.v``               final netlist                                      ``final``       V1
-``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       V1
-``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       V1
+``clinker_tic.gds``             layout, SRAMs included                             ``final``       V2
+``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       V2
+``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       V2
+``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       V2
+``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       V2
+``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       V2
+``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       V2
+``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       V2
+``clinker_tic.v``               final netlist                                      ``final``       V2
+``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       V2
+``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       V2
 =============================== ================================================== =============== =====
 
 The abstract gives the pins with their layers and the obstructions layer by layer.

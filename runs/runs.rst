@@ -28,6 +28,7 @@ K2    scan-enable buffers sized by     GDS, checks    +0.354    0     +0.065  --
       slew, kept from repair                                                                      1,578,770 um2
 R5    stores' own clock gate           GDS, checks    +0.114    0     +0.036  0 edges       0     316 hold cells          ``closure_r5.rst``
 V1    one engine, layout of S1         hand-off views --        --    --      --            --    --                      ``views_v1.rst``
+V2    present design, clean build      hand-off views --        --    --      --            --    --                      ``views_v2.rst``
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S1, drawn by ``make pictures`` and scaled down to 640 pixels.
