@@ -31,6 +31,8 @@ scan_out      +2.3 ps +1.5 ps +1.5 ps clock to output on ``clk``, chain 15 on ``
   PASS liberty_match typ: 204 checks, worst difference 0.0017 ns, 0 over 0.0050 ns or one-sided
 
 ``liberty-match-selftest`` raised the late clock-to-output arc of ``m_axis_tvalid`` in the slow model by 50 ps, and the check failed on that arc alone (``FAIL m_axis_tvalid clk late: flat 3.2586, model 3.3129 ns``).
+The models were also read by OpenSTA's own ``sta`` into the same wrapper under the same constraints, with a copy of the check's script that asks OpenSTA for the paths' clocks and edges in its own terms, run by hand outside make.
+Against the flat block they gave the same worst differences, 2.3, 1.5 and 1.7 ps, so a chip timed by the open timer reads the models as the place-and-route tool does.
 The reset pins are listed and not judged, as in V1: flat, the wire to the synchronizers takes 1.579 ns from ``rst_n`` and 0.591 ns from ``fe_rst_n`` at slow, setup included.
 
 Figures of the models
