@@ -57,7 +57,8 @@ ci-rtl: model-test cases-check bench
 
 ci-layout: check-place-selftest check-place early final
 
-handoff: final views
+# the models are measured before the hand-off counts as built
+handoff: $(B)/handoff/manifest.txt liberty-match
 
 # SIGNOFF_FLAGS may add --record or --release
 signoff: final views own-checks
