@@ -11,8 +11,9 @@ CHECK_DB     := $(B)/$(CHECK_STAGE)/clinker_tic.odb
 CHECK_DEF    := $(B)/$(CHECK_STAGE)/clinker_tic.def
 ROUTE_STAGE  ?= $(or $(lastword $(foreach s,route final,$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),route)
 
-CHECK_FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                   $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+# the layout is timed with the Liberty that the flow and sign-off read
+CHECK_SLOW_LIBS := $(LIBS_slow)
+CHECK_FAST_LIBS := $(LIBS_fast)
 PHYSICAL_CELLS   = $(TECH_FILL_CELLS) $(TECH_DECAP_CELLS) $(TECH_ANTENNA_CELL) $(TECH_TAP_CELLS)
 CHECK_PARAMS     = $(SYNTH_PARAMS)
 
@@ -143,7 +144,7 @@ ROUTED  = $(filter route final,$(CHECK_STAGE))
 
 $(TARGETS)/figures.tsv: $(CHECK_DB) $(if $(ROUTED),$(call SPEF_OF,$(CHECK_STAGE))) $(CHECKS)/targets.tcl $(SDC_FUNC)
 	@mkdir -p $(TARGETS)
-	env IN_DB=$(CHECK_DB) SLOW_LIBS="$(SLOW_LIBS) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" \
+	env IN_DB=$(CHECK_DB) SLOW_LIBS="$(CHECK_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" \
 	  SPEF=$(if $(ROUTED),$(call SPEF_OF,$(CHECK_STAGE))) RC=$(B)/tech/layer_rc.tcl SDC=$(SDC_FUNC) OUT=$@.tmp \
 	  $(PNR_CMD) $(CHECKS)/targets.tcl > $(TARGETS)/figures.log 2>&1 || { tail -5 $(TARGETS)/figures.log; exit 1; }
 	@mv $@.tmp $@
