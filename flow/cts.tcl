@@ -305,6 +305,8 @@ proc clinker::cts::trim {lead window mode} {
     set tries {}
     set last_side {}
     set fine {}
+    set best {}
+    set last_error {}
     for {set round 0} {$round < 24} {incr round} {
         switch $mode {
             placement { detailed_placement; estimate_parasitics -placement }
@@ -326,7 +328,12 @@ proc clinker::cts::trim {lead window mode} {
         dict for {pin branch} $branches {
             lassign $branch root buf chain
             set have [expr {[dict get $mean [$root getName]] - [arrival $pin]}]
-            if {abs($have - $lead) <= $window} continue
+            set error [expr {abs($have - $lead)}]
+            dict set last_error $pin $error
+            if {![dict exists $best $pin] || $error < [lindex [dict get $best $pin] 0]} {
+                dict set best $pin [list $error [[$buf getMaster] getName]]
+            }
+            if {$error <= $window} continue
             dict incr tries $pin
             puts [format "cts: %s leads by %.3f ns (try %d)" $pin $have [dict get $tries $pin]]
             if {[dict get $tries $pin] > 16} continue
@@ -337,10 +344,14 @@ proc clinker::cts::trim {lead window mode} {
 
             # a delay cell steps by about 0.1 ns, more than the window: once a pin
             # has stepped past the lead, its buffer's size takes the finer steps
+            # On routed wires each edit is routed again, which moves the lead by a
+            # few hundredths either way: only the pin's buffer is resized there.
             set side [expr {$have > $lead}]
             if {[dict exists $last_side $pin] && [dict get $last_side $pin] != $side} { dict set fine $pin 1 }
             dict set last_side $pin $side
-            if {([dict exists $fine $pin] || [dict get $tries $pin] > 4) && $size >= 0 && $size < [llength $sizes]} {
+            if {$mode eq "routed" && ($size < 0 || $size >= [llength $sizes])} {
+                incr edits -1
+            } elseif {($mode eq "routed" || [dict exists $fine $pin] || [dict get $tries $pin] > 4) && $size >= 0 && $size < [llength $sizes]} {
                 $buf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
             } elseif {$have > $lead} {
                 set in [$buf findITerm A]
@@ -377,6 +388,26 @@ proc clinker::cts::trim {lead window mode} {
             }
         }
         if {!$edits} break
+    }
+
+    # a pin left off the lead on routed wires gets back the buffer of its best try
+    if {$mode eq "routed"} {
+        set restored 0
+        global_route -start_incremental
+        dict for {pin branch} [branches] {
+            if {![dict exists $last_error $pin] || [dict get $last_error $pin] <= $window} continue
+            lassign [dict get $best $pin] error master
+            set buf [lindex $branch 1]
+            if {$error >= [dict get $last_error $pin] || [[$buf getMaster] getName] eq $master} continue
+            puts [format "cts: %s back to %s, which gave a lead %.3f ns off" $pin $master $error]
+            $buf swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+        detailed_placement
+        global_route -end_incremental
+        if {$restored} {
+            detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+        }
     }
     if {$mode eq "global_routing"} { estimate_parasitics -global_routing }
     dont_touch set_dont_touch
