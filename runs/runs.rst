@@ -29,6 +29,12 @@ K2    scan-enable buffers sized by     GDS, checks    +0.354    0     +0.065  --
 R5    stores' own clock gate           GDS, checks    +0.114    0     +0.036  0 edges       0     316 hold cells          ``closure_r5.rst``
 V1    one engine, layout of S1         hand-off views --        --    --      --            --    --                      ``views_v1.rst``
 V2    present design, clean build      hand-off views --        --    --      --            --    --                      ``views_v2.rst``
+R6    R5, K2 and C4 merged             GDS, checks    +0.632    0     +0.083  0 edges       0     125 hold cells          ``correlation_c5.rst``
+C5    table refitted on R6, repair     correlation    --        --    --      --            --    --                      ``correlation_c5.rst``
+      after the tree to failing paths
+C6    C5, SRAM lead under derates,     correlation    --        --    --      --            --    --                      ``correlation_c5.rst``
+      placement margin 0.46 ns
+C7    C5, SRAM lead under derates      correlation    --        --    --      --            --    --                      ``correlation_c5.rst``
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S1, drawn by ``make pictures`` and scaled down to 640 pixels.
