@@ -221,9 +221,11 @@ proc clinker::cts::move_gate {gate port} {
     return $gate
 }
 
-# After the tree: each group of SRAM pins on one root gets a trunk buffer at the
-# clock's port and a buffer by each pin. Pins behind the stores' clock gate hang
-# from that gate, moved to the port. trim then sets each lead.
+# After the tree: each SRAM pin gets a buffer at the clock's port and one by the
+# pin, so that its long branch is a net of two pins, which the estimates foretell
+# as extraction does; a trunk shared by the pins was routed up to 0.14 ns slower
+# than its global route foretold. Pins behind the stores' clock gate hang from
+# that gate, moved to the port. trim then sets each lead.
 proc clinker::cts::hang_srams {lead window} {
     variable detached
     set block [ord::get_db_block]
@@ -242,13 +244,13 @@ proc clinker::cts::hang_srams {lead window} {
             set source [driver_net $driver]
             set port [port_of $source]
         }
-        set trunk [insert sg13g2_buf_16 $source {} [driver_location [list port [$port getName]]]]
-        set trunk_net [[$trunk findITerm X] getNet]
         foreach member $members {
             lassign $member inst pin
             set iterm [[$block findInst $inst] findITerm $pin]
-            $iterm connect $trunk_net
-            insert sg13g2_buf_4 $trunk_net [list $iterm] [beside $inst $pin]
+            set launch [insert sg13g2_buf_16 $source {} [driver_location [list port [$port getName]]]]
+            set branch [[$launch findITerm X] getNet]
+            $iterm connect $branch
+            insert sg13g2_buf_4 $branch [list $iterm] [beside $inst $pin]
         }
     }
     global_connect
@@ -305,8 +307,9 @@ proc clinker::cts::trim {lead window mode} {
     set tries {}
     set last_side {}
     set fine {}
-    set best {}
-    set last_error {}
+    set undo {}
+    set done {}
+    set sizing {}
     for {set round 0} {$round < 24} {incr round} {
         switch $mode {
             placement { detailed_placement; estimate_parasitics -placement }
@@ -329,11 +332,31 @@ proc clinker::cts::trim {lead window mode} {
             lassign $branch root buf chain
             set have [expr {[dict get $mean [$root getName]] - [arrival $pin]}]
             set error [expr {abs($have - $lead)}]
-            dict set last_error $pin $error
-            if {![dict exists $best $pin] || $error < [lindex [dict get $best $pin] 0]} {
-                dict set best $pin [list $error [[$buf getMaster] getName]]
+            if {$error <= $window || [dict exists $done $pin]} continue
+
+            # On routed wires each edit is routed again, and a delay cell steps by
+            # 0.1 ns or more, as wide as the band: a step that carries the pin
+            # further off on the other side is undone, and the pin's buffer size
+            # then takes single steps, each undone if it leaves the pin further off.
+            if {$mode eq "routed" && [dict exists $undo $pin]} {
+                lassign [dict get $undo $pin] before side_before script
+                dict unset undo $pin
+                if {$error > $before && ([dict exists $sizing $pin] || ($have > $lead) != $side_before)} {
+                    puts [format "cts: %s leads by %.3f ns, %.3f before its last edit: undone" $pin $have [expr {$side_before ? $lead + $before : $lead - $before}]]
+                    eval $script
+                    # the size moves the lead either way on a long branch, so each
+                    # direction gets its try
+                    if {![dict exists $sizing $pin]} {
+                        dict set sizing $pin 1
+                    } elseif {[dict get $sizing $pin] == 1} {
+                        dict set sizing $pin -1
+                    } else {
+                        dict set done $pin 1
+                    }
+                    incr edits
+                    continue
+                }
             }
-            if {$error <= $window} continue
             dict incr tries $pin
             puts [format "cts: %s leads by %.3f ns (try %d)" $pin $have [dict get $tries $pin]]
             if {[dict get $tries $pin] > 16} continue
@@ -343,27 +366,37 @@ proc clinker::cts::trim {lead window mode} {
             set size [expr {[lsearch $sizes [[$buf getMaster] getName]] + ($have > $lead ? 1 : -1)}]
 
             # a delay cell steps by about 0.1 ns, more than the window: once a pin
-            # has stepped past the lead, its buffer's size takes the finer steps
-            # On routed wires each edit is routed again, which moves the lead by a
-            # few hundredths either way: only the pin's buffer is resized there.
+            # has stepped past the lead, its buffer's size takes the finer steps,
+            # except on routed wires, where the size moves the lead either way
             set side [expr {$have > $lead}]
             if {[dict exists $last_side $pin] && [dict get $last_side $pin] != $side} { dict set fine $pin 1 }
             dict set last_side $pin $side
-            if {$mode eq "routed" && ($size < 0 || $size >= [llength $sizes])} {
-                incr edits -1
-            } elseif {($mode eq "routed" || [dict exists $fine $pin] || [dict get $tries $pin] > 4) && $size >= 0 && $size < [llength $sizes]} {
+            set in [$buf findITerm A]
+            if {$mode eq "routed" && [dict exists $sizing $pin]} {
+                set size [expr {[lsearch $sizes [[$buf getMaster] getName]] + [dict get $sizing $pin] * ($have > $lead ? 1 : -1)}]
+                if {$size < 0 || $size >= [llength $sizes]} {
+                    dict set done $pin 1
+                    continue
+                }
+                set master [[$buf getMaster] getName]
+                $buf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+                dict set undo $pin [list $error $side [list $buf swapMaster [[ord::get_db] findMaster $master]]]
+            } elseif {$mode ne "routed" && ([dict exists $fine $pin] || [dict get $tries $pin] > 4) && $size >= 0 && $size < [llength $sizes]} {
                 $buf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
             } elseif {$have > $lead} {
-                set in [$buf findITerm A]
-                insert [pick [expr {$have - $lead + $window / 2}]] [$in getNet] [list $in] $place
+                set cell [insert [pick [expr {$have - $lead + $window / 2}]] [$in getNet] [list $in] $place]
+                dict set undo $pin [list $error $side [list clinker::cts::remove $cell]]
             } elseif {[llength $chain]} {
                 # late: the last delay cell gives way to a smaller one, or goes
                 set last [lindex $chain end]
-                set next [smaller [[$last getMaster] getName]]
+                set master [[$last getMaster] getName]
+                set next [smaller $master]
                 if {$next eq ""} {
                     remove $last
+                    dict set undo $pin [list $error $side [list clinker::cts::insert $master [$in getNet] [list $in] $place]]
                 } else {
                     $last swapMaster [[ord::get_db] findMaster $next]
+                    dict set undo $pin [list $error $side [list $last swapMaster [[ord::get_db] findMaster $master]]]
                 }
             } else {
                 set port [[port_of $root] getName]
@@ -390,25 +423,6 @@ proc clinker::cts::trim {lead window mode} {
         if {!$edits} break
     }
 
-    # a pin left off the lead on routed wires gets back the buffer of its best try
-    if {$mode eq "routed"} {
-        set restored 0
-        global_route -start_incremental
-        dict for {pin branch} [branches] {
-            if {![dict exists $last_error $pin] || [dict get $last_error $pin] <= $window} continue
-            lassign [dict get $best $pin] error master
-            set buf [lindex $branch 1]
-            if {$error >= [dict get $last_error $pin] || [[$buf getMaster] getName] eq $master} continue
-            puts [format "cts: %s back to %s, which gave a lead %.3f ns off" $pin $master $error]
-            $buf swapMaster [[ord::get_db] findMaster $master]
-            incr restored
-        }
-        detailed_placement
-        global_route -end_incremental
-        if {$restored} {
-            detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-        }
-    }
     if {$mode eq "global_routing"} { estimate_parasitics -global_routing }
     dont_touch set_dont_touch
 }

@@ -227,7 +227,7 @@ $(B)/grt/clinker_tic.def: $(STAMPS)/grt
 ################################################################################
 # detailed route and fill cells
 ################################################################################
-ROUTE_INPUTS = $(B)/grt/clinker_tic.odb $(ROOT)/flow/config.mk \
+ROUTE_INPUTS = $(B)/grt/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
                $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
 route: $(B)/route/clinker_tic.def
