@@ -42,7 +42,7 @@ layout-signoff: $(B)/final/clinker_tic.gds
 # what the sign-off does not measure
 own-checks: $(B)/final/clinker_tic.gds
 	$(MAKE) -j1 --no-print-directory scan-shift scan-shift-selftest xprop xprop-selftest targets-selftest
-	$(MAKE) -j1 --no-print-directory targets
+	$(call listed,targets,-j1 targets)
 	$(call listed,correlation,-j1 correlation)
 	$(MAKE) -j1 --no-print-directory correlation-selftest
 	$(MAKE) -j1 --no-print-directory equiv equiv-selftest CHECK_STAGE=final

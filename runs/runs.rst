@@ -35,6 +35,9 @@ C5    table refitted on R6, repair     correlation    --        --    --      --
 C6    C5, SRAM lead under derates,     correlation    --        --    --      --            --    --                      ``correlation_c5.rst``
       placement margin 0.46 ns
 C7    C5, SRAM lead under derates      correlation    --        --    --      --            --    --                      ``correlation_c5.rst``
+R6a   routed lead trim by buffer size  GDS            --        --    --      --            --    --                      ``closure_r7.rst``
+R6b   routed trim steps undone         GDS, targets   --        --    --      --            --    --                      ``closure_r7.rst``
+R7    each SRAM pin its own branch     GDS, checks    see S2    --    --      --            0     --                      ``closure_r7.rst``
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S1, drawn by ``make pictures`` and scaled down to 640 pixels.
