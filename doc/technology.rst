@@ -98,7 +98,7 @@ Timing libraries
 Two copies of the standard-cell Liberty are installed: the kit's (revision 0.1.4) and the ORFS platform's (revision 0.1.3).
 Their delay and check tables are the same, and their pin capacitances differ.
 The place-and-route steps, the placement timing report, the correlation check, the hand-off views and the sign-off read the platform's (``LAYOUT_SLOW_LIBS`` at slow).
-Synthesis, the targets check and the set-up itself read the kit's.
+Synthesis and the set-up itself read the kit's.
 On the S1 layout the kit's copy gave 0.22 ns less setup slack at slow than the platform's (run C1, and again in run V1).
 
 Routing
@@ -132,16 +132,17 @@ The signal and clock wire values are the layers' values weighted by their shares
 The fit is made against the extraction that the sign-off times with: OpenROAD's extractor with the kit's rules, its capacitance times 1.12 at slow.
 ``make correlation`` fits each layer's resistance and capacitance to the routed nets' lengths and vias by least squares.
 A layer is judged when it carries at least 1% of the wire, and passes when its fit lies within 10% of the table.
-The sign-off's extraction read 1.24 to 1.33 times the capacitance of the first, unfitted table on Metal2 to Metal5 (run C1), and the factors come from C1's extraction.
-The figures below are those of run C4, and the closure run S2 measures them again.
+The sign-off's extraction read 1.24 to 1.33 times the capacitance of the first, unfitted table on Metal2 to Metal5 (run C1).
+The factors were fitted on C1's extraction and fitted again on R6's, once the scan reorder and the repairs had moved wire onto Metal2.
+The figures below are those of the closure run S2.
 
 ========= =========== ==================== ==================== ====== ==================== ====================
 Layer     Wire share  C, table (fF/um)     C, fit (fF/um)       Ratio  R, table (ohm/um)    R, fit (ohm/um)
 ========= =========== ==================== ==================== ====== ==================== ====================
-Metal2    19.1%       0.1591               0.1605               1.009  0.441                0.442
-Metal3    33.2%       0.1742               0.1883               1.081  0.442                0.443
-Metal4    22.6%       0.1676               0.1639               0.978  0.436                0.435
-Metal5    25.2%       0.1658               0.1591               0.959  0.440                0.441
+Metal2    19.9%       0.1790               0.1801               1.006  0.443                0.443
+Metal3    31.9%       0.1720               0.1802               1.048  0.442                0.443
+Metal4    23.1%       0.1564               0.1557               0.996  0.434                0.434
+Metal5    25.1%       0.1569               0.1521               0.970  0.440                0.440
 ========= =========== ==================== ==================== ====== ==================== ====================
 
 The table is judged together with the placement slack of the worst 1,000 endpoints, each of which must lie within 5% of its clock's period (0.391 ns on ``clk``, 0.481 ns on ``fe_clk``) of the slack after routing and extraction.
@@ -150,13 +151,14 @@ Both slacks are taken without the stage margins.
 ======================================== ============ ============ ============ ============ =======
 Figure                                   C1           C2           C3           C4           S2
 ======================================== ============ ============ ============ ============ =======
-endpoints within the window              478          851          978          967          S2
-offset, median (ns)                      +0.427       -0.241       -0.045       +0.056       S2
-largest offset, in windows               2.79         1.89         1.78         1.84         S2
+endpoints within the window              478          851          978          967          991
+offset, median (ns)                      +0.427       -0.241       -0.045       +0.056       +0.150
+largest offset, in windows               2.79         1.89         1.78         1.84         1.30
 ======================================== ============ ============ ============ ============ =======
 
 Run C1 had the first table, C2 the fitted one, C3 kept the repair on global routes to failing paths, and C4 set the margins below.
-The window still misses in C4, because a few nets in the middle row detour or run beside parallel wires, which no estimate before routing sees.
+S2 adds the table refitted on R6, the repair after the tree kept to failing paths, and the SRAM clock branches of R7.
+The window still misses by nine endpoints in S2, all regenerator registers fed by long nets from the middle-row sample store, whose routes detour or run beside parallel wires, which no estimate before routing sees.
 
 Stage margins
 -------------
@@ -170,15 +172,16 @@ The loss is measured by the correlation check with the margins taken out of both
 Stage       clk margin   fe_clk       Loss on clk of the worst 1,000 endpoints  Run
                          margin       (median, 90th percentile, largest)
 =========== ============ ============ ========================================= =======
-synthesis   0.45 ns      0.45 ns      -1.417, -1.061, -0.798 ns                 C4
-placement   0.42 ns      0.30 ns      +0.056, +0.258, +0.718 ns                 C4
-clock tree  0.32 ns      0.12 ns      -0.011, +0.096, +0.531 ns                 C4
+synthesis   0.45 ns      0.45 ns      -1.409, -1.055, -0.707 ns                 S2
+placement   0.42 ns      0.30 ns      +0.150, +0.308, +0.508 ns                 S2
+clock tree  0.32 ns      0.12 ns      +0.010, +0.113, +0.290 ns                 S2
 routing     0            0            none, sign-off uncertainty only
 =========== ============ ============ ========================================= =======
 
-The ``clk`` margins of placement and the clock tree are the largest losses of run C3, and cover the 90th percentile of C4 but not its largest loss.
-The ``fe_clk`` margins were not derived from a measurement.
-The closure run S2 measures the losses again, and its figures replace these.
+The ``clk`` margins of placement and the clock tree are the largest losses of run C3.
+In S2 the clock tree's margin covers its largest loss, and the placement's covers the 90th percentile of its loss but not the largest, which falls on the same regenerator registers as the window's misses.
+A placement margin raised to one run's largest loss (C6, 0.46 ns) did not cover the next run's, so the placement margin stays as derived and the miss is listed.
+The ``fe_clk`` margins were not derived from a measurement, because no ``fe_clk`` endpoint is among any stage's worst 1,000.
 
 Another block
 -------------
