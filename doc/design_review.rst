@@ -48,7 +48,7 @@ A second review of the plan added the cases S1 to S5.
      - serious
      - Before the clock tree the DOUT registers showed 0.4 to 0.6 ns more slack than after routing, outside the 5% correlation window.
      - The constraints before the tree give each macro clock pin the planned lead as ideal latency.
-     - Correlation report of the worst 1,000 endpoints: 267 of 1,000 within the window in run S1, still open.
+     - Correlation report of the worst 1,000 endpoints: 267 of 1,000 within the window in run S1. With the per-layer table fitted to the sign-off's extraction and the repairs after the tree and on global routes kept to failing paths, every layer lies within 5% and 991 of 1,000 endpoints within the window in run S2. Still open: the nine endpoints outside, regenerator registers fed by long nets from the middle-row sample store, and the placement margin, which covers the 90th percentile of its loss but not the largest (0.508 ns against 0.42 ns).
    * - R8
      - moderate
      - A lead of 0.5 to 0.7 ns missed the SRAM data hold of 1.10 ns at slow on about 830 pins.
