@@ -38,7 +38,9 @@ C7    C5, SRAM lead under derates      correlation    --        --    --      --
 R6a   routed lead trim by buffer size  GDS            --        --    --      --            --    --                      ``closure_r7.rst``
 R6b   routed trim steps undone         GDS, targets   --        --    --      --            --    --                      ``closure_r7.rst``
 R7    each SRAM pin its own branch     GDS, checks    see S2    --    --      --            0     --                      ``closure_r7.rst``
+S2    one engine, clean checkout       sign-off       +0.787    0     +0.086  0 edges       0     107,809 placed,         ``signoff_s2.rst``
+      (commit fb1efc7)                                                                            1,585,270 um2
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
-``layout.png`` is the routed layout of S1, drawn by ``make pictures`` and scaled down to 640 pixels.
-``signoff.csv`` holds the figures of S1, written by the sign-off command with ``--record``.
+``layout.png`` is the routed layout of S2, drawn by ``make pictures`` and scaled down to 640 pixels with ImageMagick's ``convert -resize 640x``.
+``signoff.csv`` holds the figures of S2, written by the sign-off command with ``--record``.
