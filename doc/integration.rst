@@ -6,8 +6,7 @@ It is placed in the chip as a macro, timed by its Liberty models, and joined to 
 A 300 x 300 um keep-out at the northeast corner of its core is left for the chip's process monitor.
 The ports and their behaviour are specified in the interface document, and this document gives what the chip must provide around the block.
 
-Figures come from the sign-off run S1, the layout runs R5 and K2, and the views run V2, which built the present design.
-The closure run S2 signs off the layout whose views are handed over, and its figures replace these.
+Figures come from the whole sign-off run S2 (commit fb1efc7), whose layout and views are handed over, unless another run is named.
 
 Clocks
 ------
@@ -25,7 +24,7 @@ Both clocks must run while either reset is asserted.
 
 The insertion delay from a clock port to the block's clock pins is given by the models' clock-tree arcs.
 The latest pins are registers, and a chip that balances its own registers against the block's balances them against that figure.
-The sign-off measured 0.148 ns of skew at the block's registers in R5 (2.74 ns of latency and 0.131 ns of skew in S1).
+The sign-off measured 2.68 ns of mean latency and 0.192 ns of skew at the block's registers at slow in S2.
 
 ================================================== ================== ================== ==================
 Figure                                             slow               typical            fast
@@ -37,7 +36,7 @@ model's minimum period, ``clk`` and ``fe_clk``     7.181, 5.195 ns    4.463, 3.2
 
 The earliest pins are the SRAM clock pins, which lead the registers of their clock.
 Each SRAM clock pin is taken off the tree 0.9 to 1.0 ns ahead of the mean register arrival of its clock at slow, so that the SRAMs' clock to output fits the period.
-In R5 the twelve pins led by 0.923 to 0.999 ns.
+In S2 eleven pins led by 0.900 to 0.965 ns, and port B of ``u_landing1`` by 0.895 ns, 5 ps under the band (listed as open).
 The lead lies inside the block and needs nothing from the chip, but it is the reason the insertion delay has a wide spread.
 
 The models' clock-tree arcs count only where the chip's clock is propagated.
@@ -96,7 +95,7 @@ Figure at the pins (V2, worst of the group)  slow               typical         
 The models' delay arcs are nominal and their setup and hold arcs carry the block's 5% derates.
 The chip's own 5% cell derates therefore apply to the block's instance like any cell, and no check derate may be applied to it.
 The models carry no clock uncertainty, and the chip adds its own.
-Each model matches the flat block within 5 ps at every port (V2: 2.3 ps at slow, 1.5 ps at fast, 1.7 ps at typical), as ``make liberty-match`` measures.
+Each model matches the flat block within 5 ps at every port (S2: 2.8 ps at slow, 1.9 ps at fast, 2.1 ps at typical), as ``make liberty-match`` measures.
 
 Power
 -----
@@ -113,8 +112,8 @@ Metal1              the cells' rails
 =================== ========================================================================
 
 The chip joins the block at its TopMetal2 straps and ring, from above.
-The block is held to a static IR drop of 3% on each rail from its pins, and dropped 0.13% in S1 with its TopMetal2 pins as the sources, at a power of 108 mW on the testbench's workload.
-In a hierarchy the drops add, so the block claims 3% of the chip's budget for each rail, of which it uses 0.13%, and the chip's grid must deliver the supply to the block's pins within the rest.
+The block is held to a static IR drop of 3% on each rail from its pins, and dropped 0.16% (2.0 mV) in S2 with its TopMetal2 pins as the sources, at a power of 108 mW on the testbench's workload.
+In a hierarchy the drops add, so the block claims 3% of the chip's budget for each rail, of which it uses 0.16%, and the chip's grid must deliver the supply to the block's pins within the rest.
 
 Keep-out
 --------
@@ -164,17 +163,17 @@ Views
 =============================== ================================================== =============== =====
 File                            View                                               Make target     Run
 =============================== ================================================== =============== =====
-``clinker_tic.gds``             layout, SRAMs included                             ``final``       V2
-``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       V2
-``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       V2
-``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       V2
-``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       V2
-``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       V2
-``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       V2
-``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       V2
-``clinker_tic.v``               final netlist                                      ``final``       V2
-``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       V2
-``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       V2
+``clinker_tic.gds``             layout, SRAMs included                             ``final``       S2
+``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       S2
+``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       S2
+``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       S2
+``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       S2
+``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       S2
+``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       S2
+``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       S2
+``clinker_tic.v``               final netlist                                      ``final``       S2
+``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       S2
+``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       S2
 =============================== ================================================== =============== =====
 
 The abstract gives the pins with their layers and the obstructions layer by layer.
