@@ -309,6 +309,7 @@ Each stage of the flow times setup at the slow corner with the sign-off uncertai
 Wires are estimated from the per-layer R and C of the technology set-up: the kit's extraction rules, times per-layer factors fitted to the extraction of this block, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off's timing takes them.
 The placement is timed with ideal clocks and the macro clock lead as ideal latency.
 No estimate of the clock tree is added there, because the repair after the tree won back its cost in the fitted runs (0.008 ns at the median of the worst 1,000 endpoints in C3, against 0.256 ns in C1).
+The repair after the tree, like the one on global routes, keeps to failing paths, since resizing cells of paths that met moved them by up to 0.49 ns between placement and the tree (run R6).
 
 A stage's loss is the slack that its worst 1,000 endpoints lose by the extracted route, with the stage margin taken out of both slacks.
 The margin of placement and of the clock tree on ``clk`` is the largest loss measured in C3, rounded up, and synthesis keeps a margin above placement's, since it reads its paths more than 0.8 ns slower than the route.
@@ -316,20 +317,21 @@ No ``fe_clk`` endpoint is among the worst 1,000 of any stage, so the ``fe_clk`` 
 Its worst endpoint keeps 4.0 ns of slack at every stage.
 
 ========== ====================== ====================== ======================= ======================
-Stage      Margin clk, fe_clk     Loss in C3, median,    Loss in C4, median,     Covered in C4
+Stage      Margin clk, fe_clk     Loss in C3, median,    Loss in S2, median,     Covered in S2
                                   90th percentile, max   90th percentile, max
 ========== ====================== ====================== ======================= ======================
-synthesis  0.45, 0.45 ns          (20 ends) -1.923,      -1.417, -1.061,         yes
-                                  -1.691, -1.654 ns      -0.798 ns
-placement  0.42, 0.30 ns          -0.045, +0.098,        +0.056, +0.258,         no, 33 ends over
-                                  +0.414 ns              +0.718 ns
-clock tree 0.32, 0.12 ns          -0.084, +0.051,        -0.011, +0.096,         no
-                                  +0.318 ns              +0.531 ns
+synthesis  0.45, 0.45 ns          (20 ends) -1.923,      -1.409, -1.055,         yes
+                                  -1.691, -1.654 ns      -0.707 ns
+placement  0.42, 0.30 ns          -0.045, +0.098,        +0.150, +0.308,         no
+                                  +0.414 ns              +0.508 ns
+clock tree 0.32, 0.12 ns          -0.084, +0.051,        +0.010, +0.113,         yes
+                                  +0.318 ns              +0.290 ns
 route      0, 0                   --                     --                      --
 ========== ====================== ====================== ======================= ======================
 
-The largest losses in C4 lie on the read data of the middle row's sample store into the regenerator (28 of the 33 endpoints outside the correlation window), whose nets the estimate reads 0.03 to 0.05 pF lighter than extraction because their routes detour in the crowded band under the store's pins or run beside parallel wires.
-The margins therefore cover the 90th percentile of each stage's loss but not its largest, and the correlation check, which asks for the largest, still fails (run record "Correlation runs C1 to C4", section "Causes by path class").
+The largest losses in S2, as in C4, lie on regenerator registers fed from the middle row's sample store (all nine endpoints outside the correlation window), whose nets the estimate reads lighter than extraction because their routes detour in the crowded band under the store's pins or run beside parallel wires.
+The placement margin therefore covers the 90th percentile of its stage's loss but not its largest, and the correlation check, which asks for the largest, still fails (run records "Correlation runs C1 to C4" and "Correlation runs C5 to C7").
+A placement margin raised to one run's largest loss did not cover the next run's (C6).
 
 Resets and modes
 ----------------
@@ -354,7 +356,7 @@ The outline follows from the first placement with scan flops: 1,492,634 um2 of s
 ``(1,492,634 + 1,189,782) / 0.62 + 300 x 300 = 4,416,800 um2``
 
 On whole sites (0.48 um) and rows (3.78 um) this gives a core of 2397.60 x 1844.64 um (4,422,709 um2) and, with 20 um on each side, a die of 2437.92 x 1890.00 um.
-The placed design fills 63.2% of the core less the keep-out.
+The placed design fills 63.2% of the core less the keep-out (62.7% in run S2).
 The outline is fixed from this point.
 
 The nine SRAMs are placed along the data flow, each turned so that its pins, all on one edge, face the logic it feeds.
