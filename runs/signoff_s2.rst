@@ -27,7 +27,7 @@ The own checks on the same build:
 
   SCAN SHIFT PASS: 16 chains, longest 691 flops
   XPROP PASS
-  [eqcheck] Verdict: EQUIVALENT (exit 0) ...          equiv: exit 0 after 240 s
+  equiv: exit 0 after 240 s
   PASS liberty_match slow: 204 checks, worst difference 0.0028 ns, 0 over 0.0050 ns or one-sided
   PASS liberty_match fast: 204 checks, worst difference 0.0019 ns, 0 over 0.0050 ns or one-sided
   PASS liberty_match typ: 204 checks, worst difference 0.0021 ns, 0 over 0.0050 ns or one-sided
