@@ -11,7 +11,7 @@ In S1 the clock tree step drew a copy of the engine's clock gate at the clock po
 The equivalence checker could not match the copy with the RTL and left 37 points undecided after 1,200 s.
 The RTL now gives the stores a clock gate of their own (``u_engine0.u_gate_mem``), and each SRAM wrapper a macro clock input apart from its register clock.
 The clock tree step takes that gate off the tree and moves it to the port.
-The checker then proved the routed netlist equal to the RTL, with ``scan_en`` held at 0 and the nine SRAMs compared at their pins (exit code 0, after 298 s; its own log lines are kept with the tool notes in ``tools/``).
+The checker then proved the routed netlist equal to the RTL, with ``scan_en`` held at 0 and the nine SRAMs compared at their pins (exit code 0, after 298 s).
 
 Keep-out on the final layout
 ----------------------------
