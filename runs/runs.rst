@@ -42,5 +42,5 @@ S2    one engine, clean checkout       sign-off       +0.787    0     +0.086  0 
       (commit fb1efc7)                                                                            1,585,270 um2
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
-``layout.png`` is the routed layout of S2, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colours with ImageMagick's ``convert -resize 640x -colors 256``.
+``layout.png`` is the routed layout of S2, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
 ``signoff.csv`` holds the figures of S2, written by the sign-off command with ``--record``.
