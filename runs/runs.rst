@@ -40,6 +40,8 @@ R6b   routed trim steps undone         GDS, targets   --        --    --      --
 R7    each SRAM pin its own branch     GDS, checks    see S2    --    --      --            0     --                      ``closure_r7.rst``
 S2    one engine, clean checkout       sign-off       +0.787    0     +0.086  0 edges       0     107,809 placed,         ``signoff_s2.rst``
       (commit fb1efc7)                                                                            1,585,270 um2
+R1.0  release run, clean checkout     sign-off,      +0.787    0     +0.086  0 edges       0     107,809 placed          ``release_r10.rst``
+      (commit c48d99e)                 --release
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S2, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

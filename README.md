@@ -5,44 +5,66 @@ It takes four-burst blocks of two-branch GMSK samples on a 32-bit AXI4-Stream at
 The decoded LLRs leave on a 32-bit AXI4-Stream at 128 MHz.
 The block holds one engine and 9 SRAM macros in 2.44 x 1.89 mm.
 
-![Routed layout](runs/layout.png)
+<img src="runs/layout.png" alt="Routed layout of run S2" width="400">
 
-The sign-off command passes the block (SIGNOFF PASS in run S1), but the block is **not signed off**: three of the project's own checks miss their targets, as listed in `signoff/pending` and below.
+The sign-off command passes the block (SIGNOFF PASS in the whole run S2 and in the release run R1.0), but the block is **not signed off**: two of the project's own checks miss their targets, as listed in `signoff/pending` and below.
 
 ## Targets and results
 
+Figures are from the whole sign-off run S2 (commit fb1efc7, `runs/signoff_s2.rst`) unless the run column names another; each run's record is in `runs/`.
+
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.235 ns | S1 |
-| front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S1 |
-| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.070 ns (shift, fast) | S1 |
-| block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports, 7,678 in the engine | S1, R3 |
-| port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S1 |
-| static IR drop per rail | 3% | 0.13%, fed at the block's TopMetal2 pins | S1 |
-| hold buffers | under 2% of cell area | 0.18% (257 cells) | S1 |
-| starting utilization, aspect | 62%, 1.3:1 | 63.2%, 1.30 | S1 |
-| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.935 to 1.014 ns (one pin over) | S1 |
-| correlation, worst 1,000 endpoints | within 5% of the period | 267 of 1,000 within | S1 |
-| stage margins cover route loss | each stage | not covered at placement and clock tree | S1 |
-| placed cells | about 105,000 | 108,736 (97,910 synthesized) | S1, R1 |
-| DRC, LVS | clean, no waiver | clean, clean | S1 |
-| coverage | 90% lines and branches | 98.7%, 97.9% | S1 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S1 |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.787 ns | S2 |
+| front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S2 |
+| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.086 ns (fast) | S2 |
+| block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports | S2 |
+| port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S2 |
+| static IR drop per rail | 3% | 0.16%, fed at the block's TopMetal2 pins | S2 |
+| die area | at most 4,607,700 um2 | 4,607,669 um2 (2437.92 x 1890.00 um) | S2 |
+| starting utilization, aspect | 62%, 1.3:1 | 62.7% placed, 1.30 | S2 |
+| placed cells | about 105,000 | 107,809 (98,092 synthesized) | S2 |
+| hold buffers | under 2% of cell area | 0.09% (117 cells) | S2 |
+| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.895 to 0.965 ns (one pin 5 ps under) | S2 |
+| per-layer R and C against extraction | within 10% | 0.970 to 1.048 | S2 |
+| correlation, worst 1,000 endpoints | within 5% of the period | 991 of 1,000 within | S2 |
+| stage margins cover route loss | each stage | clock tree 0.32 ns for 0.290; placement 0.42 ns for 0.508 (not covered) | S2 |
+| routed netlist equal to the RTL | proved | proved in 240 s | S2 |
+| keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S2 |
+| scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S2 |
+| Liberty models against the flat block | within 5 ps | 2.8, 1.9, 2.1 ps at slow, fast, typical | S2 |
+| DRC, LVS | clean, no waiver | clean, clean | S2 |
+| coverage | 90% lines and branches | 98.7%, 97.9% | S2 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S2 |
 | decoded bit errors, 150 interference-limited blocks | passes 2 and 3 below pass 1 | 277, 170, 117 | R2 |
+| test command | 30 minutes | 13 minutes 51 seconds on 15 cores | S2 |
 
-Run S1 is the whole sign-off of the layout of commit ad77852 from a clean checkout; its record and R0 to R4 are in `runs/`.
+## Closed and open
 
-## Status
+Closed in this round, each in its record in `runs/`:
 
-The RTL is frozen (see the plan), and the outline is fixed at 2397.6 x 1844.6 um of core.
-Open items, each with its figure in `signoff/pending`:
+- The routed netlist is proved equal to the RTL: the engine's stores got a clock gate of their own in the RTL, which the clock tree step moves instead of copying (R5, S2).
+- The final DEF keeps the keep-out's Metal1 to Metal5 obstructions, and the abstract leaves them open for the chip's process monitor (R5, V2, S2).
+- The per-layer R and C table is fitted to the sign-off's extraction and lies within 5% on every judged layer; the clock-tree margin covers its stage's loss (C1 to C7, S2).
+- Every scan chain is reordered end to end, the shift check traces the chains in the final netlist, and the scan-enable tree has 1,516 buffers, filled to the fanout limit (K1, K2).
+- The test command runs in 14 minutes, down from 50: the bench beside the flow, the own checks beside the layout's sign-off, and one proof of the final netlist in place of two.
+- The hand-off views, the technology page (`doc/technology.rst`) and complete integration notes (`doc/integration.rst`).
 
-- The flow measurements: placement slack of 267 of the worst 1,000 endpoints lies within 5% of the period of extracted route slack, the placement and clock-tree margins do not cover their stages' route loss, and extraction gives 11 to 22% more capacitance than the per-layer table.
-- The equivalence checker gives no answer on the routed netlist (the placed netlist is proved equal, and the sign-off command's own equivalence and RTL checks pass on the routed one).
-- The final DEF does not carry the keep-out's Metal1 to Metal5 blockage (no wire lies there), and one SRAM clock pin leads by 1.014 ns against 1.0.
-- The locked planned size of 210,000 cells is twice the requirements' 105,000; the design is held to the requirements.
-- The scan reorder by clock-tree leaf stops at hold delay cells, so chain 12 is reordered over 66 of its 691 flops.
-- The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, because the first synthesis gave 177,580 cells for two (`runs/engine_count.rst`).
+Open, each with its figure and cause in `signoff/pending`:
+
+- Correlation: 991 of the worst 1,000 endpoints lie within the window, and the placement margin (0.42 ns) covers the 90th percentile of its stage's loss but not the largest (0.508 ns). The nine endpoints and the largest losses sit on regenerator registers fed by long nets from the middle-row sample store.
+- SRAM clock lead: port B of `u_landing1` leads by 0.895 ns, 5 ps under the band; each routed trim step moves it by up to 0.04 ns.
+
+The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, because the first synthesis gave 177,580 cells for two (`runs/engine_count.rst`); a 576-timeslot site needs two blocks or `ENGINES = 2`.
+
+## Release 1.0
+
+Release 1.0 is commit c48d99e, whose design, scripts and constraints are those of commit fb1efc7 on which run S2 signed off; c48d99e adds S2's record.
+The release run R1.0 (`runs/release_r10.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of c48d99e beside the locked limits.
+Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
+
+The sign-off command's release bars do not read the project's own checks, and two of them miss (above), so release 1.0 is **not signed off**.
+`make signoff` and `make handoff` rebuild it from a clean checkout.
 
 ## Building and testing
 
@@ -50,9 +72,10 @@ The project needs the `signoff` command, the IHP SG13G2 kit, OpenROAD-flow-scrip
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: model tests, generated cases, testbench with coverage and mutants, the flow to GDS, layout checks by the sign-off command, and the project's own checks |
-| `make final views` | RTL to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) under `build/` |
-| `make signoff` | the flow, the own checks and the whole sign-off run |
+| `make ci` | the test command: model tests, generated cases, testbench with coverage and mutants, the flow to GDS, layout checks by the sign-off command, and the project's own checks (14 minutes on 15 cores) |
+| `make signoff` | the flow, the own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release` to pass either on) |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty and SPEF at each corner, netlist, SDC per mode, with the Liberty models timed against the flat block |
+| `make tech` | the technology set-up alone, for another block on this kit (`doc/technology.rst`) |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from the committed files.
 
@@ -60,7 +83,7 @@ The project needs the `signoff` command, the IHP SG13G2 kit, OpenROAD-flow-scrip
 
 | Folder | Holds |
 | --- | --- |
-| `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, integration notes, the model and the verification |
+| `doc/` | the plan (specification, floorplan, clocking, margins), the interface, the design review, integration notes, the technology set-up, the model and the verification |
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the bit-exact reference model, its stimulus generator and tests |
 | `tb/`, `tests/cases/` | the top-level testbench and the cases the model generates |
