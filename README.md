@@ -59,7 +59,7 @@ The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, 
 
 ## Release 1.0
 
-Release 1.0 is commit c48d99e, whose design, scripts and constraints are those of commit fb1efc7 on which run S2 signed off; c48d99e adds S2's record.
+Release 1.0 is commit c48d99e, whose design, scripts and constraints are those of commit fb1efc7, on which run S2 ran; c48d99e adds S2's record.
 The release run R1.0 (`runs/release_r10.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of c48d99e beside the locked limits.
 Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
 
