@@ -1,18 +1,3 @@
-# Synthesis of Clinker-TIC with gatesyn: gatesyn tools/synth.tcl
-#
-# Everything comes from the environment (tools/tools.mk sets it):
-#   SYNTH_TOP        top module
-#   SYNTH_RTL        Verilog files, one module each
-#   SYNTH_PARAMS     NAME=VALUE parameters of the top
-#   SYNTH_LIB        standard-cell Liberty (slow corner; first, it sets the units)
-#   SYNTH_MACRO_LIBS the macros' Liberty (slow corner), read last
-#   SYNTH_LEF        technology LEF, then cell and macro LEFs (wire estimate, sizes)
-#   SYNTH_DONT_USE   file with the cells synthesis must not choose (flow/techsetup.py)
-#   SYNTH_SDC        constraints; SYNTH_SDC_DIR may hold files it sources
-#   SYNTH_THREADS    threads
-#   SYNTH_OUT        netlist to write; reports go beside it
-#   SYNTH_STAGES     optional: folder for -stages (equivalence hints)
-
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "synth.tcl: $name is not set" }
     return $::env($name)

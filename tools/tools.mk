@@ -1,25 +1,15 @@
-# How each tool of the flow is invoked. The only place that names them.
-#
-#   synthesis          gatesyn  (tools/synth.tcl)
-#   place and route    laypnr   (OpenROAD's command line and Tcl; ORFS runs it as OPENROAD_EXE)
-#   simulation         poppy
-#   equivalence        eqcheck
-#
-# Include after setting ROOT (the repository). Runs are pinned to FLOW_CPUS, and
-# no run takes more than FLOW_THREADS threads.
-
 FLOW_THREADS ?= 6
 FLOW_CPUS    ?= 0-5
 PIN          := taskset -c $(FLOW_CPUS)
 
-# --- synthesis ----------------------------------------------------------------
+# synthesis
 SYNTH_TOOL   := gatesyn
 SYNTH_TCL := $(ROOT)/tools/synth.tcl
 # Runs tools/synth.tcl; it takes its inputs from SYNTH_* in the environment.
 SYNTH_CMD     = $(PIN) $(SYNTH_TOOL) $(SYNTH_TCL)
 SYNTH_VERSION = $(SYNTH_TOOL) --version
 
-# --- place and route ------------------------------------------------------------
+# place and route
 PNR_EXE      := /usr/local/bin/laypnr
 PNR_CMD       = $(PIN) $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit
 PNR_VERSION   = $(PNR_EXE) -version
@@ -31,7 +21,7 @@ PNR_HOOK_ROUTE_REPAIR := $(ROOT)/tools/hooks/route_repair.tcl
 # (flow/techsetup.py) steer timing, not the tool's sign-off aim.
 export PNR_EFFORT ?= normal
 
-# --- simulation -----------------------------------------------------------------
+# simulation
 SIM_TOOL     := poppy
 # $(SIM_CMD) -f FILES.f --top TB --seed N: compiles and runs, exits 1 on $error.
 SIM_CMD       = $(PIN) $(SIM_TOOL) sim
@@ -42,7 +32,7 @@ sim_run = $(SIM_CMD) -nospecify -f $(1) --top $(2) $(foreach p,$(3),-G $(p)) --s
 # file list flag of a library file, whose modules are never tops
 SIM_LIBRARY  := -v
 
-# --- equivalence ----------------------------------------------------------------
+# equivalence
 EQUIV_TOOL   := eqcheck
 # $(EQUIV_CMD) JOB: proves a netlist equal to the RTL; only exit 0 passes.
 EQUIV_CMD     = $(PIN) $(EQUIV_TOOL) --config

@@ -1,6 +1,3 @@
-# Settings of the place-and-route tool (laypnr) that OpenROAD does not have.
-# Sourced by flow/hooks/place_settings.tcl before global placement.
-
 # Effort of placement and repair (not kept in the database; PNR_EFFORT in tools.mk).
 if {[info exists ::env(PNR_EFFORT)]} { set_effort $::env(PNR_EFFORT) }
 # Keep each AND/OR between an input port and a register's reset, so resets stay provable.
