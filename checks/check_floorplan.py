@@ -183,7 +183,7 @@ def main():
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     macros = {n: v for n, v in d.comps.items() if v[0].startswith("RM_IHPSG13")}
 
-    # --- keep-out -------------------------------------------------------------
+    # keep-out
     # Rows stop at the keep-out, so the core's east edge and top are those of all rows.
     ko = (core[2] - keep, core[3] - keep, core[2], core[3])
     place_blk = [b for k, b in d.blockages if k == "placement" and all(abs(b[i] - ko[i]) < 1.0 for i in range(4))]
@@ -207,7 +207,7 @@ def main():
              f"{len(inside)} instances inside{': ' + ' '.join(inside[:5]) if inside else ''}, "
              f"supply wiring inside on {' '.join(grid_inside) or 'no Metal1-Metal5 layer'}")
 
-    # --- utilization ------------------------------------------------------------
+    # utilization
     cell_area = macro_area = 0.0
     physical = re.compile(r"fill|decap|antenna|tap", re.I)
     for name, (master, *_ ) in d.comps.items():
@@ -226,7 +226,7 @@ def main():
              f"keep-out; FP_UTIL {util_target}, band +-{UTIL_BAND}); core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
              f"aspect {aspect:.2f}")
 
-    # --- pins -------------------------------------------------------------------
+    # pins
     bad = []
     for name, (net, layer, at) in d.pins.items():
         if at is None:
@@ -242,7 +242,7 @@ def main():
     c.result("pins", not bad, f"{len(d.pins)} pins; s_axis_* west, m_axis_* east"
              + (": " + ", ".join(bad[:8]) if bad else ""))
 
-    # --- macros -------------------------------------------------------------------
+    # macros
     def find(short):
         hits = [n for n in macros if n.endswith(short + ".u_mem")]
         return hits[0] if len(hits) == 1 else None
@@ -280,7 +280,7 @@ def main():
     c.result("macros", not problems and len(macros) == MACROS,
              f"{len(macros)} macros (want {MACROS}), rows N M S E" + (": " + "; ".join(problems) if problems else ""))
 
-    # --- scan -----------------------------------------------------------------------
+    # scan
     pins_of = {}
     for net, conns in d.nets.items():
         for inst, pin in conns:
@@ -381,7 +381,7 @@ def main():
     c.result("scan", not faults, f"16 chains, lengths {min(lengths)}-{max(lengths)} (limit {max_len}), "
              f"{len(scan_flops)} scan flops" + (": " + "; ".join(faults[:6]) if faults else ""))
 
-    # --- SRAM DOUT registers ------------------------------------------------------------
+    # SRAM DOUT registers
     # Each DOUT pin feeds one register within SRAM_REG_UM of the pin (plan: 50 um).
     far, buffered, count = [], [], 0
     pin_cache = {}
@@ -412,7 +412,7 @@ def main():
              + (f" (worst {far[0][0]:.0f} um at {far[0][1]})" if far else "")
              + (f"; {len(buffered)} DOUT nets reach no register directly, e.g. {buffered[0]}" if buffered else ""))
 
-    # --- routing layers ---------------------------------------------------------------
+    # routing layers
     lo, hi = cfg.get("MIN_ROUTING_LAYER", "?"), cfg.get("MAX_ROUTING_LAYER", "?")
     allowed = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
     above = sorted(l for l in d.wired_layers if l not in allowed and not l.startswith("Via") and l != "TopVia1")

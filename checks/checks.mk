@@ -1,6 +1,3 @@
-# Checks beyond sign-off, included by the top Makefile after flow/flow.mk.
-# Reports go to $(B)/checks; each check has a *-selftest target.
-
 CHECKS := $(ROOT)/checks
 C      := $(B)/checks
 
@@ -40,9 +37,7 @@ need = @test -s $(1) || { echo "checks: no $(2) ($(1))"; exit 1; }
 netlist = IN_DB=$(1) OUT_NETLIST=$(2) REMOVE_PORTS="$(3)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
           $(PNR_CMD) $(CHECKS)/write_netlist.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
-################################################################################
 # scan shift through every chain of the last netlist
-################################################################################
 SHIFT := $(C)/scan_shift
 # the chains as traced through the netlist that is simulated
 CHECK_CHAINS := $(SHIFT)/scan_chains.txt
@@ -93,9 +88,7 @@ scan-shift-selftest: scan-shift
 	  echo "selftest: the scan shift passed a broken chain"; exit 1; \
 	else grep "FAIL" broken.log | head -3; echo "selftest: the scan shift failed the broken chain, as it must"; fi
 
-################################################################################
 # four-state reset check of the RTL
-################################################################################
 XPROP := $(C)/xprop
 
 # $(call xprop_run,FOLDER,RTL FILES): the run's exit status goes to FOLDER/status
@@ -120,9 +113,7 @@ xprop-selftest:
 	@if test "$$(cat $(XPROP)/selftest/status)" = 0; then echo "selftest: the check passed an output without reset"; exit 1; \
 	else echo "selftest: the check failed the output without reset, as it must"; fi
 
-################################################################################
 # targets of the last layout
-################################################################################
 TARGETS := $(C)/targets
 SPEF_OF  = $(C)/$(1)/clinker_tic.spef
 
@@ -173,9 +164,7 @@ targets-selftest: $(if $(CLOCKED),$(TARGETS)/figures.tsv)
 	elif grep "^FAIL macros.*u_engine0.u_llr " $(TARGETS)/moved.rpt; then echo "selftest: the check failed the moved macro, as it must"; \
 	else echo "selftest: the moved macro was not seen"; exit 1; fi
 
-################################################################################
 # correlation of estimates with extraction
-################################################################################
 CORRELATION := $(C)/correlation
 ROUTE_DB    := $(B)/$(ROUTE_STAGE)/clinker_tic.odb
 
@@ -236,9 +225,7 @@ correlation-selftest: $(CORRELATION_INPUTS)
 	  echo "selftest: the check passed the fitted table and failed the wrong one, as it must"; \
 	else echo "selftest: the check did not tell the fitted table from the wrong one"; exit 1; fi
 
-################################################################################
 # equivalence of the last netlist with the RTL
-################################################################################
 EQUIV := $(C)/equiv/$(CHECK_STAGE)
 
 # The checker refuses paths through links and inputs in its own folder: it runs in
@@ -279,9 +266,7 @@ equiv-selftest: $(EQUIV_NETLIST)
 	@if test "$$(cat $(EQUIV)/selftest/status)" = 1; then echo "selftest: the proof found the broken gate, as it must"; \
 	else echo "selftest: the proof did not find the broken gate"; exit 1; fi
 
-################################################################################
 # Liberty models against the flat block at each corner
-################################################################################
 MATCH := $(C)/liberty_match
 # The model's tables are read at the port's load. An output with a long port
 # wire has its load axis start at that wire, so the lookup extrapolates there.

@@ -121,7 +121,7 @@ def percentiles(values):
     return f"p5 {p[0]:+.3f}, median {p[1]:+.3f}, p95 {p[2]:+.3f}"
 
 
-# --- (a) per-layer R and C ---------------------------------------------------------
+# (a) per-layer R and C
 def layer_table(args, report, fitted_path):
     layers, vias = read_layer_rc(need(args.layer_rc, "per-layer RC table"))
     routes = read_routes(need(args.routed_def, "routed DEF"))
@@ -236,7 +236,7 @@ def read_fit_factors(path):
     return factors
 
 
-# --- (b) and (c) endpoints ------------------------------------------------------------
+# (b) and (c) endpoints
 def read_slack(path, what, clocks):
     """endpoint -> (clock, slack, startpoint) from endpoint_slack.tcl's list."""
     slack = {}

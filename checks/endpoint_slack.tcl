@@ -1,4 +1,3 @@
-# setup slack of every endpoint at slow, without the stage margin
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(IN_DB)
 

@@ -1,4 +1,3 @@
-# parasitics of a routed layout by the extraction rules, at nominal
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(IN_DEF)
 define_process_corner -ext_model_index 0 nominal

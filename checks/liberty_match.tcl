@@ -1,4 +1,3 @@
-# port timing at one corner, of the flat block (SIDE=flat) or of its Liberty model (SIDE=model)
 proc measure {out ports} {
     foreach port $ports {
         set name [get_full_name $port]

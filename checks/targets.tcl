@@ -1,5 +1,3 @@
-# clock arrivals and SRAM input hold at slow and fast, for checks/targets.py
-
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }

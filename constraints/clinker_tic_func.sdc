@@ -1,13 +1,3 @@
-# Clinker-TIC, functional mode.
-#
-# clk, the core, runs at 128 MHz; fe_clk, the front end, at 104 MHz. The two are
-# asynchronous: every path between them goes through a tic_sync first stage and
-# is bounded below, never timed as if the clocks were related.
-#
-# Read by synthesis, by the place-and-route flow (each stage, with the stage's
-# extra setup margin in the environment) and by sign-off (with none).
-# Names are those of the flat netlist, where hierarchy is written with dots.
-
 source /opt/signoff/sdc.tcl
 
 # Extra setup margin of the flow's stage (flow/techsetup.py writes the table, the
@@ -19,9 +9,7 @@ proc stage_margin {clock} {
 }
 set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
-###############################################################################
-# Clocks
-###############################################################################
+# clocks
 create_clock -name clk    -period 7.8125 [get_ports clk]
 create_clock -name fe_clk -period 9.615  [get_ports fe_clk]
 set clk_period [get_property [get_clocks clk] period]
@@ -47,9 +35,7 @@ if {!$clock_tree_built} {
     set_clock_latency [expr {-$sram_lead}] $sram_clk_pins
 }
 
-###############################################################################
-# Test pins in functional mode
-###############################################################################
+# test pins in functional mode
 # test_mode is static and 0 in functional operation: the reset synchronizer's
 # bypass is off, so the raw resets reach only the synchronizers.
 set_case_analysis 0 [get_ports test_mode]
@@ -58,17 +44,13 @@ set_case_analysis 0 [get_ports test_mode]
 # hold repair; sign-off holds it at 0 here and times shift in its own mode.
 if {![info exists ::env(CLINKER_STAGE)]} { set_case_analysis 0 [get_ports scan_en] }
 
-###############################################################################
-# Ports: drivers and loads
-###############################################################################
+# port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports {s_axis_tready}]
 set_load 0.010 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[*]}]
 
-###############################################################################
 # Front-end interface (fe_clk): AXI4-Stream slave, 45% of the period outside,
 # counted from the mean clock arrival at the registers.
-###############################################################################
 set s_axis_in  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set s_axis_out [get_ports {s_axis_tready}]
 set outside [at_mean_arrival fe_clk]
@@ -77,11 +59,9 @@ set_input_delay  {*}$outside -min 0.0 $s_axis_in
 set_output_delay {*}$outside -max [expr {0.45 * $fe_period}] $s_axis_out
 set_output_delay {*}$outside -min 0.0 $s_axis_out
 
-###############################################################################
 # Core interface (clk): AXI4-Stream master, 40% of the period outside.
 # m_axis_tready drives the output register's and the skid register's load enable
 # directly, with about 4.5 ns of the period left inside.
-###############################################################################
 set m_axis_in  [get_ports {m_axis_tready}]
 set m_axis_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set outside [at_mean_arrival clk]
@@ -90,11 +70,9 @@ set_input_delay  {*}$outside -min 0.0 $m_axis_in
 set_output_delay {*}$outside -max [expr {0.40 * $clk_period}] $m_axis_out
 set_output_delay {*}$outside -min 0.0 $m_axis_out
 
-###############################################################################
 # Scan ports: chains are stitched per clock domain, chain 15 on fe_clk (the
 # receiver and the landing buffer's write side), chains 0-14 on clk. In this mode
 # they carry nothing; they keep the shift mode's budget so every port is timed.
-###############################################################################
 set fe_chains {15}
 set scan_in_fe  [get_ports [lmap c $fe_chains { string cat "scan_in\[$c\]" }]]
 set scan_out_fe [get_ports [lmap c $fe_chains { string cat "scan_out\[$c\]" }]]
@@ -111,9 +89,7 @@ set_input_delay  {*}$outside -min 0.0 $scan_in_fe
 set_output_delay {*}$outside -max [expr {0.40 * $fe_period}] $scan_out_fe
 set_output_delay {*}$outside -min 0.0 $scan_out_fe
 
-###############################################################################
-# Resets and crossings
-###############################################################################
+# resets and crossings
 # rst_n and fe_rst_n are asynchronous inputs (released at any time, interface
 # "Resets"). In this mode each reaches only synchronizers: rst_n the clears of the
 # core reset synchronizer (u_reset_sync) and the first stage of its copy in the

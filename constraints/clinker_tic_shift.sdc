@@ -1,10 +1,3 @@
-# Clinker-TIC, scan shift mode.
-#
-# The tester drives both clock ports at 25 MHz (40 ns), with test_mode = 1 and
-# scan_en = 1. Sixteen chains, each within one clock domain: chains 0-14 on clk,
-# chain 15 on fe_clk. Ports carry 40% of the period outside.
-# Names are those of the flat netlist, where hierarchy is written with dots.
-
 source /opt/signoff/sdc.tcl
 
 proc stage_margin {clock} {
@@ -14,9 +7,7 @@ proc stage_margin {clock} {
 }
 set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
-###############################################################################
-# Clocks
-###############################################################################
+# clocks
 create_clock -name clk    -period 40.0 [get_ports clk]
 create_clock -name fe_clk -period 40.0 [get_ports fe_clk]
 set clk_period [get_property [get_clocks clk] period]
@@ -38,18 +29,14 @@ if {!$clock_tree_built} {
     set_clock_latency [expr {-$sram_lead}] $sram_clk_pins
 }
 
-###############################################################################
-# Test pins
-###############################################################################
+# test pins
 # Scan test: test_mode is held at 1 (the reset synchronizer's bypass is on, so the
 # tester controls the core reset) and scan_en at 1 (every flop shifts).
 set_case_analysis 1 [get_ports test_mode]
 # (scan_en: held at 1 for the whole shift, see above)
 set_case_analysis 1 [get_ports scan_en]
 
-###############################################################################
-# Ports: drivers, loads and the tester's 40% of the period
-###############################################################################
+# port drivers, loads and the tester's 40% of the period
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
@@ -74,9 +61,7 @@ set_input_delay  {*}$outside -min 0.0 $fe_in
 set_output_delay {*}$outside -max [expr {0.40 * $fe_period}] $fe_out
 set_output_delay {*}$outside -min 0.0 $fe_out
 
-###############################################################################
-# Crossings
-###############################################################################
+# crossings
 # The landing buffer's Gray-coded pointers cross between clk and fe_clk only into
 # the first stage of a tic_sync; the clocks stay unrelated in test too. Bound each
 # crossing to one core period, clock latency aside, as in the functional mode.

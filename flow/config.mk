@@ -1,7 +1,3 @@
-# ORFS design configuration of Clinker-TIC (DESIGN_CONFIG). flow/flow.mk runs
-# ORFS with it; FLOW_BUILD names the build folder, which holds the technology
-# set-up (flow/techsetup.py) and the synthesized netlist.
-
 ROOT       := $(abspath $(dir $(DESIGN_CONFIG))/..)
 FLOW_BUILD ?= $(ROOT)/build
 include $(ROOT)/tools/tools.mk
@@ -12,19 +8,19 @@ export DESIGN_NAME     = clinker_tic
 export DESIGN_NICKNAME = clinker_tic
 export PLATFORM        = ihp-sg13g2
 
-# --- tools --------------------------------------------------------------------
+# tools
 export OPENROAD_EXE = $(PNR_EXE)
 export NUM_CORES    = $(FLOW_THREADS)
 export PNR_HOOK_SETTINGS PNR_HOOK_ROUTE_REPAIR
 
-# --- netlist and constraints ----------------------------------------------------
+# netlist and constraints
 export VERILOG_FILES       = $(sort $(wildcard $(ROOT)/rtl/*.v))
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/clinker_tic.v
 export SDC_FILE            = $(ROOT)/constraints/clinker_tic_func.sdc
 # SDC_FILE is unset in later stages: the hooks read the constraints under this name.
 export CLINKER_SDC         = $(SDC_FILE)
 
-# --- kit: standard cells (platform) and the SRAMs (kit) --------------------------
+# kit: standard cells (platform) and the SRAMs (kit)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
            RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -38,7 +34,7 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20
 export CORNERS = slow fast
 # (the platform adds its stdcell Liberty in front of ADDITIONAL_*_LIBS)
 
-# --- generated set-up ------------------------------------------------------------
+# generated set-up
 # The kit restricted, never edited: the platform's own bars are replaced by ours,
 # which free the scan clock gate that the RTL instantiates.
 override DONT_USE_CELLS := $(TECH_DONT_USE)
@@ -50,7 +46,7 @@ export MAKE_TRACKS           = $(FLOW_BUILD)/tech/tracks.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_BUILD)/tech/layer_rc.tcl
 export TECH_SCAN_MAP TECH_HOLD_CELLS
 
-# --- floorplan ------------------------------------------------------------------
+# floorplan
 export FP_UTIL         ?= 0.62
 # the core (width, height in um) as the utilization gave it at RTL freeze
 export FP_CORE_SIZE    ?= 2397.60 1844.64
@@ -69,19 +65,19 @@ export TAPCELL_TCL         = $(ROOT)/flow/hooks/rows.tcl
 export MACRO_PLACE_HALO    = 2 2
 export PDN_TCL             = $(ROOT)/flow/pdn.tcl
 
-# --- scan -------------------------------------------------------------------------
+# scan
 export SCAN_FE_CHAINS  ?= 15
 export SCAN_MAX_LENGTH ?= 1500
 export SCAN_LANE_UM    ?= 20
 
-# --- placement ----------------------------------------------------------------------
+# placement
 export PLACE_DENSITY          ?= 0.68
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(ROOT)/flow/hooks/place_settings.tcl
 export POST_GLOBAL_PLACE_TCL  = $(ROOT)/flow/hooks/post_global_place.tcl
 
-# --- clock tree -------------------------------------------------------------------------
+# clock tree
 # CTS_ARGS replaces the stock arguments: the cluster size stays within IHP's
 # fanout limit of 8, and the skew is bounded, or the tree spends it on timing.
 # No distance between buffers: the tree builder spaces its own, and a set one
@@ -94,7 +90,7 @@ export POST_CTS_TCL = $(ROOT)/flow/hooks/post_cts.tcl
 export SRAM_LEAD    = 0.95
 export HOLD_SLACK_MARGIN = 0.1
 
-# --- routing (signals on Metal2-Metal5; Metal1 for the cells' pins and rails) -------
+# routing (signals on Metal2-Metal5; Metal1 for the cells' pins and rails)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(ROOT)/flow/hooks/pre_global_route.tcl
@@ -102,7 +98,7 @@ export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/hooks/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/hooks/post_detail_route.tcl
 export TECH_ANTENNA_CELL
 
-# --- final ------------------------------------------------------------------------------
+# final
 # the extraction rules of sign-off and of the technology set-up, not the platform's copy
 override RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export RCX_RULES

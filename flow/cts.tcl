@@ -1,7 +1,3 @@
-# Clock tree procedures. The SRAM clock pins leave the register tree and hang
-# from its root through buffers and delay cells of their own, so that each leads
-# its registers by the planned lead at the slow corner.
-
 namespace eval clinker::cts {
     variable detached {}
     variable delay {}

@@ -1,4 +1,3 @@
-# parasitics of the final layout, extracted as sign-off extracts them
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(DEF_FILE)
 

@@ -1,6 +1,3 @@
-# Floorplan procedures used by the hooks: settings, units, the outline, the
-# keep-out box, macros found by instance name, and pins.
-
 namespace eval clinker::fp {
     variable site_w 0.48
     variable row_h 3.78

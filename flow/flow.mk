@@ -1,28 +1,3 @@
-# Clinker-TIC flow, included by the top Makefile:
-#
-#   make tech        technology set-up from the installed kit (flow/techsetup.py)
-#   make synth       synthesis                              -> synth/clinker_tic.v
-#   make floorplan   outline, macros, pins, scan swap, grid  -> floorplan/clinker_tic.odb, .def
-#   make place       global placement, scan stitch, repair,
-#                    detailed placement                      -> place/clinker_tic.odb, .def
-#   make timing      slow-corner timing of the placement     -> place/timing.rpt
-#   make cts         clock trees, SRAM clock lead, repair    -> cts/clinker_tic.odb, .def, .sdc
-#   make grt         global route, repair, antenna diodes    -> grt/clinker_tic.odb, .def, .sdc
-#   make route       detailed route, fill cells              -> route/clinker_tic.odb, .def, .sdc
-#   make final       extraction, reports, GDS                -> final/clinker_tic.gds, .def, .v, .spef
-#   make views       LEF abstract, Liberty and SPEF a corner -> views/
-#   make handoff     the views in one folder with a manifest -> handoff/
-#   make pictures    PNGs of the placed and final layouts     -> place/, final/clinker_tic.png
-#   make check-place           the placed design against the floorplan and scan targets
-#   make check-place-selftest  the same check must fail a layout with one macro flipped
-#   make flow-clean  removes $(FLOW_BUILD)
-#
-# All results lie under FLOW_BUILD (default build/).
-#
-# A stage is redone when the content of its inputs changes, not their dates: each
-# stage has a stamp in $(FLOW_BUILD)/stamps holding a hash of its inputs (files and
-# settings), rewritten only when the hash differs.
-
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ROOT       ?= $(FLOW_ROOT)
 FLOW_BUILD ?= $(ROOT)/build
@@ -78,9 +53,7 @@ pnr_def = IN_DB=$(1) OUT_DEF=$(2) $(PNR_CMD) $(ROOT)/flow/write_def.tcl > $(2).l
 .PHONY: tech synth floorplan place timing cts grt route final views pictures flow-clean FORCE
 FORCE:
 
-################################################################################
 # technology set-up
-################################################################################
 # Extraction rules and the corners' capacitance scales, as sign-off's timing takes
 # them. The set-up's table, the views and the correlation check all use these.
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -97,9 +70,7 @@ $(STAMPS)/tech: FORCE
 $(B)/tech/tech.mk $(B)/tech/margins.mk &: $(STAMPS)/tech
 	python3 $(ROOT)/flow/techsetup.py $(B)/tech
 
-################################################################################
 # synthesis
-################################################################################
 SYNTH_NETLIST := $(B)/synth/clinker_tic.v
 SYNTH_PARAMS  ?=
 SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FUNC) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
@@ -121,9 +92,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mv $@.tmp.v $@
 	@grep -E "^(cells|registers|area|worst slack)" $(B)/synth/clinker_tic.results.txt
 
-################################################################################
 # floorplan: outline, macro rows, keep-out, pins, scan swap, power grid
-################################################################################
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/floorplan.tcl \
                    $(ROOT)/flow/scan.tcl $(ROOT)/flow/pdn.tcl $(wildcard $(ROOT)/flow/hooks/*.tcl) \
                    $(ROOT)/tools/tools.mk $(wildcard $(ROOT)/tools/hooks/*.tcl) \
@@ -141,9 +110,7 @@ $(B)/floorplan/clinker_tic.def: $(STAMPS)/floorplan
 	$(call pnr_def,$(B)/floorplan/clinker_tic.odb,$@)
 	@grep -h "^floorplan:\|^scan:\|^rows:" $(ORFS_LOGS)/2_*.log
 
-################################################################################
 # placement: global placement, scan stitch, repair, detailed placement
-################################################################################
 PLACE_INPUTS = $(B)/floorplan/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/scan.tcl $(ROOT)/flow/place.tcl \
                $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
@@ -165,9 +132,7 @@ $(B)/place/clinker_tic.def: $(STAMPS)/place
 	cp $(ORFS_RESULTS)/scan_chains.txt $(B)/place/scan_chains.txt
 	@grep -h "^scan:" $(ORFS_LOGS)/3_*.log
 
-################################################################################
 # timing of the placement: slow corner, scan flops, clock gates, OCV, uncertainty
-################################################################################
 TIMING_INPUTS = $(B)/place/clinker_tic.odb $(ROOT)/flow/report_timing.tcl $(SDC_FUNC) $(B)/tech/layer_rc.tcl
 
 timing: $(B)/place/timing.rpt
@@ -180,9 +145,7 @@ $(B)/place/timing.rpt: $(STAMPS)/timing
 	@mv $@.tmp $@
 	@awk '/^Startpoint/{exit} {print}' $@
 
-################################################################################
 # clock tree: registers first, SRAM clock pins hung with their lead, repair
-################################################################################
 CTS_INPUTS = $(B)/place/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan.tcl \
              $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
@@ -202,9 +165,7 @@ $(B)/cts/clinker_tic.def: $(STAMPS)/cts
 	$(call pnr_def,$(B)/cts/clinker_tic.odb,$@)
 	@cat $(B)/cts/sram_lead.txt
 
-################################################################################
 # global route: layer adjustments, repair on routed estimates, antenna diodes
-################################################################################
 GRT_INPUTS = $(B)/cts/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
              $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
@@ -224,9 +185,7 @@ $(B)/grt/clinker_tic.def: $(STAMPS)/grt
 	$(call pnr_def,$(B)/grt/clinker_tic.odb,$@)
 	@grep -h "overflow\|GRT-0096\|GRT-0018" $(ORFS_LOGS)/5_1_grt.log | tail -4
 
-################################################################################
 # detailed route and fill cells
-################################################################################
 ROUTE_INPUTS = $(B)/grt/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
                $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
@@ -245,9 +204,7 @@ $(B)/route/clinker_tic.def: $(STAMPS)/route
 	$(call pnr_def,$(B)/route/clinker_tic.odb,$@)
 	@grep -h "DRT-0199\|violations" $(ORFS_LOGS)/5_2_route.log | tail -3
 
-################################################################################
 # final: extraction, reports, netlist, DEF and the GDS merged by KLayout
-################################################################################
 FINAL_INPUTS = $(B)/route/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
                $(wildcard $(ROOT)/flow/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
@@ -270,9 +227,7 @@ $(B)/final/clinker_tic.gds: $(STAMPS)/final
 	@cat $(B)/final/sram_lead.txt
 $(B)/final/clinker_tic.def $(B)/final/clinker_tic.odb: $(B)/final/clinker_tic.gds
 
-################################################################################
 # hand-off views: abstract LEF, Liberty and SPEF per corner, netlist, SDC
-################################################################################
 # The platform's copy of the cells' Liberty at every corner, as sign-off reads it,
 # with the SRAMs' own.
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -348,9 +303,7 @@ $(HANDOFF)/manifest.txt: $(VIEWS)
 	@mv $@.tmp $@
 	@cat $@
 
-################################################################################
 # pictures of the placed and the final layout, drawn by OpenROAD
-################################################################################
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
@@ -363,9 +316,7 @@ $(B)/%/clinker_tic.png: $(B)/%/clinker_tic.def $(ROOT)/flow/picture.tcl
 flow-clean:
 	rm -rf $(B)
 
-################################################################################
 # checks of the placed design against the floorplan and scan targets
-################################################################################
 .PHONY: check-place
 check-place: $(B)/place/clinker_tic.def
 	python3 $(ROOT)/checks/check_floorplan.py $< --config $(ROOT)/flow/config.mk

@@ -1,16 +1,5 @@
-# Power grid of Clinker-TIC (ORFS PDN_TCL).
-#
-# Standard cells: Metal1 rails on the rows, TopMetal1 (vertical) and TopMetal2
-# (horizontal) straps over the core, a TopMetal1/TopMetal2 ring, with vias from the
-# rails straight up to TopMetal1.
-# Macros: the SRAMs bring VDD!, VDDARRAY! and VSS! up as vertical Metal4 pins; a
-# macro grid crosses them with horizontal Metal5 straps, tied up to TopMetal1.
-# The keep-out has no rows (flow/hooks/rows.tcl), so no rails, and no macro, so no
-# Metal5: only TopMetal1 and TopMetal2 cross it.
-
-####################################
+# PDN_TCL
 # global connections
-####################################
 add_global_connection -net {VDD} -pin_pattern {^VDD$} -power
 add_global_connection -net {VDD} -pin_pattern {^VDD!$}
 add_global_connection -net {VDD} -pin_pattern {^VDDARRAY!$}
@@ -20,9 +9,7 @@ global_connect
 
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
-####################################
 # standard-cell grid
-####################################
 define_pdn_grid -name {grid} -voltage_domains {CORE} -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid {grid} -layers {TopMetal1 TopMetal2} -widths {5.0} -spacings {2.0} \
   -core_offsets {4.5} -connect_to_pads
@@ -35,9 +22,7 @@ add_pdn_stripe -grid {grid} -layer {TopMetal2} -width {2.200} -pitch {75.6} -off
 add_pdn_connect -grid {grid} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {grid} -layers {TopMetal1 TopMetal2}
 
-####################################
 # SRAM grid: Metal5 across the Metal4 supply pins
-####################################
 # Strap pairs every 15 um from 3 um above the macro's edge: the lowest pairs cross
 # VDD!'s periphery pins (0-38 um), all cross VSS! and VDDARRAY!.
 set srams {}

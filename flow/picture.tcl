@@ -1,4 +1,3 @@
-# A PNG of a DEF, drawn by OpenROAD: DEF_FILE, PNG_FILE, LEF_FILES (technology first).
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(DEF_FILE)
 

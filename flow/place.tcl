@@ -1,13 +1,6 @@
-# placement procedures
-#
-#   clinker::place::hold_sram_registers     before global placement: each SRAM DOUT
-#       register (the one flop that a DOUT pin feeds) is put next to its pin, on the
-#       side the pins face, and held FIRM, so the placer builds the rest round it
-#   clinker::place::release_sram_registers  after global placement: back to PLACED,
-#       so legalization may nudge them by a row or two
-#
-# SRAM clock-to-DOUT is 6.4-6.9 ns of a 7.8 ns period: the register must sit within
-# 50 um of the pin (plan), which the wirelength-driven placer does not promise.
+# SRAM clock-to-DOUT takes 6.4 to 6.9 ns of the 7.8 ns period, so each DOUT
+# register is held within 50 um of its pin, which the wirelength-driven placer
+# does not promise
 
 namespace eval clinker::place {
     variable held {}

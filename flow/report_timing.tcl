@@ -1,8 +1,3 @@
-# Timing of a placed database at the slow corner: scan flops, clock gates, the SDC's
-# OCV derates and uncertainty (with the stage's margin), wires estimated from the
-# placement with the generated per-layer RC. Writes OUT: worst slack per clock
-# (path group), then the 20 worst setup paths, in one line each and in full.
-#   IN_DB, SDC, LIBS (slow corner, standard cells first), RC, OUT
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)

@@ -1,15 +1,5 @@
-# Full scan for Clinker-TIC, by odb: the place-and-route tool has no scan commands.
-#
-#   clinker::scan::swap     after the floorplan, before the power grid: every flop
-#                           becomes its scan twin (TECH_SCAN_MAP), SCE on scan_en
-#   clinker::scan::stitch   after global placement: chains by clock domain and by
-#                           place, scan_in[k] -> SCD ... Q -> buffer -> scan_out[k]
-#
-# Chains: SCAN_FE_CHAINS name the front end's (fe_clk) chains; the others are the
-# core's (clk). No chain is longer than SCAN_MAX_LENGTH, none ends on a
-# synchronizer's first stage. Core chains run west to east in horizontal stripes,
-# ordered like their scan_in pins; each stripe is walked in an odd number of
-# serpentine lanes so that it ends on the east edge, at its scan_out.
+# core chains run west to east in stripes, each walked in an odd number of
+# serpentine lanes so that it ends on the east edge at its scan_out
 
 namespace eval clinker::scan {}
 

@@ -1,5 +1,3 @@
-# the functional SDC as the views read it, shared with the Liberty match check
-
 # The driving cells name the slow library, and some timers count the clock
 # port's driver into every arc of a model: the views are written without them.
 rename set_driving_cell set_driving_cell_of_sdc

@@ -1,5 +1,7 @@
-# MACRO_PLACEMENT_TCL. The macros end FIRM, so the stock macro placer that runs
-# after this has nothing to move.
+# MACRO_PLACEMENT_TCL
+# the macros end FIRM, so the stock macro placer that runs after this has
+# nothing to move
+
 source $::env(CLINKER_FLOW)/floorplan.tcl
 
 set block [ord::get_db_block]

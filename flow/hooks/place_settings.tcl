@@ -1,5 +1,4 @@
-# PRE_GLOBAL_PLACE_TCL: placement settings beyond config.mk's variables.
-# The place-and-route tool's own settings come from tools/ (PNR_HOOK_SETTINGS).
+# PRE_GLOBAL_PLACE_TCL
 if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTINGS)]} {
   source $::env(PNR_HOOK_SETTINGS)
 }

@@ -1,6 +1,4 @@
-# POST_CTS_TCL: SRAM clock lead, scan chains by clock-tree leaf, the constraints
-# again with the tree built, then timing and hold repair at the stage's margins.
-
+# POST_CTS_TCL
 # The pre-tree constraints give each SRAM clock pin its lead as ideal latency,
 # which would hide the pins from the tree: drop it before the pins are timed.
 unset_clock_latency [get_pins -quiet {*.u_mem/A_CLK *.u_mem/B_CLK}]

@@ -1,5 +1,7 @@
-# POST_FLOORPLAN_TCL: full scan. Swap every flop for its scan twin now, before the
-# power grid (the stock scan_replace crashes once the grid is built on IHP).
+# POST_FLOORPLAN_TCL
+# scan flops go in before the power grid: scan_replace crashes once the grid
+# is built on IHP
+
 source $::env(CLINKER_FLOW)/scan.tcl
 clinker::scan::swap
 # The swap makes each flop anew under its old name: read the constraints again so

@@ -1,6 +1,4 @@
-# POST_GLOBAL_ROUTE_TCL: antenna diodes with a margin under the rules' ratios,
-# since detailed routes run longer than their guides; then the SRAM clock leads
-# set again on wires from the global routes.
+# POST_GLOBAL_ROUTE_TCL
 repair_antennas $::env(TECH_ANTENNA_CELL) -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,5 +1,4 @@
-# PRE_CTS_TCL: the tool's settings again, the SRAM clock pins off the register
-# tree (flow/cts.tcl hangs them back after the tree), and scan_en as a tree.
+# PRE_CTS_TCL
 if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTINGS)]} {
   source $::env(PNR_HOOK_SETTINGS)
 }

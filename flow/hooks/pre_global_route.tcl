@@ -1,5 +1,4 @@
-# PRE_GLOBAL_ROUTE_TCL: the tool's settings and repair, the global router's
-# layer adjustments and the constraints of the routing stage.
+# PRE_GLOBAL_ROUTE_TCL
 if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTINGS)]} {
   source $::env(PNR_HOOK_SETTINGS)
 }

@@ -1,8 +1,8 @@
-# TAPCELL_TCL: IHP has no tap or end cells. Cut the rows around the macros (with a
-# small halo) and out of the keep-out, so that no cell and no Metal1 rail lands there.
+# TAPCELL_TCL
 # 4 um beside a macro: at 2 um the cells' n-well came 1.79 um from that of
 # u_llr's SRAM, under the 1.8 um that rule NW.b1 asks between n-wells of
-# different nets.
+# different nets
+
 cut_rows -halo_width_x 4.0 -halo_width_y 2.0
 source $::env(CLINKER_FLOW)/floorplan.tcl
 set block [ord::get_db_block]
