@@ -22,7 +22,7 @@ TARGET_INSERTION_fe_clk  ?= 3.0
 CORRELATION_TOLERANCE    ?= 0.10
 EQUIV_BUDGET_S           ?= 1200
 
-.PHONY: scan-shift xprop targets correlation layer-rc-fit equiv \
+.PHONY: scan-shift xprop targets correlation correlation-tail layer-rc-fit equiv \
         scan-shift-selftest xprop-selftest targets-selftest correlation-selftest equiv-selftest
 
 # the kit's simulation models of the SRAMs and cells
@@ -209,6 +209,17 @@ layer-rc-fit: $(CORRELATION_INPUTS)
 	$(call need,$(CORRELATION)/correlation_layer_rc_fit.tsv,fitted factors)
 	cp $(CORRELATION)/correlation_layer_rc_fit.tsv $(ROOT)/flow/layer_rc_fit.tsv
 	@grep -h "^Metal\|^PASS layer_rc\|^FAIL layer_rc" $(CORRELATION)/correlation.rpt
+
+# the paths behind the window's misses and the largest placement losses, net by net
+correlation-tail: $(CORRELATION_INPUTS)
+	$(call need,$(CORRELATION)/route.tsv,routed slack of a correlation run)
+	python3 $(CHECKS)/tail_nets.py ends --place $(CORRELATION)/place.tsv --cts $(CORRELATION)/cts.tsv \
+	  --route $(CORRELATION)/route.tsv --design $(ROOT)/design.json --out $(CORRELATION)/tail_ends.tsv
+	env IN_DB=$(ROUTE_DB) LIBS="$(LAYOUT_SLOW_LIBS)" SPEF=$(ROUTE_SPEF) SDC=$(SDC_FUNC) ENDS=$(CORRELATION)/tail_ends.tsv \
+	  $(PNR_CMD) $(CHECKS)/tail_paths.tcl > $(CORRELATION)/tail_paths.rpt 2>&1 || { tail -5 $(CORRELATION)/tail_paths.rpt; exit 1; }
+	python3 $(CHECKS)/tail_nets.py nets --ends $(CORRELATION)/tail_ends.tsv --paths $(CORRELATION)/tail_paths.rpt \
+	  --placed-def $(B)/place/clinker_tic.def --routed-def $(B)/$(ROUTE_STAGE)/clinker_tic.def --spef $(ROUTE_SPEF) \
+	  --out $(CORRELATION)/tail.rpt
 
 # The check must pass the table fitted to this extraction and fail the same table
 # with its Metal3 capacitance 30% low.

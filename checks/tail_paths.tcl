@@ -1,0 +1,15 @@
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_db $::env(IN_DB)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+set ends [open $::env(ENDS)]
+foreach line [split [string trim [read $ends]] \n] {
+    set endpoint [lindex [split $line \t] 0]
+    puts "ENDPOINT $endpoint"
+    report_checks -path_delay max -to [get_pins $endpoint] -fields {cap slew fanout nets} -digits 3
+}
+close $ends
