@@ -20,7 +20,9 @@ TARGET_SKEW_fe_clk       ?= 0.29
 TARGET_INSERTION_clk     ?= 3.0
 TARGET_INSERTION_fe_clk  ?= 3.0
 CORRELATION_TOLERANCE    ?= 0.10
-EQUIV_BUDGET_S           ?= 1200
+# on the S3 layout a budget of 1200 s left 57, then 129 compare points undecided,
+# with other runs on the machine; with 3600 s the same proof ended in 204 s
+EQUIV_BUDGET_S           ?= 3600
 
 .PHONY: scan-shift xprop targets correlation correlation-tail layer-rc-fit equiv \
         scan-shift-selftest xprop-selftest targets-selftest correlation-selftest equiv-selftest
