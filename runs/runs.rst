@@ -40,9 +40,17 @@ R6b   routed trim steps undone         GDS, targets   --        --    --      --
 R7    each SRAM pin its own branch     GDS, checks    see S2    --    --      --            0     --                      ``closure_r7.rst``
 S2    one engine, clean checkout       sign-off       +0.787    0     +0.086  0 edges       0     107,809 placed,         ``signoff_s2.rst``
       (commit fb1efc7)                                                                            1,585,270 um2
-R1.0  release run, clean checkout     sign-off,      +0.787    0     +0.086  0 edges       0     107,809 placed          ``release_r10.rst``
+R1.0  release run, clean checkout      sign-off,      +0.787    0     +0.086  0 edges       0     107,809 placed          ``release_r10.rst``
       (commit c48d99e)                 --release
+C8    R1.0 rebuilt, tail traced net    correlation    --        --    --      --            --    --                      ``correlation_c8.rst``
+      by net
+C9    design repair on global routes   correlation    --        --    --      --            --    --                      ``correlation_c8.rst``
+      to same-footprint cells
+C10   no design repair on global       correlation    --        --    --      --            --    --                      ``correlation_c8.rst``
+      routes
+S3    one engine, clean checkout       sign-off       +0.787    0     +0.086  0 edges       0     107,809 placed          ``signoff_s3.rst``
+      (commit a4d67cd)
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
-``layout.png`` is the routed layout of S2, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
-``signoff.csv`` holds the figures of S2, written by the sign-off command with ``--record``.
+``layout.png`` is the routed layout of S2, whose final DEF S3 reproduced byte for byte, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
+``signoff.csv`` holds the figures of S3, written by the sign-off command with ``--record``.

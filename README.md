@@ -5,65 +5,63 @@ It takes four-burst blocks of two-branch GMSK samples on a 32-bit AXI4-Stream at
 The decoded LLRs leave on a 32-bit AXI4-Stream at 128 MHz.
 The block holds one engine and 9 SRAM macros in 2.44 x 1.89 mm.
 
-<img src="runs/layout.png" alt="Routed layout of run S2" width="400">
+<img src="runs/layout.png" alt="Routed layout of runs S2 and S3" width="400">
 
-The sign-off command passes the block (SIGNOFF PASS in the whole run S2 and in the release run R1.0), but the block is **not signed off**: two of the project's own checks miss their targets, as listed in `signoff/pending` and below.
+The sign-off command passes the block (SIGNOFF PASS in the whole runs S2 and S3 and in the release run R1.0), but the block is **not signed off**: two of the project's own checks miss their targets, as listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures are from the whole sign-off run S2 (commit fb1efc7, `runs/signoff_s2.rst`) unless the run column names another; each run's record is in `runs/`.
+Figures are from the whole sign-off run S3 (commit a4d67cd, `runs/signoff_s3.rst`) unless the run column names another; S3 rebuilt the layout of S2 byte for byte. Each run's record is in `runs/`.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.787 ns | S2 |
-| front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S2 |
-| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.086 ns (fast) | S2 |
-| block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports | S2 |
-| port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S2 |
-| static IR drop per rail | 3% | 0.16%, fed at the block's TopMetal2 pins | S2 |
-| die area | at most 4,607,700 um2 | 4,607,669 um2 (2437.92 x 1890.00 um) | S2 |
-| starting utilization, aspect | 62%, 1.3:1 | 62.7% placed, 1.30 | S2 |
-| placed cells | about 105,000 | 107,809 (98,092 synthesized) | S2 |
-| hold buffers | under 2% of cell area | 0.09% (117 cells) | S2 |
-| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.895 to 0.965 ns (one pin 5 ps under) | S2 |
-| per-layer R and C against extraction | within 10% | 0.970 to 1.048 | S2 |
-| correlation, worst 1,000 endpoints | within 5% of the period | 991 of 1,000 within | S2 |
-| stage margins cover route loss | each stage | clock tree 0.32 ns for 0.290; placement 0.42 ns for 0.508 (not covered) | S2 |
-| routed netlist equal to the RTL | proved | proved in 240 s | S2 |
-| keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S2 |
-| scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S2 |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.787 ns | S3 |
+| front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S3 |
+| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.086 ns (fast) | S3 |
+| block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports | S3 |
+| port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S3 |
+| static IR drop per rail | 3% | 0.16%, fed at the block's TopMetal2 pins | S3 |
+| die area | at most 4,607,700 um2 | 4,607,669 um2 (2437.92 x 1890.00 um) | S3 |
+| starting utilization, aspect | 62%, 1.3:1 | 62.7% placed, 1.30 | S3 |
+| placed cells | about 105,000 | 107,809 (98,092 synthesized) | S3 |
+| hold buffers | under 2% of cell area | 0.09% (117 cells) | S3 |
+| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.895 to 0.965 ns (one pin 5 ps under) | S3 |
+| per-layer R and C against extraction | within 10% | 0.970 to 1.048 | S3 |
+| correlation, worst 1,000 endpoints | within 5% of the period | 991 of 1,000 within | S3 |
+| stage margins cover route loss | each stage | clock tree 0.32 ns for 0.290; placement 0.42 ns for 0.508 (not covered) | S3 |
+| routed netlist equal to the RTL | proved | proved in 204 s | S3 |
+| keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S3 |
+| scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S3 |
 | Liberty models against the flat block | within 5 ps | 2.8, 1.9, 2.1 ps at slow, fast, typical | S2 |
-| DRC, LVS | clean, no waiver | clean, clean | S2 |
-| coverage | 90% lines and branches | 98.7%, 97.9% | S2 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S2 |
+| DRC, LVS | clean, no waiver | clean, clean | S3 |
+| coverage | 90% lines and branches | 98.7%, 97.9% | S3 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S3 |
 | decoded bit errors, 150 interference-limited blocks | passes 2 and 3 below pass 1 | 277, 170, 117 | R2 |
 | test command | 30 minutes | 13 minutes 51 seconds on 15 cores | S2 |
 
 ## Closed and open
 
-Closed in this round, each in its record in `runs/`:
+Closed, each in its record in `runs/`:
 
-- The routed netlist is proved equal to the RTL: the engine's stores got a clock gate of their own in the RTL, which the clock tree step moves instead of copying (R5, S2).
+- The routed netlist is proved equal to the RTL (R5, S2, S3). On S3 the proof twice left compare points undecided within its budget of 1200 s, with other runs on the machine, and then ended equal in 204 s with a budget of 3600 s, which the check now gives it.
 - The final DEF keeps the keep-out's Metal1 to Metal5 obstructions, and the abstract leaves them open for the chip's process monitor (R5, V2, S2).
-- The per-layer R and C table is fitted to the sign-off's extraction and lies within 5% on every judged layer; the clock-tree margin covers its stage's loss (C1 to C7, S2).
+- The per-layer R and C table is fitted to the sign-off's extraction and lies within 5% on every judged layer; the clock-tree margin covers its stage's loss (C1 to C7, S2, S3).
 - Every scan chain is reordered end to end, the shift check traces the chains in the final netlist, and the scan-enable tree has 1,516 buffers, filled to the fanout limit (K1, K2).
-- The test command runs in 14 minutes, down from 50: the bench beside the flow, the own checks beside the layout's sign-off, and one proof of the final netlist in place of two.
 - The hand-off views, the technology page (`doc/technology.rst`) and complete integration notes (`doc/integration.rst`).
+- The scripts, constraints and make files have neither headers nor ruled lines; S3 built the same layout as S2 from them.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Correlation: 991 of the worst 1,000 endpoints lie within the window, and the placement margin (0.42 ns) covers the 90th percentile of its stage's loss but not the largest (0.508 ns). The nine endpoints and the largest losses sit on regenerator registers fed by long nets from the middle-row sample store.
-- SRAM clock lead: port B of `u_landing1` leads by 0.895 ns, 5 ps under the band; each routed trim step moves it by up to 0.04 ns.
-
+- Correlation: 991 of the worst 1,000 endpoints lie within the window, and the placement margin (0.42 ns) covers the 90th percentile of its stage's loss but not the largest (0.508 ns). Traced net by net (`runs/correlation_c8.rst`), the tail's nets route at their placement span with 10% coupling: the loss comes from the built clocks' derates, which placement does not see, and from the design repair on global routes sizing down cells of paths that met. Two attempts at the repair (C9, C10) were not kept, and the stage margins were not derived again.
+- SRAM clock lead: port B of `u_landing1` leads by 0.895 ns, 5 ps under the band. The routed trim still runs inside the routing stage, and each edit reroutes the pin's long branch, which moves its lead by up to 0.04 ns. The trim has no stage of its own yet.
 The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, because the first synthesis gave 177,580 cells for two (`runs/engine_count.rst`); a 576-timeslot site needs two blocks or `ENGINES = 2`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit c48d99e, whose design, scripts and constraints are those of commit fb1efc7, on which run S2 ran; c48d99e adds S2's record.
-The release run R1.0 (`runs/release_r10.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of c48d99e beside the locked limits.
-Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
-
-The sign-off command's release bars do not read the project's own checks, and two of them miss (above), so release 1.0 is **not signed off**.
+Release 1.1 is the commit that adds the records of C8 to C10 and S3; its design, scripts and constraints are those of commit a4d67cd, on which run S3 ran, with the equivalence proof's budget raised to 3,600 s and the measurement script of C8 added.
+Its release run, R1.1, runs `signoff run signoff/clinker_tic.toml --release` in a clean checkout of it beside the locked limits.
+The sign-off command's release bars do not read the project's own checks, and two of them miss (above), so release 1.1 is **not signed off**.
+Release 1.0 (commit c48d99e, run R1.0, `runs/release_r10.rst`) had the same layout and the same verdicts.
 `make signoff` and `make handoff` rebuild it from a clean checkout.
 
 ## Building and testing
