@@ -7,7 +7,7 @@ The block holds one engine and 9 SRAM macros in 2.44 x 1.89 mm.
 
 <img src="runs/layout.png" alt="Routed layout of runs S2 and S3" width="400">
 
-The sign-off command passes the block (SIGNOFF PASS in the whole runs S2 and S3 and in the release run R1.0), but the block is **not signed off**: two of the project's own checks miss their targets, as listed in `signoff/pending` and below.
+The sign-off command passes the block (SIGNOFF PASS in the whole run S3 and in the release run R1.1), but the block is **not signed off**: two of the project's own checks miss their targets, as listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -58,8 +58,10 @@ The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, 
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds the records of C8 to C10 and S3; its design, scripts and constraints are those of commit a4d67cd, on which run S3 ran, with the equivalence proof's budget raised to 3,600 s and the measurement script of C8 added.
-Its release run, R1.1, runs `signoff run signoff/clinker_tic.toml --release` in a clean checkout of it beside the locked limits.
+Release 1.1 is commit 36a87d1. Its design, scripts and constraints are those of commit a4d67cd, on which run S3 ran, with the equivalence proof's budget raised to 3,600 s and the measurement script of C8 added.
+The release run R1.1 (`runs/release_r11.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of 36a87d1 beside the locked limits.
+Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
+
 The sign-off command's release bars do not read the project's own checks, and two of them miss (above), so release 1.1 is **not signed off**.
 Release 1.0 (commit c48d99e, run R1.0, `runs/release_r10.rst`) had the same layout and the same verdicts.
 `make signoff` and `make handoff` rebuild it from a clean checkout.
