@@ -41,8 +41,10 @@ EQUIV_VERSION = $(EQUIV_TOOL) --version
 # checker's reference, written by the synthesis tool, with findings in OUT.findings
 equiv_reference = $(PIN) $(SYNTH_TOOL) ref --top $(2) $(foreach p,$(3),-G $(p)) $(foreach l,$(4),--lib $(l)) \
                   $(foreach p,$(5),--remove-port $(p)) -o $(1) --findings $(1).findings $(6)
-# job file template: @TOP@, @LIBS@, @BUDGET@ (wall seconds), @THREADS@
-EQUIV_JOB    := $(ROOT)/tools/equiv_job.yaml.in
+# job file templates: @TOP@, @LIBS@, @BUDGET@ (wall seconds), @THREADS@; the first
+# takes the reference as golden, the second the synthesized netlist (in/golden.v)
+EQUIV_JOB       := $(ROOT)/tools/equiv_job.yaml.in
+EQUIV_GATES_JOB := $(ROOT)/tools/equiv_gates_job.yaml.in
 
 .PHONY: tool-versions
 tool-versions:
