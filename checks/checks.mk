@@ -20,9 +20,8 @@ TARGET_SKEW_fe_clk       ?= 0.29
 TARGET_INSERTION_clk     ?= 3.0
 TARGET_INSERTION_fe_clk  ?= 3.0
 CORRELATION_TOLERANCE    ?= 0.10
-# on the S3 layout a budget of 1200 s left 57, then 129 compare points undecided,
-# with other runs on the machine; with 3600 s the same proof ended in 204 s
-EQUIV_BUDGET_S           ?= 3600
+# each of the two proofs took under 2 minutes in run Q1
+EQUIV_BUDGET_S           ?= 1200
 
 .PHONY: scan-shift xprop targets correlation correlation-tail layer-rc-fit equiv \
         scan-shift-selftest xprop-selftest targets-selftest correlation-selftest equiv-selftest
@@ -238,46 +237,77 @@ correlation-selftest: $(CORRELATION_INPUTS)
 	  echo "selftest: the check passed the fitted table and failed the wrong one, as it must"; \
 	else echo "selftest: the check did not tell the fitted table from the wrong one"; exit 1; fi
 
-# equivalence of the last netlist with the RTL
+# Equivalence of the last netlist with the RTL, in two proofs: the synthesized
+# netlist against the RTL, which the synthesis stages guide, then the stage's
+# netlist against the synthesized one, gate for gate. One proof from the RTL to
+# the routed netlist was not repeatable (run Q1).
 EQUIV := $(C)/equiv/$(CHECK_STAGE)
+EQUIV_SYNTH := $(C)/equiv/synth
 
 # The checker refuses paths through links and inputs in its own folder: it runs in
 # the real folder, with every input one folder below.
-# $(call equiv_run,FOLDER,NETLIST): the checker's exit status goes to FOLDER/status
-define equiv_run
+# $(call equiv_job,FOLDER,TEMPLATE)
+equiv_job = sed -e "s|@TOP@|clinker_tic|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
+	  -e "s|@LIBS@|$(shell printf "'%s', " $(SLOW_LIBS) $(SRAM_SLOW_LIBS) | sed 's/, $$//')|" $(2) > $(1)/job.yaml
+
+# $(call equiv_solve,FOLDER): the checker's exit status goes to FOLDER/status
+equiv_solve = cd $$(realpath $(1)) && start=$$(date +%s); timeout $$(( $(EQUIV_BUDGET_S) + 300 )) $(EQUIV_CMD) job.yaml > run.log 2>&1; \
+	  status=$$?; echo $$status > status; tail -3 run.log; echo "equiv: $(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s"
+
+# $(call equiv_rtl,FOLDER,NETLIST): NETLIST against the RTL
+define equiv_rtl
 	@mkdir -p $(1)/in
 	cp $(2) $(1)/in/netlist.v
 	$(call equiv_reference,$(1)/in/reference.v,clinker_tic,$(CHECK_PARAMS),$(SLOW_LIBS) $(SRAM_SLOW_LIBS),scan_out,$(RTL_FILES)) \
 	  > $(1)/reference.log 2>&1 || { tail -5 $(1)/reference.log; exit 1; }
 	rm -rf $(1)/in/stages && cp -r $(B)/synth/stages $(1)/in/stages
-	sed -e "s|@TOP@|clinker_tic|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
-	  -e "s|@LIBS@|$(shell printf "'%s', " $(SLOW_LIBS) $(SRAM_SLOW_LIBS) | sed 's/, $$//')|" $(EQUIV_JOB) > $(1)/job.yaml
-	cd $$(realpath $(1)) && start=$$(date +%s); timeout $$(( $(EQUIV_BUDGET_S) + 300 )) $(EQUIV_CMD) job.yaml > run.log 2>&1; \
-	  status=$$?; echo $$status > status; tail -3 run.log; echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"
+	$(call equiv_job,$(1),$(EQUIV_JOB))
+	$(call equiv_solve,$(1))
+endef
+
+# $(call equiv_gates,FOLDER,NETLIST): NETLIST against the synthesized netlist
+define equiv_gates
+	@mkdir -p $(1)/in
+	cp $(2) $(1)/in/netlist.v
+	cp $(EQUIV_SYNTH_NETLIST) $(1)/in/golden.v
+	$(call equiv_job,$(1),$(EQUIV_GATES_JOB))
+	$(call equiv_solve,$(1))
 endef
 
 EQUIV_NETLIST := $(C)/$(CHECK_STAGE)/clinker_tic_noscan.v
+EQUIV_SYNTH_NETLIST := $(C)/equiv/synth_noscan.v
 
 # a stage's netlist without the scan outputs, which the RTL ties low
 $(C)/%/clinker_tic_noscan.v: $(B)/%/clinker_tic.odb
 	@mkdir -p $(dir $@)
 	$(call netlist,$<,$@,scan_out*)
 
-equiv: $(EQUIV_NETLIST)
+$(EQUIV_SYNTH_NETLIST): $(SYNTH_NETLIST) $(CHECKS)/drop_ports.py
+	@mkdir -p $(dir $@)
+	python3 $(CHECKS)/drop_ports.py $< clinker_tic $@ --port scan_out
+
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST)
 	$(call need,$(B)/synth/stages/hints.lec,synthesis stages for the checker's hints)
-	$(call equiv_run,$(EQUIV),$(EQUIV_NETLIST))
+	$(call equiv_rtl,$(EQUIV_SYNTH),$(EQUIV_SYNTH_NETLIST))
+	@test "$$(cat $(EQUIV_SYNTH)/status)" = 0
+	$(call equiv_gates,$(EQUIV),$(EQUIV_NETLIST))
 	@test "$$(cat $(EQUIV)/status)" = 0
 
-# The proof must find a difference (exit 1) in a netlist with one NAND gate turned
-# into a NOR; no answer within the budget does not count.
-equiv-selftest: $(EQUIV_NETLIST)
+# Each proof must find a difference (exit 1) in its netlist with one NAND gate
+# turned into a NOR; no answer within the budget does not count.
+break_gate = python3 -c "import sys; text = open(sys.argv[1]).read(); at = text.index(' sg13g2_nand2_1 '); \
+	  open(sys.argv[2], 'w').write(text[:at] + ' sg13g2_nor2_1 ' + text[at + 16:])" $(1) $(2)
+
+equiv-selftest: $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST)
 	$(call need,$(B)/synth/stages/hints.lec,synthesis stages for the checker's hints)
-	@mkdir -p $(EQUIV)/selftest
-	python3 -c "import sys; text = open(sys.argv[1]).read(); at = text.index(' sg13g2_nand2_1 '); \
-	  open(sys.argv[2], 'w').write(text[:at] + ' sg13g2_nor2_1 ' + text[at + 16:])" $(EQUIV_NETLIST) $(EQUIV)/broken.v
-	$(call equiv_run,$(EQUIV)/selftest,$(EQUIV)/broken.v)
-	@if test "$$(cat $(EQUIV)/selftest/status)" = 1; then echo "selftest: the proof found the broken gate, as it must"; \
-	else echo "selftest: the proof did not find the broken gate"; exit 1; fi
+	@mkdir -p $(EQUIV_SYNTH)/selftest $(EQUIV)/selftest
+	$(call break_gate,$(EQUIV_SYNTH_NETLIST),$(EQUIV_SYNTH)/broken.v)
+	$(call equiv_rtl,$(EQUIV_SYNTH)/selftest,$(EQUIV_SYNTH)/broken.v)
+	$(call break_gate,$(EQUIV_NETLIST),$(EQUIV)/broken.v)
+	$(call equiv_gates,$(EQUIV)/selftest,$(EQUIV)/broken.v)
+	@if test "$$(cat $(EQUIV_SYNTH)/selftest/status)" = 1 && test "$$(cat $(EQUIV)/selftest/status)" = 1; then \
+	  echo "selftest: each proof found its broken gate, as it must"; \
+	else echo "selftest: a proof did not find its broken gate (exit $$(cat $(EQUIV_SYNTH)/selftest/status) and $$(cat $(EQUIV)/selftest/status))"; exit 1; fi
 
 # Liberty models against the flat block at each corner
 MATCH := $(C)/liberty_match
