@@ -43,7 +43,7 @@ Figures are from the whole sign-off run S3 (commit a4d67cd, `runs/signoff_s3.rst
 
 Closed, each in its record in `runs/`:
 
-- The routed netlist is proved equal to the RTL (R5, S2, S3). On S3 the proof twice left compare points undecided within its budget of 1200 s, with other runs on the machine, and then ended equal in 204 s with a budget of 3600 s, which the check now gives it.
+- The routed netlist is proved equal to the RTL (R5, S2, S3, Q1). The one proof from the RTL to the routed netlist was not repeatable (204 s once, no answer within 3,600 s in another run), so the check now chains two proofs through the synthesized netlist, which took 27 s and 4 s on the S3 netlists (`runs/equiv_q1.rst`).
 - The final DEF keeps the keep-out's Metal1 to Metal5 obstructions, and the abstract leaves them open for the chip's process monitor (R5, V2, S2).
 - The per-layer R and C table is fitted to the sign-off's extraction and lies within 5% on every judged layer; the clock-tree margin covers its stage's loss (C1 to C7, S2, S3).
 - Every scan chain is reordered end to end, the shift check traces the chains in the final netlist, and the scan-enable tree has 1,516 buffers, filled to the fanout limit (K1, K2).
