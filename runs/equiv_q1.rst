@@ -36,3 +36,5 @@ Each step's self-test breaks the first NAND gate of its candidate into a NOR, an
 The budget is back to 1,200 s for each proof.
 
 Not done: the two steps were each run once or twice, so their spread is not measured, and the one proof was not run to its budget in Q1.
+
+The test command (``make ci``) passed on a clean clone of commit 68284d3 with an empty home folder in 24 minutes 10 seconds, with the sign-off's layout checks held to 3 cores beside other runs; its two proofs took 26 s and 5 s, and their self-tests 81 s and 8 s.

@@ -54,6 +54,8 @@ R1.1  release run, clean checkout      sign-off,      +0.787    0     +0.086  0 
       (commit 36a87d1)                 --release
 Q1    equivalence in two steps         own equiv      --        --    --      --            --    --                      ``equiv_q1.rst``
       through the synthesized netlist
+R1.1b release run, clean checkout      sign-off,      +0.787    0     +0.086  0 edges       0     107,809 placed          ``release_r11b.rst``
+      (commit 329f9ad)                 --release
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S2, whose final DEF S3 reproduced byte for byte, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

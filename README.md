@@ -37,7 +37,7 @@ Figures are from the whole sign-off run S3 (commit a4d67cd, `runs/signoff_s3.rst
 | coverage | 90% lines and branches | 98.7%, 97.9% | S3 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S3 |
 | decoded bit errors, 150 interference-limited blocks | passes 2 and 3 below pass 1 | 277, 170, 117 | R2 |
-| test command | 30 minutes | 13 minutes 51 seconds on 15 cores | S2 |
+| test command | 30 minutes | 13 minutes 51 seconds on 15 cores; 24 minutes 10 seconds with the sign-off's layout checks held to 3 cores | S2; Q1 |
 
 ## Closed and open
 
@@ -58,9 +58,10 @@ The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, 
 
 ## Release 1.1
 
-Release 1.1 is commit 36a87d1. Its design, scripts and constraints are those of commit a4d67cd, on which run S3 ran, with the equivalence proof's budget raised to 3,600 s and the measurement script of C8 added.
-The release run R1.1 (`runs/release_r11.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of 36a87d1 beside the locked limits.
+Release 1.1 is commit 329f9ad. Its design, scripts and constraints are those of commit a4d67cd, on which run S3 ran, with the equivalence check split into two proofs (run Q1) and the measurement script of C8 added.
+The release run R1.1b (`runs/release_r11b.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of 329f9ad beside the locked limits.
 Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
+The first release run R1.1 (commit 36a87d1, `runs/release_r11.rst`) had the same verdict, but its commit failed the test command, whose one equivalence proof gave no answer within 3,600 s.
 
 The sign-off command's release bars do not read the project's own checks, and two of them miss (above), so release 1.1 is **not signed off**.
 Release 1.0 (commit c48d99e, run R1.0, `runs/release_r10.rst`) had the same layout and the same verdicts.
