@@ -95,7 +95,6 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(ROOT)/flow/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/hooks/post_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/hooks/post_detail_route.tcl
 export TECH_ANTENNA_CELL
 
 # final

@@ -132,12 +132,12 @@ proc clinker::cts::mean_arrival {pins} {
 }
 
 # a new cell between net and the given loads; returns the cell
-proc clinker::cts::insert {master net loads location} {
+proc clinker::cts::insert {master net loads location {prefix sram_clk_}} {
     variable count
     set block [ord::get_db_block]
     # names go on from those of an earlier session
-    while {[$block findInst sram_clk_[incr count]] ne "NULL" || [$block findNet sram_clk_${count}_net] ne "NULL"} {}
-    set name sram_clk_$count
+    while {[$block findInst $prefix[incr count]] ne "NULL" || [$block findNet $prefix${count}_net] ne "NULL"} {}
+    set name $prefix$count
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
@@ -217,11 +217,14 @@ proc clinker::cts::move_gate {gate port} {
     return $gate
 }
 
-# After the tree: each SRAM pin gets a buffer at the clock's port and one by the
-# pin, so that its long branch is a net of two pins, which the estimates foretell
-# as extraction does; a trunk shared by the pins was routed up to 0.14 ns slower
-# than its global route foretold. Pins behind the stores' clock gate hang from
-# that gate, moved to the port. trim then sets each lead.
+# After the tree: each SRAM pin gets a buffer at the clock's port, a landing
+# buffer by the pin and the pin's own buffer beside it. The long branch is then a
+# net of two pins, which the estimates foretell as extraction does; a trunk shared
+# by the pins was routed up to 0.14 ns slower than its global route foretold.
+# Every later trim edits only the short nets behind the landing buffer, which is
+# fixed in place, so that routing an edit again never touches the long branch.
+# Pins behind the stores' clock gate hang from that gate, moved to the port. trim
+# then sets each lead.
 proc clinker::cts::hang_srams {lead window} {
     variable detached
     set block [ord::get_db_block]
@@ -246,16 +249,26 @@ proc clinker::cts::hang_srams {lead window} {
             set launch [insert sg13g2_buf_16 $source {} [driver_location [list port [$port getName]]]]
             set branch [[$launch findITerm X] getNet]
             $iterm connect $branch
-            insert sg13g2_buf_4 $branch [list $iterm] [beside $inst $pin]
+            set landing [insert sg13g2_buf_4 $branch [list $iterm] [beside $inst $pin] sram_clk_landing_]
+            insert sg13g2_buf_4 [[$landing findITerm X] getNet] [list $iterm] [beside $inst $pin]
         }
     }
     global_connect
     trim $lead $window placement
+
+    foreach inst [$block getInsts] {
+        if {[landing $inst]} { $inst setPlacementStatus FIXED }
+    }
 }
 
-# Each SRAM clock pin's branch, read from the layout: {pin {root buffer chain}},
-# with root the net whose registers the pin leads, buffer the cell at the pin and
-# chain its delay cells, nearest the pin last.
+proc clinker::cts::landing {inst} {
+    string match sram_clk_landing_* [$inst getName]
+}
+
+# Each SRAM clock pin's branch, read from the layout: {pin {root buffer chain
+# landing}}, with root the net whose registers the pin leads, buffer the cell at
+# the pin, chain the delay cells between the landing buffer and it, nearest the
+# pin last.
 proc clinker::cts::branches {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -265,6 +278,7 @@ proc clinker::cts::branches {} {
             set net [$iterm getNet]
             set buffer ""
             set chain {}
+            set landing ""
             while 1 {
                 set drv [$net getFirstOutput]
                 if {$drv eq "NULL"} break
@@ -278,12 +292,14 @@ proc clinker::cts::branches {} {
                 set master [[$cell getMaster] getName]
                 if {$buffer eq ""} {
                     set buffer $cell
-                } elseif {[string match sg13g2_dly* $master] || $master ne "sg13g2_buf_16"} {
+                } elseif {[landing $cell]} {
+                    set landing $cell
+                } elseif {$landing eq "" && $master ne "sg13g2_buf_16"} {
                     set chain [linsert $chain 0 $cell]
                 }
                 set net [[$cell findITerm A] getNet]
             }
-            dict set found [$inst getName]/[[$iterm getMTerm] getName] [list $net $buffer $chain]
+            dict set found [$inst getName]/[[$iterm getMTerm] getName] [list $net $buffer $chain $landing]
         }
     }
     return $found
@@ -291,68 +307,33 @@ proc clinker::cts::branches {} {
 
 # Sets each SRAM clock pin's lead over its registers to within window of lead, on
 # wires estimated from the placement (mode placement) or from the global routes
-# (global_routing), or extracted from the detailed routes (routed), where each
-# round of edits is routed again. Delay cells before a pin's buffer trim its
-# lead. Where the delay cells step past the window both ways, the pin's own
-# buffer takes the last step by its size. Where a pin comes late even without
-# delay cells, a delay cell between the port and the whole register tree
-# lengthens that tree.
+# (global_routing). Delay cells before a pin's buffer trim its lead. Where the
+# delay cells step past the window both ways, the pin's own buffer takes the last
+# step by its size. Where a pin comes late even without delay cells, a delay cell
+# between the port and the whole register tree lengthens that tree.
 proc clinker::cts::trim {lead window mode} {
     set block [ord::get_db_block]
     dont_touch unset_dont_touch
     set tries {}
     set last_side {}
     set fine {}
-    set undo {}
-    set done {}
-    set sizing {}
     for {set round 0} {$round < 24} {incr round} {
         switch $mode {
             placement { detailed_placement; estimate_parasitics -placement }
             global_routing { estimate_parasitics -global_routing }
-            routed { extracted_parasitics }
         }
         foreach inst [$block getInsts] {
             if {[string match sram_clk_* [$inst getName]] && [string match sg13g2_dly* [[$inst getMaster] getName]]} { learn $inst }
         }
         set branches [branches]
-        set mean {}
-        dict for {pin branch} $branches {
-            set root [lindex $branch 0]
-            if {![dict exists $mean [$root getName]]} { dict set mean [$root getName] [mean_arrival [registers [[port_of $root] getNet]]] }
-        }
-        if {$mode ne "placement"} { global_route -start_incremental }
+        set mean [means $branches]
+        if {$mode eq "global_routing"} { global_route -start_incremental }
         set short {}
         set edits 0
         dict for {pin branch} $branches {
             lassign $branch root buf chain
             set have [expr {[dict get $mean [$root getName]] - [arrival $pin]}]
-            set error [expr {abs($have - $lead)}]
-            if {$error <= $window || [dict exists $done $pin]} continue
-
-            # On routed wires each edit is routed again, and a delay cell steps by
-            # 0.1 ns or more, as wide as the band: a step that carries the pin
-            # further off on the other side is undone, and the pin's buffer size
-            # then takes single steps, each undone if it leaves the pin further off.
-            if {$mode eq "routed" && [dict exists $undo $pin]} {
-                lassign [dict get $undo $pin] before side_before script
-                dict unset undo $pin
-                if {$error > $before && ([dict exists $sizing $pin] || ($have > $lead) != $side_before)} {
-                    puts [format "cts: %s leads by %.3f ns, %.3f before its last edit: undone" $pin $have [expr {$side_before ? $lead + $before : $lead - $before}]]
-                    eval $script
-                    # the size moves the lead either way on a long branch, so each
-                    # direction gets its try
-                    if {![dict exists $sizing $pin]} {
-                        dict set sizing $pin 1
-                    } elseif {[dict get $sizing $pin] == 1} {
-                        dict set sizing $pin -1
-                    } else {
-                        dict set done $pin 1
-                    }
-                    incr edits
-                    continue
-                }
-            }
+            if {abs($have - $lead) <= $window} continue
             dict incr tries $pin
             puts [format "cts: %s leads by %.3f ns (try %d)" $pin $have [dict get $tries $pin]]
             if {[dict get $tries $pin] > 16} continue
@@ -362,37 +343,23 @@ proc clinker::cts::trim {lead window mode} {
             set size [expr {[lsearch $sizes [[$buf getMaster] getName]] + ($have > $lead ? 1 : -1)}]
 
             # a delay cell steps by about 0.1 ns, more than the window: once a pin
-            # has stepped past the lead, its buffer's size takes the finer steps,
-            # except on routed wires, where the size moves the lead either way
+            # has stepped past the lead, its buffer's size takes the finer steps
             set side [expr {$have > $lead}]
             if {[dict exists $last_side $pin] && [dict get $last_side $pin] != $side} { dict set fine $pin 1 }
             dict set last_side $pin $side
             set in [$buf findITerm A]
-            if {$mode eq "routed" && [dict exists $sizing $pin]} {
-                set size [expr {[lsearch $sizes [[$buf getMaster] getName]] + [dict get $sizing $pin] * ($have > $lead ? 1 : -1)}]
-                if {$size < 0 || $size >= [llength $sizes]} {
-                    dict set done $pin 1
-                    continue
-                }
-                set master [[$buf getMaster] getName]
-                $buf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
-                dict set undo $pin [list $error $side [list $buf swapMaster [[ord::get_db] findMaster $master]]]
-            } elseif {$mode ne "routed" && ([dict exists $fine $pin] || [dict get $tries $pin] > 4) && $size >= 0 && $size < [llength $sizes]} {
+            if {([dict exists $fine $pin] || [dict get $tries $pin] > 4) && $size >= 0 && $size < [llength $sizes]} {
                 $buf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
             } elseif {$have > $lead} {
-                set cell [insert [pick [expr {$have - $lead + $window / 2}]] [$in getNet] [list $in] $place]
-                dict set undo $pin [list $error $side [list clinker::cts::remove $cell]]
+                insert [pick [expr {$have - $lead + $window / 2}]] [$in getNet] [list $in] $place
             } elseif {[llength $chain]} {
                 # late: the last delay cell gives way to a smaller one, or goes
                 set last [lindex $chain end]
-                set master [[$last getMaster] getName]
-                set next [smaller $master]
+                set next [smaller [[$last getMaster] getName]]
                 if {$next eq ""} {
                     remove $last
-                    dict set undo $pin [list $error $side [list clinker::cts::insert $master [$in getNet] [list $in] $place]]
                 } else {
                     $last swapMaster [[ord::get_db] findMaster $next]
-                    dict set undo $pin [list $error $side [list $last swapMaster [[ord::get_db] findMaster $master]]]
                 }
             } else {
                 set port [[port_of $root] getName]
@@ -409,12 +376,9 @@ proc clinker::cts::trim {lead window mode} {
         }
         puts "cts: SRAM clock round $round ($mode), $edits pins off the lead, [dict size $short] trees lengthened"
         global_connect
-        if {$mode ne "placement"} {
+        if {$mode eq "global_routing"} {
             detailed_placement
             global_route -end_incremental
-            if {$mode eq "routed" && $edits} {
-                detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-            }
         }
         if {!$edits} break
     }
@@ -423,22 +387,195 @@ proc clinker::cts::trim {lead window mode} {
     dont_touch set_dont_touch
 }
 
-# Extracted parasitics at the slow corner as sign-off takes them: the rules'
-# nominal capacitance scaled in the SPEF's unit (CLINKER_CAP_SCALE).
-proc clinker::cts::extracted_parasitics {} {
+# the mean register arrival behind each root of the branches, by root name
+proc clinker::cts::means {branches} {
+    set mean {}
+    dict for {pin branch} $branches {
+        set root [lindex $branch 0]
+        if {![dict exists $mean [$root getName]]} { dict set mean [$root getName] [mean_arrival [registers [[port_of $root] getNet]]] }
+    }
+    return $mean
+}
+
+# Sets each SRAM clock pin's lead on extracted wires after detailed routing, in
+# rounds. A pin off the lead by more than window gets the edits that, timed in
+# place before they are routed, bring it nearest the lead: a delay cell added
+# before the pin's buffer, the last one swapped or taken out, and the buffer's
+# size. All of them lie behind the landing buffer, so routing them again moves
+# no long wire. Each routed round is saved in folder, and the file of the best
+# round is returned.
+proc clinker::cts::settle {lead window folder} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set delays {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set best {}
+    set violations 0
+    set foretold {}
+    for {set round 0} {1} {incr round} {
+        extracted_parasitics
+        set branches [branches]
+        set mean [means $branches]
+        set off {}
+        set worst 0.0
+        dict for {pin branch} $branches {
+            set have [expr {[dict get $mean [[lindex $branch 0] getName]] - [arrival $pin]}]
+            set worst [expr {max($worst, abs($have - $lead))}]
+            if {abs($have - $lead) > $window} { dict set off $pin $have }
+            if {[dict exists $foretold $pin]} {
+                puts [format "cts: %s leads by %.3f ns, foretold %.3f ns" $pin $have [dict get $foretold $pin]]
+            }
+        }
+        set foretold {}
+        set file [file join $folder round$round.odb]
+        write_db $file
+        puts [format "cts: routed round %d, %d pins off the lead by over %.3f ns, the worst by %.3f ns, %d router violations, saved as %s" \
+                  $round [dict size $off] $window $worst $violations [file tail $file]]
+        set score [list [expr {$violations > 0}] [dict size $off] $worst]
+        if {![llength $best] || [before $score [lindex $best 0]]} {
+            set best [list $score $file]
+        }
+        if {![dict size $off] || $round == 6} break
+
+        dont_touch unset_dont_touch
+        set plans {}
+        dict for {pin have} $off {
+            lassign [dict get $branches $pin] root buf chain
+            set options [list {}]
+            foreach cell $delays { lappend options [list [list insert $cell]] }
+            if {[llength $chain]} {
+                set last [lindex $chain end]
+                lappend options [list [list remove $last]]
+                foreach cell $delays {
+                    if {$cell ne [[$last getMaster] getName]} { lappend options [list [list master $last $cell]] }
+                }
+            }
+            set choice [list [expr {abs($have - $lead)}] {} $have]
+            foreach option $options {
+                foreach size $sizes {
+                    set edits $option
+                    if {$size ne [[$buf getMaster] getName]} { lappend edits [list master $buf $size] }
+                    if {![llength $edits]} continue
+                    set guess [expr {$have - [try $pin $buf $edits]}]
+                    # a size alone wins a near tie over a cell added or removed
+                    if {abs($guess - $lead) < [lindex $choice 0] - 0.002} {
+                        set choice [list [expr {abs($guess - $lead)}] $edits $guess]
+                    }
+                }
+            }
+            lassign $choice miss edits expected
+            puts [format "cts: %s leads by %.3f ns; %s foretells %.3f ns" $pin $have [describe $edits] $expected]
+            if {[llength $edits]} {
+                dict set plans $pin [list $buf $edits]
+                dict set foretold $pin $expected
+            }
+        }
+        if {![dict size $plans]} {
+            dont_touch set_dont_touch
+            break
+        }
+
+        global_route -start_incremental
+        dict for {pin plan} $plans { apply {*}$plan }
+        global_connect
+        detailed_placement
+        global_route -end_incremental
+        dont_touch set_dont_touch
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+        set violations [detailed_route_num_drvs]
+    }
+    return [lindex $best 1]
+}
+
+# whether a list of figures comes before another, the first figure first
+proc clinker::cts::before {a b} {
+    foreach x $a y $b {
+        if {$x != $y} { return [expr {$x < $y}] }
+    }
+    return 0
+}
+
+# Times edits of a branch in place, before any routing, and takes them back:
+# returns how much later the pin's clock then arrives, in ns.
+proc clinker::cts::try {pin buf edits} {
+    set before [arrival $pin]
+    set undo [apply $buf $edits 1]
+    set later [expr {[arrival $pin] - $before}]
+    foreach step [lreverse $undo] { {*}$step }
+    return $later
+}
+
+# Makes edits of the branch behind the pin buffer buf: {insert MASTER} before buf,
+# {master CELL MASTER}, {remove CELL}, where a trial only bypasses the cell.
+# Returns the steps that take them back.
+proc clinker::cts::apply {buf edits {trial 0}} {
+    set undo {}
+    foreach edit $edits {
+        lassign $edit what cell master
+        switch $what {
+            insert {
+                set in [$buf findITerm A]
+                set new [insert $cell [$in getNet] [list $in] [$buf getLocation]]
+                lappend undo [list clinker::cts::remove $new]
+            }
+            master {
+                lappend undo [list $cell swapMaster [$cell getMaster]]
+                $cell swapMaster [[ord::get_db] findMaster $master]
+            }
+            remove {
+                if {!$trial} {
+                    remove $cell
+                    continue
+                }
+                set in [$cell findITerm A]
+                set from [$in getNet]
+                set out [[$cell findITerm X] getNet]
+                set sinks [loads $out]
+                reconnect $sinks $from
+                $in disconnect
+                lappend undo [list clinker::cts::reconnect $sinks $out] [list $in connect $from]
+            }
+        }
+    }
+    return $undo
+}
+
+proc clinker::cts::reconnect {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc clinker::cts::describe {edits} {
+    if {![llength $edits]} { return "no edit gains" }
+    join [lmap edit $edits {
+        lassign $edit what cell master
+        switch $what {
+            insert { format "%s added" $cell }
+            remove { format "%s (%s) taken out" [$cell getName] [[$cell getMaster] getName] }
+            master { format "%s made %s" [$cell getName] $master }
+        }
+    }] ", "
+}
+
+# Extracted parasitics as sign-off takes them: the rules' nominal capacitance
+# scaled in the SPEF's unit, by CLINKER_CAP_SCALE at every corner, or corner by
+# corner as scales ({corner scale ...}) gives it.
+proc clinker::cts::extracted_parasitics {{scales {}}} {
     set spef [file join $::env(RESULTS_DIR) sram_lead.spef]
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    set scale $::env(CLINKER_CAP_SCALE)
     set fh [open $spef r]
     set head [read $fh 4096]
     set body [read $fh]
     close $fh
-    if {![regsub -line {^\*C_UNIT 1 PF$} $head "*C_UNIT $scale PF" head]} { error "cts: no capacitance unit in $spef" }
-    set fh [open $spef w]
-    puts -nonewline $fh $head$body
-    close $fh
-    read_spef $spef
+    if {![llength $scales]} { set scales [list all $::env(CLINKER_CAP_SCALE)] }
+    dict for {corner scale} $scales {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $head "*C_UNIT $scale PF" scaled]} { error "cts: no capacitance unit in $spef" }
+        set fh [open $spef w]
+        puts -nonewline $fh $scaled$body
+        close $fh
+        if {$corner eq "all"} { read_spef $spef } else { read_spef -corner $corner $spef }
+    }
     file delete $spef
 }
 
@@ -461,8 +598,8 @@ proc clinker::cts::report_lead {{file ""}} {
         set regs [registers [[port_of $root] getNet]]
         set regs_at [mean_arrival $regs]
         set pin_at [arrival $pin]
-        lappend lines [format "%-34s lead %6.3f ns (registers %6.3f, pin %6.3f; %d registers, %d delay cells)" \
-                           $pin [expr {$regs_at - $pin_at}] $regs_at $pin_at [llength $regs] [llength $chain]]
+        lappend lines [format "%-34s lead %6.3f ns (registers %6.3f, pin %6.3f; %d registers, %d delay cells, %s)" \
+                           $pin [expr {$regs_at - $pin_at}] $regs_at $pin_at [llength $regs] [llength $chain] [[$buf getMaster] getName]]
     }
     foreach line $lines { puts "cts: $line" }
     if {$file ne ""} {

@@ -32,7 +32,7 @@ CELL_LEF  := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Stage margins in the environment of each stage's tools (read by the SDC).
 stage_env = CLINKER_STAGE=$(1) CLINKER_MARGIN_clk=$(MARGIN_$(1)_clk) CLINKER_MARGIN_fe_clk=$(MARGIN_$(1)_fe_clk) \
-            CLINKER_CAP_SCALE=$(CAP_SCALE_slow)
+            CLINKER_CAP_SCALE=$(CAP_SCALE_slow) CLINKER_CAP_SCALE_FAST=$(CAP_SCALE_fast)
 
 # $(call stamp,NAME,FILES,SETTINGS): the hash of the files' content and the settings.
 define stamp
@@ -50,7 +50,10 @@ orfs = cd $(ORFS_WORK) && env $(call stage_env,$(1)) $(PIN) $(MAKE) -j1 --no-pri
 # $(call pnr_def,ODB,DEF): a DEF of a saved database, by the place-and-route tool
 pnr_def = IN_DB=$(1) OUT_DEF=$(2) $(PNR_CMD) $(ROOT)/flow/write_def.tcl > $(2).log 2>&1
 
-.PHONY: tech synth floorplan place timing cts grt route final views pictures flow-clean FORCE
+# $(call config_value,NAME): a setting of flow/config.mk, for a stage that runs outside ORFS
+config_value = $(shell sed -n 's/^export $(1) *[:?]*= *//p' $(ROOT)/flow/config.mk)
+
+.PHONY: tech synth floorplan place timing cts grt route eco final views pictures flow-clean FORCE
 FORCE:
 
 # technology set-up
@@ -185,8 +188,8 @@ $(B)/grt/clinker_tic.def: $(STAMPS)/grt
 	$(call pnr_def,$(B)/grt/clinker_tic.odb,$@)
 	@grep -h "overflow\|GRT-0096\|GRT-0018" $(ORFS_LOGS)/5_1_grt.log | tail -4
 
-# detailed route and fill cells
-ROUTE_INPUTS = $(B)/grt/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
+# detailed route
+ROUTE_INPUTS = $(B)/grt/clinker_tic.odb $(ROOT)/flow/config.mk \
                $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
 route: $(B)/route/clinker_tic.def
@@ -197,25 +200,53 @@ $(B)/route/clinker_tic.def: $(STAMPS)/route
 	@mkdir -p $(B)/route
 	cp $(B)/grt/clinker_tic.odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(B)/grt/clinker_tic.sdc $(ORFS_RESULTS)/5_1_grt.sdc
-	$(call orfs,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > $(B)/route/orfs.log 2>&1 \
+	$(call orfs,route,do-5_2_route do-5_route.sdc) > $(B)/route/orfs.log 2>&1 \
 	  || { grep -E "Error|ERROR" $(B)/route/orfs.log | tail -20; exit 1; }
-	cp $(ORFS_RESULTS)/5_route.odb $(B)/route/clinker_tic.odb
+	cp $(ORFS_RESULTS)/5_2_route.odb $(B)/route/clinker_tic.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(B)/route/clinker_tic.sdc
 	$(call pnr_def,$(B)/route/clinker_tic.odb,$@)
 	@grep -h "DRT-0199\|violations" $(ORFS_LOGS)/5_2_route.log | tail -3
 
+# eco: repair, SRAM clock lead on extracted wires, fill cells
+ECO := $(B)/eco
+ECO_INPUTS = $(B)/route/clinker_tic.odb $(B)/route/clinker_tic.sdc $(ROOT)/flow/config.mk $(ROOT)/flow/eco.tcl \
+             $(ROOT)/flow/fill.tcl $(ROOT)/flow/cts.tcl $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk \
+             $(B)/tech/tech.mk $(B)/tech/layer_rc.tcl $(LIBS_slow) $(LIBS_fast)
+ECO_ENV = $(call stage_env,route) SLOW_LIBS="$(LIBS_slow)" FAST_LIBS="$(LIBS_fast)" SDC=$(B)/route/clinker_tic.sdc \
+          RC=$(B)/tech/layer_rc.tcl RCX_RULES=$(RCX_RULES) CLINKER_FLOW=$(ROOT)/flow RESULTS_DIR=$(ECO) \
+          DONT_USE_CELLS="$(TECH_DONT_USE)" TECH_HOLD_CELLS="$(TECH_HOLD_CELLS)"
+
+eco: $(ECO)/clinker_tic.def
+$(STAMPS)/eco: $(B)/route/clinker_tic.def FORCE
+	$(call stamp,eco,$(ECO_INPUTS),)
+$(ECO)/clinker_tic.def: $(STAMPS)/eco
+	@echo "flow: ECO (log: $(ECO)/eco.log)"
+	rm -rf $(ECO) && mkdir -p $(ECO)/rounds
+	env $(ECO_ENV) IN_DB=$(B)/route/clinker_tic.odb ROUNDS=$(ECO)/rounds PNR_HOOK_SETTINGS=$(PNR_HOOK_SETTINGS) \
+	  SRAM_LEAD=$(call config_value,SRAM_LEAD) MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	  $(PNR_CMD) $(ROOT)/flow/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	env $(ECO_ENV) IN_DB=$$(cat $(ECO)/rounds/best) FILL_CELLS="$(TECH_FILL_CELLS)" DRC_REPORT=$(ECO)/drc.rpt \
+	  LEAD_REPORT=$(ECO)/sram_lead.txt OUT_DB=$(ECO)/clinker_tic.odb \
+	  $(PNR_CMD) $(ROOT)/flow/fill.tcl >> $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	rm -rf $(ECO)/rounds
+	cp $(B)/route/clinker_tic.sdc $(ECO)/clinker_tic.sdc
+	$(call pnr_def,$(ECO)/clinker_tic.odb,$@)
+	@grep -h "^cts: routed round\|^eco:" $(ECO)/eco.log
+	@cat $(ECO)/sram_lead.txt
+
 # final: extraction, reports, netlist, DEF and the GDS merged by KLayout
-FINAL_INPUTS = $(B)/route/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
+FINAL_INPUTS = $(ECO)/clinker_tic.odb $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
                $(wildcard $(ROOT)/flow/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
 final: $(B)/final/clinker_tic.gds
-$(STAMPS)/final: $(B)/route/clinker_tic.def FORCE
+$(STAMPS)/final: $(ECO)/clinker_tic.def FORCE
 	$(call stamp,final,$(FINAL_INPUTS),)
 $(B)/final/clinker_tic.gds: $(STAMPS)/final
 	@echo "flow: final (log: $(ORFS_LOGS))"
 	@mkdir -p $(B)/final
-	cp $(B)/route/clinker_tic.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(B)/route/clinker_tic.sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(ECO)/clinker_tic.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(ECO)/clinker_tic.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(call orfs,route,do-finish do-gds) > $(B)/final/orfs.log 2>&1 \
 	  || { grep -E "Error|ERROR" $(B)/final/orfs.log | tail -20; exit 1; }
 	for f in odb v sdc spef; do cp $(ORFS_RESULTS)/6_final.$$f $(B)/final/clinker_tic.$$f; done
