@@ -253,9 +253,10 @@ $(B)/final/clinker_tic.gds: $(STAMPS)/final
 	# ORFS's final DEF drops the routing obstructions: the keep-out's stay in ours
 	$(call pnr_def,$(B)/final/clinker_tic.odb,$(B)/final/clinker_tic.def)
 	cp $(ORFS_RESULTS)/sram_lead_final.txt $(B)/final/sram_lead.txt
+	cp $(ORFS_RESULTS)/sram_slack_final.txt $(B)/final/sram_slack.txt
 	cp $(ORFS_REPORTS)/6_finish.rpt $(B)/final/finish.rpt
 	cp $(ORFS_RESULTS)/6_final.gds $@
-	@cat $(B)/final/sram_lead.txt
+	@cat $(B)/final/sram_lead.txt $(B)/final/sram_slack.txt
 $(B)/final/clinker_tic.def $(B)/final/clinker_tic.odb: $(B)/final/clinker_tic.gds
 
 # hand-off views: abstract LEF, Liberty and SPEF per corner, netlist, SDC
