@@ -2,7 +2,7 @@ CHECKS := $(ROOT)/checks
 C      := $(B)/checks
 
 # the last stage that left a database, unless named
-CHECK_STAGES := place cts grt route final
+CHECK_STAGES := place cts grt route eco final
 CHECK_STAGE  ?= $(or $(lastword $(foreach s,$(CHECK_STAGES),$(if $(wildcard $(B)/$(s)/clinker_tic.odb),$(s)))),place)
 CHECK_DB     := $(B)/$(CHECK_STAGE)/clinker_tic.odb
 CHECK_DEF    := $(B)/$(CHECK_STAGE)/clinker_tic.def
@@ -131,8 +131,8 @@ $(C)/%/clinker_tic.spef: $(B)/%/clinker_tic.def $(CHECKS)/extract.tcl
 	@grep -q -m1 '^\*C_UNIT $(CAP_SCALE_slow) PF$$' $@.tmp || { echo "checks: no capacitance unit to scale in $@.tmp"; exit 1; }
 	@mv $@.tmp $@
 
-CLOCKED = $(filter cts grt route final,$(CHECK_STAGE))
-ROUTED  = $(filter route final,$(CHECK_STAGE))
+CLOCKED = $(filter cts grt route eco final,$(CHECK_STAGE))
+ROUTED  = $(filter route eco final,$(CHECK_STAGE))
 
 $(TARGETS)/figures.tsv: $(CHECK_DB) $(if $(ROUTED),$(call SPEF_OF,$(CHECK_STAGE))) $(CHECKS)/targets.tcl $(SDC_FUNC)
 	@mkdir -p $(TARGETS)

@@ -206,8 +206,8 @@ def main():
             bars[name] = float(value)
     config = check_floorplan.read_config(args.config)
     results = Results()
-    routed = args.stage in ("route", "final")
-    clocked = args.stage in ("cts", "grt", "route", "final")
+    routed = args.stage in ("route", "eco", "final")
+    clocked = args.stage in ("cts", "grt", "route", "eco", "final")
 
     floorplan(results, args.placed_def, args.config, FLOORPLAN_AT_PLACEMENT, "placed")
     floorplan(results, args.final_def, args.config, FLOORPLAN_AT_END, args.stage)
