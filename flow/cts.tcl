@@ -257,7 +257,7 @@ proc clinker::cts::hang_srams {lead window} {
     trim $lead $window placement
 
     foreach inst [$block getInsts] {
-        if {[landing $inst]} { $inst setPlacementStatus FIXED }
+        if {[landing $inst]} { $inst setPlacementStatus FIRM }
     }
 }
 
