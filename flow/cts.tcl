@@ -367,12 +367,18 @@ proc clinker::cts::trim {lead window mode} {
                 if {![dict exists $short $port] || [dict get $short $port] < $need} { dict set short $port $need }
             }
         }
+        # Until a delay cell has been timed, pick knows no delays and would take
+        # the largest: the trees wait a round. A tree already lengthened takes
+        # the new cell in front of the last one.
+        variable delay
+        if {![dict size $delay]} { set short {} }
         dict for {port need} $short {
             set net [[$block findBTerm $port] getNet]
             set tree [lmap iterm [loads $net] {
-                expr {[serves_srams [$iterm getInst]] ? [continue] : $iterm}
+                set inst [$iterm getInst]
+                expr {[serves_srams $inst] && ![string match sram_clk_tree_* [$inst getName]] ? [continue] : $iterm}
             }]
-            insert [pick $need] $net $tree [driver_location [list port $port]]
+            insert [pick $need] $net $tree [driver_location [list port $port]] sram_clk_tree_
         }
         puts "cts: SRAM clock round $round ($mode), $edits pins off the lead, [dict size $short] trees lengthened"
         global_connect
