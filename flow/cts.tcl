@@ -223,8 +223,9 @@ proc clinker::cts::move_gate {gate port} {
 # by the pins was routed up to 0.14 ns slower than its global route foretold.
 # Every later trim edits only the short nets behind the landing buffer, which is
 # fixed in place, so that routing an edit again never touches the long branch.
-# Pins behind the stores' clock gate hang from that gate, moved to the port. trim
-# then sets each lead.
+# Pins behind the stores' clock gate hang from that gate, moved to the port,
+# through one buffer: the gate alone took 0.74 ns at slow to drive the seven
+# port buffers. trim then sets each lead.
 proc clinker::cts::hang_srams {lead window} {
     variable detached
     set block [ord::get_db_block]
@@ -238,7 +239,8 @@ proc clinker::cts::hang_srams {lead window} {
         if {[lindex $driver 0] eq "inst"} {
             set port [port_of [dict get $gates [lindex $driver 1]]]
             set gate [move_gate [$block findInst [lindex $driver 1]] $port]
-            set source [[$gate findITerm GCLK] getNet]
+            set buffer [insert sg13g2_buf_8 [[$gate findITerm GCLK] getNet] {} [driver_location [list port [$port getName]]]]
+            set source [[$buffer findITerm X] getNet]
         } else {
             set source [driver_net $driver]
             set port [port_of $source]
