@@ -413,8 +413,6 @@ proc clinker::cts::means {branches} {
 # no long wire. Each routed round is saved in folder, and the file of the best
 # round is returned.
 proc clinker::cts::settle {lead window folder} {
-    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    set delays {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set best {}
     set violations 0
     set foretold {}
@@ -443,54 +441,73 @@ proc clinker::cts::settle {lead window folder} {
         }
         if {![dict size $off] || $round == 6} break
 
+        # Legalizing an edit can push the branch's cells a few microns apart, and
+        # a delay cell's delay grows with its wire: each edit is timed again once
+        # placed, with the wires of its nets estimated, and planned anew before
+        # any routing where it then misses what was foretold.
         dont_touch unset_dont_touch
-        set plans {}
-        dict for {pin have} $off {
-            lassign [dict get $branches $pin] root buf chain
-            set options [list {}]
-            foreach cell $delays { lappend options [list [list insert $cell]] }
-            if {[llength $chain]} {
-                set last [lindex $chain end]
-                lappend options [list [list remove $last]]
-                foreach cell $delays {
-                    if {$cell ne [[$last getMaster] getName]} { lappend options [list [list master $last $cell]] }
-                }
-            }
-            set choice [list [expr {abs($have - $lead)}] {} $have]
-            foreach option $options {
-                foreach size $sizes {
-                    set edits $option
-                    if {$size ne [[$buf getMaster] getName]} { lappend edits [list master $buf $size] }
-                    if {![llength $edits]} continue
-                    set guess [expr {$have - [try $pin $buf $edits]}]
-                    # a size alone wins a near tie over a cell added or removed
-                    if {abs($guess - $lead) < [lindex $choice 0] - 0.002} {
-                        set choice [list [expr {abs($guess - $lead)}] $edits $guess]
-                    }
-                }
-            }
-            lassign $choice miss edits expected
-            puts [format "cts: %s leads by %.3f ns; %s foretells %.3f ns" $pin $have [describe $edits] $expected]
-            if {[llength $edits]} {
-                dict set plans $pin [list $buf $edits]
-                dict set foretold $pin $expected
-            }
-        }
-        if {![dict size $plans]} {
-            dont_touch set_dont_touch
-            break
-        }
-
         global_route -start_incremental
-        dict for {pin plan} $plans { apply {*}$plan }
-        global_connect
-        detailed_placement
+        set todo $off
+        set edits_made 0
+        for {set pass 0} {$pass < 3 && [dict size $todo]} {incr pass} {
+            set branches [branches]
+            set edited 0
+            dict for {pin have} $todo {
+                lassign [dict get $branches $pin] root buf chain
+                lassign [choose $pin $have $buf $chain $lead] edits expected
+                puts [format "cts: %s leads by %.3f ns; %s foretells %.3f ns" $pin $have [describe $edits] $expected]
+                dict set foretold $pin $expected
+                if {![llength $edits]} continue
+                apply $buf $edits
+                incr edited
+            }
+            if {!$edited} break
+            incr edits_made $edited
+            global_connect
+            detailed_placement
+            set todo {}
+            dict for {pin expected} $foretold {
+                set placed [expr {[dict get $mean [[lindex [dict get $branches $pin] 0] getName]] - [arrival $pin]}]
+                if {abs($placed - $expected) > 0.01} { dict set todo $pin $placed }
+            }
+        }
         global_route -end_incremental
         dont_touch set_dont_touch
+        if {!$edits_made} break
         detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
         set violations [detailed_route_num_drvs]
     }
     return [lindex $best 1]
+}
+
+# The edits of one branch that, timed in place, bring the pin nearest the lead:
+# {edits lead}, with no edits where none gains.
+proc clinker::cts::choose {pin have buf chain lead} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set delays {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set options [list {}]
+    foreach cell $delays { lappend options [list [list insert $cell]] }
+    if {[llength $chain]} {
+        set last [lindex $chain end]
+        lappend options [list [list remove $last]]
+        foreach cell $delays {
+            if {$cell ne [[$last getMaster] getName]} { lappend options [list [list master $last $cell]] }
+        }
+    }
+    set choice [list [expr {abs($have - $lead)}] {} $have]
+    foreach option $options {
+        foreach size $sizes {
+            set edits $option
+            if {$size ne [[$buf getMaster] getName]} { lappend edits [list master $buf $size] }
+            if {![llength $edits]} continue
+            set guess [expr {$have - [try $pin $buf $edits]}]
+            # a size alone wins a near tie over a cell added or removed
+            if {abs($guess - $lead) < [lindex $choice 0] - 0.002} {
+                set choice [list [expr {abs($guess - $lead)}] $edits $guess]
+            }
+        }
+    }
+    lrange $choice 1 2
 }
 
 # whether a list of figures comes before another, the first figure first
