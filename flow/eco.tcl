@@ -29,7 +29,9 @@ if {$setup < 0 || $hold < 0 || $limits} {
 }
 
 # SRAM clock leads
-set best [clinker::cts::settle $::env(SRAM_LEAD) 0.04 $::env(ROUNDS)]
+# The targets check read two leads of run R8a 8 and 13 ps off this extraction:
+# a pin counts as set only within 0.03 ns of the aim, 20 ps inside the band.
+set best [clinker::cts::settle $::env(SRAM_LEAD) 0.03 $::env(ROUNDS)]
 puts "eco: $best is the best round"
 set fh [open [file join $::env(ROUNDS) best] w]
 puts $fh $best
