@@ -386,11 +386,12 @@ Clocking
 Each clock port feeds one tree built within the fanout limit of 8, and the engine's datapath runs behind one clock gate (``tic_clock_gate``).
 The engine's stores have a clock gate of their own with the same enable.
 Each SRAM clock pin is taken off the tree and hung from the clock's port through its own buffers and delay cells, so that it leads the mean arrival at the registers of its clock by about 0.95 ns at the slow corner.
-The stores' clock gate is moved to the clock port for this, and its pins hang from it.
-The lead is set on placement estimates and trimmed again on global routes and on extracted wires, where the extraction is scaled to the slow corner as the sign-off scales it.
-The flow aims at 0.95 ns within 0.04 ns.
-A delay cell moves the lead by 0.1 ns or more, as much as the band, and each edit on extracted wires is routed again, which moves the lead by a few hundredths.
-On extracted wires a step that carries a pin further off on the other side of the lead is therefore undone, and the pin buffer's size then takes single steps, each kept only if it brings the pin nearer.
+The stores' clock gate is moved to the clock port for this, and one buffer behind it drives their branches.
+Each branch ends its long wire at a landing buffer by the pin, which is fixed in place, and the delay cells and the pin's own buffer follow it.
+The lead is set on placement estimates and trimmed on global routes to within 0.04 ns of 0.95 ns.
+After detailed routing an ECO step sets it on extracted wires, scaled to the slow corner as the sign-off scales them, to within 0.03 ns, so that a pin stays at least 20 ps inside the band.
+A delay cell moves the lead by 0.1 ns or more, as much as the band, so the pin buffer's size takes the finer steps.
+Every edit there lies behind the landing buffer and is timed in place before it is routed, and routing it again touches only short nets by the pin.
 
 Each scan chain is reordered by clock-tree leaf after the tree is built, over its whole length from ``scan_in`` to ``scan_out``.
 A chain keeps its flops and its ends, so the lengths of the stitch stand: 15 chains of 690 or 691 flops on ``clk`` and one of 243 on ``fe_clk``.
