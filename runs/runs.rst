@@ -56,6 +56,13 @@ Q1    equivalence in two steps         own equiv      --        --    --      --
       through the synthesized netlist
 R1.1b release run, clean checkout      sign-off,      +0.787    0     +0.086  0 edges       0     107,809 placed          ``release_r11b.rst``
       (commit 329f9ad)                 --release
+R8    landing buffers, ECO stage       GDS, targets   --        --    --      --            0     127 hold cells          ``closure_r8.rst``
+      (commit c3e1cf3)
+R8a   trees lengthened in turn,        GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r8.rst``
+      stores' gate buffered            layout checks
+      (commit dd80a6c)
+R8b   ECO window 0.03 ns               GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r8.rst``
+      (commit c426a91)                 slack, routing
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S2, whose final DEF S3 reproduced byte for byte, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
