@@ -28,6 +28,46 @@ if {$setup < 0 || $hold < 0 || $limits} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 }
 
+# clk register skew
+# The buffer that feeds the latest register's leaf, or the leaf itself, is sized
+# up where timing in place on extracted wires narrows the skew by 5 ps or more.
+# This runs before the leads, which are measured against the mean register arrival.
+proc spread {pins} {
+    set arrivals [lmap pin $pins { clinker::cts::arrival $pin }]
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+clinker::cts::extracted_parasitics
+set block [ord::get_db_block]
+set registers [clinker::cts::registers [$block findNet clk]]
+set latest [lindex [lsort -real -decreasing -index 1 [lmap pin $registers { list $pin [clinker::cts::arrival $pin] }]] 0 0]
+set leaf [$block findInst [lindex [clinker::cts::driver [[[$block findInst [string range $latest 0 end-4]] findITerm CLK] getNet]] 1]]
+set feed [$block findInst [lindex [clinker::cts::driver [[$leaf findITerm A] getNet]] 1]]
+set skew [spread $registers]
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set best [list [expr {$skew - 0.005}] {}]
+foreach cell [list $leaf $feed] {
+    if {$cell eq "NULL" || [clinker::cts::serves_srams $cell]} continue
+    set was [[$cell getMaster] getName]
+    if {[lsearch $sizes $was] < 0} continue
+    foreach size [lrange $sizes [lsearch $sizes $was]+1 end] {
+        $cell swapMaster [[ord::get_db] findMaster $size]
+        set tried [spread $registers]
+        puts [format "eco: %s made %s foretells a clk skew of %.3f ns, from %.3f ns" [$cell getName] $size $tried $skew]
+        if {$tried < [lindex $best 0]} { set best [list $tried [list $cell $size]] }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $was]
+}
+if {[llength [lindex $best 1]]} {
+    lassign [lindex $best 1] cell size
+    global_route -start_incremental
+    $cell swapMaster [[ord::get_db] findMaster $size]
+    puts "eco: latest register $latest, [$cell getName] made $size"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
 # SRAM clock leads
 # The targets check read two leads of run R8a 8 and 13 ps off this extraction:
 # a pin counts as set only within 0.03 ns of the aim, 20 ps inside the band.
