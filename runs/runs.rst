@@ -63,6 +63,12 @@ R8a   trees lengthened in turn,        GDS, targets,  +0.677    0     +0.089  --
       (commit dd80a6c)
 R8b   ECO window 0.03 ns               GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r8.rst``
       (commit c426a91)                 slack, routing
+R9    R8b rebuilt in the style of S3   GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r9.rst``
+      (commit 702bc11)                 correlation,
+                                       slack, routing
+R9a   latest clk leaf's feed sized up  GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r9.rst``
+      in the ECO stage                 correlation,
+      (commit 114d7af)                 slack, routing
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S2, whose final DEF S3 reproduced byte for byte, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

@@ -7,7 +7,8 @@ The block holds one engine and 9 SRAM macros in 2.44 x 1.89 mm.
 
 <img src="runs/layout.png" alt="Routed layout of runs S2 and S3" width="400">
 
-The sign-off command passes the block (SIGNOFF PASS in the whole run S3 and in the release run R1.1), but the block is **not signed off**: two of the project's own checks miss their targets, as listed in `signoff/pending` and below.
+The sign-off command passes the block (SIGNOFF PASS in the whole run S3 and in the release run R1.1), but the block is **not signed off**: the project's correlation check misses two of its targets, as listed in `signoff/pending` and below.
+The layout is now built with an ECO stage after routing (R9a), and only the sign-off's slack, electrical, clocks and routing checks have run on it.
 
 ## Targets and results
 
@@ -15,9 +16,9 @@ Figures are from the whole sign-off run S3 (commit a4d67cd, `runs/signoff_s3.rst
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.787 ns | S3 |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.677 ns (+0.787 ns in S3) | R9a |
 | front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S3 |
-| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.086 ns (fast) | S3 |
+| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.089 ns (fast) | R9a |
 | block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports | S3 |
 | port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S3 |
 | static IR drop per rail | 3% | 0.16%, fed at the block's TopMetal2 pins | S3 |
@@ -25,10 +26,11 @@ Figures are from the whole sign-off run S3 (commit a4d67cd, `runs/signoff_s3.rst
 | starting utilization, aspect | 62%, 1.3:1 | 62.7% placed, 1.30 | S3 |
 | placed cells | about 105,000 | 107,809 (98,092 synthesized) | S3 |
 | hold buffers | under 2% of cell area | 0.09% (117 cells) | S3 |
-| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.895 to 0.965 ns (one pin 5 ps under) | S3 |
-| per-layer R and C against extraction | within 10% | 0.970 to 1.048 | S3 |
-| correlation, worst 1,000 endpoints | within 5% of the period | 991 of 1,000 within | S3 |
-| stage margins cover route loss | each stage | clock tree 0.32 ns for 0.290; placement 0.42 ns for 0.508 (not covered) | S3 |
+| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.916 to 0.967 ns | R9a |
+| `clk` register skew at slow | 0.235 ns | 0.159 ns | R9a |
+| per-layer R and C against extraction | within 10% | 0.961 to 1.064 | R9a |
+| correlation, worst 1,000 endpoints | within 5% of the period | 985 of 1,000 within | R9a |
+| stage margins cover route loss | each stage | clock tree 0.32 ns for 0.405, placement 0.42 ns for 0.546 (neither covered) | R9a |
 | routed netlist equal to the RTL | proved | proved in 204 s | S3 |
 | keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S3 |
 | scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S3 |
@@ -49,11 +51,14 @@ Closed, each in its record in `runs/`:
 - Every scan chain is reordered end to end, the shift check traces the chains in the final netlist, and the scan-enable tree has 1,516 buffers, filled to the fanout limit (K1, K2).
 - The hand-off views, the technology page (`doc/technology.rst`) and complete integration notes (`doc/integration.rst`).
 - The scripts, constraints and make files have neither headers nor ruled lines; S3 built the same layout as S2 from them.
+- The SRAM clock leads are set in an ECO stage after routing, on short nets behind a fixed landing buffer by each pin, and all twelve lie in the band (R8 to R9a). The same stage sizes up the clock buffer that feeds the latest `clk` leaf, which took the register skew at slow from 0.236 to 0.159 ns (R9a).
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Correlation: 991 of the worst 1,000 endpoints lie within the window, and the placement margin (0.42 ns) covers the 90th percentile of its stage's loss but not the largest (0.508 ns). Traced net by net (`runs/correlation_c8.rst`), the tail's nets route at their placement span with 10% coupling: the loss comes from the built clocks' derates, which placement does not see, and from the design repair on global routes sizing down cells of paths that met. Two attempts at the repair (C9, C10) were not kept, and the stage margins were not derived again.
-- SRAM clock lead: port B of `u_landing1` leads by 0.895 ns, 5 ps under the band. The routed trim still runs inside the routing stage, and each edit reroutes the pin's long branch, which moves its lead by up to 0.04 ns. The trim has no stage of its own yet.
+- Correlation: 985 of the worst 1,000 endpoints lie within the window on R9a (991 on S3), and neither the placement margin (0.42 ns for 0.546 ns) nor the clock-tree margin (0.32 ns for 0.405 ns) covers its stage's largest loss. Traced net by net (`runs/correlation_c8.rst`), the tail's nets route at their placement span with 10% coupling: the loss comes from the built clocks' derates, which placement does not see, and from the design repair on global routes sizing down cells of paths that met. Two attempts at the repair (C9, C10) were not kept, and the stage margins were not derived again.
+
+R9a's setup slack of +0.677 ns is 0.11 ns under S3's, because the detailed route took one net of the regenerator 206 um up Metal4 (see the record of runs R9 and R9a); no end fails.
+
 The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, because the first synthesis gave 177,580 cells for two (`runs/engine_count.rst`); a 576-timeslot site needs two blocks or `ENGINES = 2`.
 
 ## Release 1.1
@@ -63,7 +68,7 @@ The release run R1.1b (`runs/release_r11b.rst`) ran `signoff run signoff/clinker
 Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
 The first release run R1.1 (commit 36a87d1, `runs/release_r11.rst`) had the same verdict, but its commit failed the test command, whose one equivalence proof gave no answer within 3,600 s.
 
-The sign-off command's release bars do not read the project's own checks, and two of them miss (above), so release 1.1 is **not signed off**.
+The sign-off command's release bars do not read the project's own checks, and two of them missed on S3's layout, so release 1.1 is **not signed off**.
 Release 1.0 (commit c48d99e, run R1.0, `runs/release_r10.rst`) had the same layout and the same verdicts.
 `make signoff` and `make handoff` rebuild it from a clean checkout.
 
