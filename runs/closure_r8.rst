@@ -8,7 +8,8 @@ The route stage ends with the detailed route, and a stage of its own (``make eco
 Its edits all lie behind a landing buffer, and each is timed in place before it is routed: a delay cell added, the last one swapped or taken out, and the pin buffer's size.
 Every routed round is saved, and the fill cells go onto the best one.
 
-R8 ran on commit c3e1cf3; the try before it, on dfb219b, stopped in the clock tree stage, because the database knows a fixed cell as FIRM, not FIXED.
+The commits named here hold the scripts of each run, with the comment style of S3 applied later; the runs themselves ran on the same scripts before that restyling.
+R8 ran on commit 1925934; the try before it, on 00f2a8e, stopped in the clock tree stage, because the database knows a fixed cell as FIRM, not FIXED.
 In R8 the ECO's forecasts held: in its first round eleven pins were edited, ten of them by 0.08 to 0.13 ns, and each landed within 4 ps of what was foretold.
 Eleven pins ended in the band, but ``u_metric2`` led by 0.859 ns with no delay cell left to take out::
 
@@ -20,9 +21,9 @@ A tree lengthened once had all its loads behind a cell named like the SRAM branc
 The landing buffer adds a stage to every branch, and the stores' clock gate (``sg13g2_slgcp_1``) took 0.74 ns to drive the seven port buffers of the engine's branches.
 Two forecasts also missed, by 23 and 65 ps, where legalizing a wider pin buffer pushed the delay cells before it up to 11 um apart.
 
-R8a (commit dd80a6c) lengthens a tree in front of its last lengthening cell and only once a delay cell has been timed, drives the stores' port buffers through one buffer after their gate, which gains about 0.5 ns, and times each edit again once placed.
+R8a (commit 92d19a5) lengthens a tree in front of its last lengthening cell and only once a delay cell has been timed, drives the stores' port buffers through one buffer after their gate, which gains about 0.5 ns, and times each edit again once placed.
 The ECO needed one round: every edited pin landed within 3 ps of its forecast but one, at 13 ps, and the repair found nothing to do.
-The targets check then read two leads 8 and 13 ps off the ECO's own extraction, so R8b (commit c426a91) accepts a pin only within 0.03 ns of 0.95 ns.
+The targets check then read two leads 8 and 13 ps off the ECO's own extraction, so R8b (commit 60ecc47) accepts a pin only within 0.03 ns of 0.95 ns.
 R8b made the same edits as R8a and left the same layout; the ECO stage took about 40 s of the flow's run.
 
 =================================== ============== ======= ==============

@@ -1,7 +1,7 @@
 Runs R9 and R9a: the clk skew mended in the ECO stage
 =====================================================
 
-Run R9 built the ECO stage of R8b from scratch on commit 702bc11, where the flow's scripts carry the comment style of S3.
+Run R9 built the ECO stage of R8b from scratch on commit 7790250, where the flow's scripts carry the comment style of S3.
 It made the same ECO edits as R8b and the same layout: the twelve SRAM clock leads lay at 0.917 to 0.968 ns, sign-off's setup slack was +0.677 ns, and ``make targets`` failed ``clock_tree`` alone::
 
     FAIL clock_tree    clk at slow: 10362 registers, insertion 2.444 to 2.679 ns (mean 2.508), skew 0.236 ns; limits: skew 0.235 ns, insertion 3.0 ns
@@ -19,7 +19,7 @@ The earliest registers, ``u_llr``'s read data behind ``clkbuf_leaf_769__000522_`
 Timed in place on R9's extracted wires, ``sg13g2_buf_16`` for that net's driver foretold a skew of 0.159 ns, with the mean register arrival unchanged (2.5076 against 2.5079 ns).
 Sizing up the leaf ``clkbuf_leaf_348__000522_`` made the skew worse (0.239 ns as ``sg13g2_buf_8``, 0.251 ns as ``sg13g2_buf_16``), and the three leaves together as ``sg13g2_buf_8`` gave 0.191 ns.
 
-R9a (commit 114d7af) adds that step to the ECO stage, after the repair and before the leads are set.
+R9a (commit 4bc5c91) adds that step to the ECO stage, after the repair and before the leads are set.
 It finds the latest ``clk`` register on extracted wires, tries its leaf and the buffer that feeds the leaf at each larger size, timed in place, keeps a size that narrows the skew by 5 ps or more and routes it incrementally::
 
     eco: clkbuf_leaf_348__000522_ made sg13g2_buf_8 foretells a clk skew of 0.239 ns, from 0.235 ns

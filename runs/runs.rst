@@ -57,18 +57,18 @@ Q1    equivalence in two steps         own equiv      --        --    --      --
 R1.1b release run, clean checkout      sign-off,      +0.787    0     +0.086  0 edges       0     107,809 placed          ``release_r11b.rst``
       (commit 329f9ad)                 --release
 R8    landing buffers, ECO stage       GDS, targets   --        --    --      --            0     127 hold cells          ``closure_r8.rst``
-      (commit c3e1cf3)
+      (commit 1925934)
 R8a   trees lengthened in turn,        GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r8.rst``
       stores' gate buffered            layout checks
-      (commit dd80a6c)
+      (commit 92d19a5)
 R8b   ECO window 0.03 ns               GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r8.rst``
-      (commit c426a91)                 slack, routing
+      (commit 60ecc47)                 slack, routing
 R9    R8b rebuilt in the style of S3   GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r9.rst``
-      (commit 702bc11)                 correlation,
+      (commit 7790250)                 correlation,
                                        slack, routing
 R9a   latest clk leaf's feed sized up  GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r9.rst``
       in the ECO stage                 correlation,
-      (commit 114d7af)                 slack, routing
+      (commit 4bc5c91)                 slack, routing
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S2, whose final DEF S3 reproduced byte for byte, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
