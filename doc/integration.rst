@@ -6,7 +6,8 @@ It is placed in the chip as a macro, timed by its Liberty models, and joined to 
 A 300 x 300 um keep-out at the northeast corner of its core is left for the chip's process monitor.
 The ports and their behaviour are specified in the interface document, and this document gives what the chip must provide around the block.
 
-Figures come from the whole sign-off run S2 (commit fb1efc7), whose layout and views are handed over, unless another run is named.
+The layout and views handed over are those of the whole sign-off run S4 (commit adaebc7), and were gathered and checked by the views run V3 on the same build.
+Figures come from S4 and V3 unless another run is named.
 
 Clocks
 ------
@@ -24,19 +25,23 @@ Both clocks must run while either reset is asserted.
 
 The insertion delay from a clock port to the block's clock pins is given by the models' clock-tree arcs.
 The latest pins are registers, and a chip that balances its own registers against the block's balances them against that figure.
-The sign-off measured 2.68 ns of mean latency and 0.192 ns of skew at the block's registers at slow in S2.
+In S4, ``make targets`` timed the latest rising arrival of ``clk`` at each of the block's 10,362 registers at slow between 2.444 and 2.603 ns, with a mean of 2.507 ns.
+Its skew of 0.159 ns is the spread of those arrivals over the whole tree, not a skew between launching and capturing registers.
+These arrivals include the constraints' driving cell at the clock port, which the models leave out.
 
 ================================================== ================== ================== ==================
-Figure                                             slow               typical            fast
+Figure (V3)                                        slow               typical            fast
 ================================================== ================== ================== ==================
-``clk`` insertion delay, earliest to latest pin     1.550 to 2.571 ns  1.002 to 1.670 ns  0.694 to 1.149 ns
-``fe_clk`` insertion delay, earliest to latest pin  0.424 to 1.379 ns  0.276 to 0.857 ns  0.192 to 0.569 ns
-model's minimum period, ``clk`` and ``fe_clk``     7.181, 5.195 ns    4.463, 3.258 ns    3.000, 2.145 ns
+``clk`` insertion delay, earliest to latest pin     1.331 to 2.338 ns  0.843 to 1.541 ns  0.578 to 1.079 ns
+``fe_clk`` insertion delay, earliest to latest pin  0.426 to 1.341 ns  0.271 to 0.849 ns  0.187 to 0.573 ns
+model's minimum period, ``clk`` and ``fe_clk``     7.136, 5.946 ns    4.516, 3.741 ns    2.979, 2.486 ns
 ================================================== ================== ================== ==================
+
+The insertion delays are the models' clock-tree arcs for the rising edge at a clock slew of 0.
 
 The earliest pins are the SRAM clock pins, which lead the registers of their clock.
 Each SRAM clock pin is taken off the tree 0.9 to 1.0 ns ahead of the mean register arrival of its clock at slow, so that the SRAMs' clock to output fits the period.
-In S2 eleven pins led by 0.900 to 0.965 ns, and port B of ``u_landing1`` by 0.895 ns, 5 ps under the band (listed as open).
+In S4 all twelve pins lead by 0.916 to 0.967 ns at slow, as ``make targets`` measures.
 The lead lies inside the block and needs nothing from the chip, but it is the reason the insertion delay has a wide spread.
 
 The models' clock-tree arcs count only where the chip's clock is propagated.
@@ -46,10 +51,10 @@ Resets
 ------
 
 ============ ========== ============================================== ==========================================
-Reset        Active     Minimum assertion                              Timing inside the block at slow (V2)
+Reset        Active     Minimum assertion                              Timing inside the block at slow (V3)
 ============ ========== ============================================== ==========================================
-``rst_n``    low        160 ns with both clocks running                1.579 ns to its synchronizers, setup in
-``fe_rst_n`` low        160 ns with both clocks running                0.591 ns to its synchronizers, setup in
+``rst_n``    low        160 ns with both clocks running                0.867 ns to its synchronizers, setup in
+``fe_rst_n`` low        160 ns with both clocks running                0.577 ns to its synchronizers, setup in
 ============ ========== ============================================== ==========================================
 
 Both resets are asynchronous and may be released at any time relative to either clock.
@@ -82,12 +87,12 @@ The models give each port's timing at the block's pins against the clock edge at
 A negative setup time means that data may arrive after the edge at the block's clock pin.
 
 =========================================== ================== ================== ==================
-Figure at the pins (V2, worst of the group)  slow               typical            fast
+Figure at the pins (V3, worst of the group)  slow               typical            fast
 =========================================== ================== ================== ==================
-``s_axis`` inputs, setup, hold              -0.552, 0.947 ns   -0.336, 0.590 ns   -0.228, 0.385 ns
-``s_axis_tready``, clock to output          2.002 to 2.233 ns  1.240 to 1.382 ns  0.816 to 0.909 ns
-``m_axis_tready``, setup, hold              0.032, 1.923 ns    -0.063, 1.259 ns   -0.124, 0.874 ns
-``m_axis`` outputs, clock to output          2.892 to 3.317 ns  1.850 to 2.115 ns  1.253 to 1.426 ns
+``s_axis`` inputs, setup, hold              -0.506, 0.889 ns   -0.319, 0.566 ns   -0.225, 0.379 ns
+``s_axis_tready``, clock to output          2.113 to 2.402 ns  1.299 to 1.483 ns  0.855 to 0.970 ns
+``m_axis_tready``, setup, hold              0.752, 1.234 ns    0.372, 0.840 ns    0.153, 0.610 ns
+``m_axis`` outputs, clock to output          2.658 to 3.093 ns  1.720 to 1.991 ns  1.186 to 1.362 ns
 =========================================== ================== ================== ==================
 
 ``m_axis_tready`` is the one input without a register at its pin. It reaches the output and skid registers' load enables directly, which is why its hold time is long.
@@ -95,7 +100,7 @@ Figure at the pins (V2, worst of the group)  slow               typical         
 The models' delay arcs are nominal and their setup and hold arcs carry the block's 5% derates.
 The chip's own 5% cell derates therefore apply to the block's instance like any cell, and no check derate may be applied to it.
 The models carry no clock uncertainty, and the chip adds its own.
-Each model matches the flat block within 5 ps at every port (S2: 2.8 ps at slow, 1.9 ps at fast, 2.1 ps at typical), as ``make liberty-match`` measures.
+Each model matches the flat block within 5 ps at every port (V3: 2.6 ps at slow, 1.2 ps at fast, 1.6 ps at typical), as ``make liberty-match`` measures.
 
 Power
 -----
@@ -112,8 +117,8 @@ Metal1              the cells' rails
 =================== ========================================================================
 
 The chip joins the block at its TopMetal2 straps and ring, from above.
-The block is held to a static IR drop of 3% on each rail from its pins, and dropped 0.16% (2.0 mV) in S2 with its TopMetal2 pins as the sources, at a power of 108 mW on the testbench's workload.
-In a hierarchy the drops add, so the block claims 3% of the chip's budget for each rail, of which it uses 0.16%, and the chip's grid must deliver the supply to the block's pins within the rest.
+The block is held to a static IR drop of 3% on each rail from its pins, and dropped 0.13% (1.6 mV) in S4 with its TopMetal2 pins as the sources, at a power of 108 mW on the testbench's workload.
+In a hierarchy the drops add, so the block claims 3% of the chip's budget for each rail, of which it uses 0.13%, and the chip's grid must deliver the supply to the block's pins within the rest.
 
 Keep-out
 --------
@@ -129,7 +134,7 @@ The monitor is placed and routed by the chip, on Metal1 to Metal5 only, and its 
 TopMetal1 and TopMetal2 stay the block's, and the chip must not route on them over the keep-out.
 The monitor may take its supply from the block's TopMetal1 straps above it, which are pins of ``VDD`` and ``VSS``, through TopVia1 stacks of the chip's own, or from the chip's grid.
 The block's IR figure does not include the monitor's current.
-The n-well and p-implant of the block's fill cells reach 0.24 um into the keep-out along its west edge, and the monitor's layout must keep the kit's well spacing to them.
+The n-well and p-implant of the block's fill cells reach 0.24 um into the keep-out along its west edge (V1), and the monitor's layout must keep the kit's well spacing to them.
 
 Test
 ----
@@ -163,17 +168,17 @@ Views
 =============================== ================================================== =============== =====
 File                            View                                               Make target     Run
 =============================== ================================================== =============== =====
-``clinker_tic.gds``             layout, SRAMs included                             ``final``       S2
-``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       S2
-``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       S2
-``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       S2
-``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       S2
-``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       S2
-``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       S2
-``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       S2
-``clinker_tic.v``               final netlist                                      ``final``       S2
-``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       S2
-``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       S2
+``clinker_tic.gds``             layout, SRAMs included                             ``final``       S4
+``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       S4
+``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       S4
+``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       S4
+``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       S4
+``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       S4
+``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       S4
+``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       S4
+``clinker_tic.v``               final netlist                                      ``final``       S4
+``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       S4
+``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       S4
 =============================== ================================================== =============== =====
 
 The abstract gives the pins with their layers and the obstructions layer by layer.

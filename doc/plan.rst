@@ -296,7 +296,7 @@ ports                   45% of the period on ``s_axis``, 40% on ``m_axis``     e
 The clock trees are held to two bars of their own at the slow corner.
 The skew between registers of one clock stays within that clock's setup uncertainty (0.235 ns on ``clk``, 0.29 ns on ``fe_clk``), which the budgets above already spend on it.
 The insertion delay stays under 3.0 ns on each clock, so that the chip's tree can balance the block against its neighbours.
-The SRAM clock pins are taken from the tree 0.9 to 1.0 ns ahead of the registers, and in run V2 they sat 1.67 to 1.74 ns after the ``clk`` port and 0.50 to 0.53 ns after the ``fe_clk`` port at slow, with the registers' mean arrival at 2.65 ns and 1.48 ns.
+The SRAM clock pins are taken from the tree 0.9 to 1.0 ns ahead of the registers, and in run V3 they sat 1.55 to 1.59 ns after the ``clk`` port and 0.55 to 0.56 ns after the ``fe_clk`` port at slow, with the registers' mean arrival at 2.52 ns and 1.51 ns.
 
 The lead of the macro clock pins exists only once the clock tree is built.
 The constraints used before the tree therefore give every macro clock pin the planned lead as ideal latency and drop it when clocks are propagated.

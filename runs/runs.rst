@@ -69,7 +69,11 @@ R9    R8b rebuilt in the style of S3   GDS, targets,  +0.677    0     +0.089  --
 R9a   latest clk leaf's feed sized up  GDS, targets,  +0.677    0     +0.089  --            0     114 hold cells          ``closure_r9.rst``
       in the ECO stage                 correlation,
       (commit 4bc5c91)                 slack, routing
+S4    ECO stage, clean checkout        sign-off       +0.677    0     +0.089  0 edges       0     107,826 placed          ``signoff_s4.rst``
+      (commit adaebc7)
+V3    hand-off views of S4             views, Liberty --        --    --      --            --    --                      ``views_v3.rst``
+                                       match
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
-``layout.png`` is the routed layout of S2, whose final DEF S3 reproduced byte for byte, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
-``signoff.csv`` holds the figures of S3, written by the sign-off command with ``--record``.
+``layout.png`` is the routed layout of S4, whose final DEF is R9a's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
+``signoff.csv`` holds the figures of S4, written by the sign-off command with ``--record``.

@@ -5,39 +5,38 @@ It takes four-burst blocks of two-branch GMSK samples on a 32-bit AXI4-Stream at
 The decoded LLRs leave on a 32-bit AXI4-Stream at 128 MHz.
 The block holds one engine and 9 SRAM macros in 2.44 x 1.89 mm.
 
-<img src="runs/layout.png" alt="Routed layout of runs S2 and S3" width="400">
+<img src="runs/layout.png" alt="Routed layout of run S4" width="400">
 
-The sign-off command passes the block (SIGNOFF PASS in the whole run S3 and in the release run R1.1), but the block is **not signed off**: the project's correlation check misses two of its targets, as listed in `signoff/pending` and below.
-The layout is now built with an ECO stage after routing (R9a), and only the sign-off's slack, electrical, clocks and routing checks have run on it.
+The sign-off command passes the block (SIGNOFF PASS in the whole run S4), but the block is **not signed off**: the project's correlation check misses two of its targets, as listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures are from the whole sign-off run S3 (commit a4d67cd, `runs/signoff_s3.rst`) unless the run column names another; S3 rebuilt the layout of S2 byte for byte. Each run's record is in `runs/`.
+Figures are from the whole sign-off run S4 (commit adaebc7, `runs/signoff_s4.rst`) unless the run column names another. Each run's record is in `runs/`.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.677 ns (+0.787 ns in S3) | R9a |
-| front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S3 |
-| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.089 ns (fast) | R9a |
-| block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports | S3 |
-| port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S3 |
-| static IR drop per rail | 3% | 0.16%, fed at the block's TopMetal2 pins | S3 |
-| die area | at most 4,607,700 um2 | 4,607,669 um2 (2437.92 x 1890.00 um) | S3 |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.677 ns | S4 |
+| front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S4 |
+| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.089 ns (fast, shift mode) | S4 |
+| block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports | S4 |
+| port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S4 |
+| static IR drop per rail | 3% | 0.13%, fed at the block's TopMetal2 pins | S4 |
+| die area | at most 4,607,700 um2 | 4,607,669 um2 (2437.92 x 1890.00 um) | S4 |
 | starting utilization, aspect | 62%, 1.3:1 | 62.7% placed, 1.30 | S3 |
-| placed cells | about 105,000 | 107,809 (98,092 synthesized) | S3 |
-| hold buffers | under 2% of cell area | 0.09% (117 cells) | S3 |
-| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.916 to 0.967 ns | R9a |
-| `clk` register skew at slow | 0.235 ns | 0.159 ns | R9a |
-| per-layer R and C against extraction | within 10% | 0.961 to 1.064 | R9a |
-| correlation, worst 1,000 endpoints | within 5% of the period | 985 of 1,000 within | R9a |
-| stage margins cover route loss | each stage | clock tree 0.32 ns for 0.405, placement 0.42 ns for 0.546 (neither covered) | R9a |
-| routed netlist equal to the RTL | proved | proved in 204 s | S3 |
-| keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S3 |
-| scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S3 |
-| Liberty models against the flat block | within 5 ps | 2.8, 1.9, 2.1 ps at slow, fast, typical | S2 |
-| DRC, LVS | clean, no waiver | clean, clean | S3 |
-| coverage | 90% lines and branches | 98.7%, 97.9% | S3 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S3 |
+| placed cells | about 105,000 | 107,826 (98,092 synthesized) | S4 |
+| hold buffers | under 2% of cell area | 0.09% (114 cells) | S4 |
+| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.916 to 0.967 ns | S4 |
+| clock tree at slow, `clk` | skew 0.235 ns, insertion 3.0 ns | skew 0.159 ns, insertion 2.444 to 2.603 ns | S4 |
+| per-layer R and C against extraction | within 10% | 0.961 to 1.064 | S4 |
+| correlation, worst 1,000 endpoints | within 5% of the period | 985 of 1,000 within | S4 |
+| stage margins cover route loss | each stage | clock tree 0.32 ns for 0.405, placement 0.42 ns for 0.546 (neither covered) | S4 |
+| routed netlist equal to the RTL | proved | proved in two steps, 26 s and 5 s | S4 |
+| keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S4, V3 |
+| scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S4 |
+| Liberty models against the flat block | within 5 ps | 2.6, 1.2, 1.6 ps at slow, fast, typical | V3 |
+| DRC, LVS | clean, no waiver | clean, clean | S4 |
+| coverage | 90% lines and branches | 98.7%, 97.9% | S4 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S4 |
 | decoded bit errors, 150 interference-limited blocks | passes 2 and 3 below pass 1 | 277, 170, 117 | R2 |
 | test command | 30 minutes | 13 minutes 51 seconds on 15 cores; 24 minutes 10 seconds with the sign-off's layout checks held to 3 cores | S2; Q1 |
 
@@ -47,30 +46,29 @@ Closed, each in its record in `runs/`:
 
 - The routed netlist is proved equal to the RTL (R5, S2, S3, Q1). The one proof from the RTL to the routed netlist was not repeatable (204 s once, no answer within 3,600 s in another run), so the check now chains two proofs through the synthesized netlist, which took 27 s and 4 s on the S3 netlists (`runs/equiv_q1.rst`).
 - The final DEF keeps the keep-out's Metal1 to Metal5 obstructions, and the abstract leaves them open for the chip's process monitor (R5, V2, S2).
-- The per-layer R and C table is fitted to the sign-off's extraction and lies within 5% on every judged layer; the clock-tree margin covers its stage's loss (C1 to C7, S2, S3).
+- The per-layer R and C table is fitted to the sign-off's extraction and lies within 10% on every judged layer, 0.961 to 1.064 in S4 (C1 to C7, S4).
 - Every scan chain is reordered end to end, the shift check traces the chains in the final netlist, and the scan-enable tree has 1,516 buffers, filled to the fanout limit (K1, K2).
 - The hand-off views, the technology page (`doc/technology.rst`) and complete integration notes (`doc/integration.rst`).
 - The scripts, constraints and make files have neither headers nor ruled lines; S3 built the same layout as S2 from them.
-- The SRAM clock leads are set in an ECO stage after routing, on short nets behind a fixed landing buffer by each pin, and all twelve lie in the band (R8 to R9a). The same stage sizes up the clock buffer that feeds the latest `clk` leaf, which took the register skew at slow from 0.236 to 0.159 ns (R9a).
+- The hand-off views and integration notes follow the S4 layout (V3).
+- The SRAM clock leads are set in an ECO stage after routing (`make eco`, with its own database, stamp and log), on short nets behind a fixed landing buffer by each pin, and all twelve lie in the band (R8 to R9a, S4). The same stage sizes up the clock buffer that feeds the latest `clk` leaf, which took the register skew at slow from 0.236 to 0.159 ns (R9a).
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Correlation: 985 of the worst 1,000 endpoints lie within the window on R9a (991 on S3), and neither the placement margin (0.42 ns for 0.546 ns) nor the clock-tree margin (0.32 ns for 0.405 ns) covers its stage's largest loss. Traced net by net (`runs/correlation_c8.rst`), the tail's nets route at their placement span with 10% coupling: the loss comes from the built clocks' derates, which placement does not see, and from the design repair on global routes sizing down cells of paths that met. Two attempts at the repair (C9, C10) were not kept, and the stage margins were not derived again.
+- Correlation: 985 of the worst 1,000 endpoints lie within the window on S4 (991 on S3), and neither the placement margin (0.42 ns for 0.546 ns) nor the clock-tree margin (0.32 ns for 0.405 ns) covers its stage's largest loss. Traced net by net (`runs/correlation_c8.rst`), the tail's nets route at their placement span with 10% coupling: the loss comes from the built clocks' derates, which placement does not see, and from the design repair on global routes sizing down cells of paths that met. Two attempts at the repair (C9, C10) were not kept, and the stage margins were not derived again.
 
-R9a's setup slack of +0.677 ns is 0.11 ns under S3's, because the detailed route took one net of the regenerator 206 um up Metal4 (see the record of runs R9 and R9a); no end fails.
+S4's setup slack of +0.677 ns is 0.11 ns under S3's, because the detailed route took one net of the regenerator 206 um up Metal4 (see the record of runs R9 and R9a); no end fails.
 
 The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, because the first synthesis gave 177,580 cells for two (`runs/engine_count.rst`); a 576-timeslot site needs two blocks or `ENGINES = 2`.
 
 ## Release 1.1
 
-Release 1.1 is commit 329f9ad. Its design, scripts and constraints are those of commit a4d67cd, on which run S3 ran, with the equivalence check split into two proofs (run Q1) and the measurement script of C8 added.
-The release run R1.1b (`runs/release_r11b.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of 329f9ad beside the locked limits.
-Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
-The first release run R1.1 (commit 36a87d1, `runs/release_r11.rst`) had the same verdict, but its commit failed the test command, whose one equivalence proof gave no answer within 3,600 s.
+Release 1.1 holds the layout of run S4 (commit adaebc7), with the records of S4 and V3 added.
+Its release run is made by `signoff run signoff/clinker_tic.toml --release` in a clean checkout beside the locked limits, and its record names the release commit.
+The sign-off command's release bars do not read the project's own checks, and the correlation check misses, so release 1.1 is **not signed off**.
 
-The sign-off command's release bars do not read the project's own checks, and two of them missed on S3's layout, so release 1.1 is **not signed off**.
-Release 1.0 (commit c48d99e, run R1.0, `runs/release_r10.rst`) had the same layout and the same verdicts.
-`make signoff` and `make handoff` rebuild it from a clean checkout.
+The earlier release runs passed the sign-off command on the layout of S2 and S3: R1.0 (commit c48d99e, `runs/release_r10.rst`), R1.1 (commit 36a87d1, `runs/release_r11.rst`), whose commit failed the test command because its one equivalence proof gave no answer within 3,600 s, and R1.1b (commit 329f9ad, `runs/release_r11b.rst`), made before the ECO stage was merged.
+`make signoff` and `make handoff` rebuild the release from a clean checkout.
 
 ## Building and testing
 
