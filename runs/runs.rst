@@ -73,6 +73,8 @@ S4    ECO stage, clean checkout        sign-off       +0.677    0     +0.089  0 
       (commit adaebc7)
 V3    hand-off views of S4             views, Liberty --        --    --      --            --    --                      ``views_v3.rst``
                                        match
+R1.1c release run, clean checkout      sign-off,      +0.677    0     +0.089  0 edges       0     107,826 placed          ``release_r11c.rst``
+      (commit db23028)                 --release
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S4, whose final DEF is R9a's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

@@ -7,7 +7,7 @@ The block holds one engine and 9 SRAM macros in 2.44 x 1.89 mm.
 
 <img src="runs/layout.png" alt="Routed layout of run S4" width="400">
 
-The sign-off command passes the block (SIGNOFF PASS in the whole run S4), but the block is **not signed off**: the project's correlation check misses two of its targets, as listed in `signoff/pending` and below.
+The sign-off command passes the block (SIGNOFF PASS in the whole run S4 and in the release run R1.1c), but the block is **not signed off**: the project's correlation check misses two of its targets, as listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -63,8 +63,9 @@ The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, 
 
 ## Release 1.1
 
-Release 1.1 holds the layout of run S4 (commit adaebc7), with the records of S4 and V3 added.
-Its release run is made by `signoff run signoff/clinker_tic.toml --release` in a clean checkout beside the locked limits, and its record names the release commit.
+Release 1.1 is commit db23028, the layout of run S4 (commit adaebc7) with the records of S4 and V3.
+The release run R1.1c (`runs/release_r11c.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of db23028 beside the locked limits.
+Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
 The sign-off command's release bars do not read the project's own checks, and the correlation check misses, so release 1.1 is **not signed off**.
 
 The earlier release runs passed the sign-off command on the layout of S2 and S3: R1.0 (commit c48d99e, `runs/release_r10.rst`), R1.1 (commit 36a87d1, `runs/release_r11.rst`), whose commit failed the test command because its one equivalence proof gave no answer within 3,600 s, and R1.1b (commit 329f9ad, `runs/release_r11b.rst`), made before the ECO stage was merged.
