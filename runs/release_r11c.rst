@@ -48,3 +48,5 @@ The whole run took 20 minutes.
 The sign-off command's release bars do not cover the project's own checks.
 One of those misses on this layout, as S4 measured and ``signoff/pending`` lists: the correlation window (985 of 1,000 endpoints) with the stage margins (placement 0.42 ns against a largest loss of 0.546 ns, clock tree 0.32 ns against 0.405 ns).
 Release 1.1 is therefore not signed off.
+
+The test command (``make ci``) then passed on a clean clone of commit 8feac22, which records this run, with an empty home folder, in 11 minutes 31 seconds on 15 cores; its two equivalence proofs took 23 s and 4 s.

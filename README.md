@@ -38,7 +38,7 @@ Figures are from the whole sign-off run S4 (commit adaebc7, `runs/signoff_s4.rst
 | coverage | 90% lines and branches | 98.7%, 97.9% | S4 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S4 |
 | decoded bit errors, 150 interference-limited blocks | passes 2 and 3 below pass 1 | 277, 170, 117 | R2 |
-| test command | 30 minutes | 13 minutes 51 seconds on 15 cores; 24 minutes 10 seconds with the sign-off's layout checks held to 3 cores | S2; Q1 |
+| test command | 30 minutes | 11 minutes 31 seconds on 15 cores | R1.1c |
 
 ## Closed and open
 
@@ -77,7 +77,7 @@ The project needs the `signoff` command, the IHP SG13G2 kit, OpenROAD-flow-scrip
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: model tests, generated cases, testbench with coverage and mutants, the flow to GDS, layout checks by the sign-off command, and the project's own checks (14 minutes on 15 cores) |
+| `make ci` | the test command: model tests, generated cases, testbench with coverage and mutants, the flow to GDS, layout checks by the sign-off command, and the project's own checks (12 minutes on 15 cores) |
 | `make signoff` | the flow, the own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release` to pass either on) |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty and SPEF at each corner, netlist, SDC per mode, with the Liberty models timed against the flat block |
 | `make tech` | the technology set-up alone, for another block on this kit (`doc/technology.rst`) |
