@@ -97,6 +97,7 @@ Figure                                         Corner   V2                 V3
 ============================================== ======== ================== ==================
 
 The largest change is on ``m_axis_tready``, whose setup time at slow rose by 0.72 ns and whose hold time fell by 0.69 ns.
+Its cause, like that of the shorter wire from ``rst_n`` to its synchronizers (1.579 to 0.867 ns), was not traced.
 
 Clock tree and SRAM clock lead
 ------------------------------
