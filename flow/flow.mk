@@ -169,7 +169,7 @@ $(B)/cts/clinker_tic.def: $(STAMPS)/cts
 	@cat $(B)/cts/sram_lead.txt
 
 # global route: layer adjustments, repair on routed estimates, antenna diodes
-GRT_INPUTS = $(B)/cts/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl \
+GRT_INPUTS = $(B)/cts/clinker_tic.odb $(SDC_FUNC) $(ROOT)/flow/config.mk $(ROOT)/flow/cts.tcl $(ROOT)/flow/resize.tcl \
              $(wildcard $(ROOT)/flow/hooks/*.tcl) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
 grt: $(B)/grt/clinker_tic.def

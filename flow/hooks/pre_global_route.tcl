@@ -16,3 +16,10 @@ set_routing_layers -signal Metal2-Metal5
 
 set ::clock_tree_built 1
 read_sdc $::env(CLINKER_SDC)
+
+# the design repair after global routing leaves the timing repair's sizes
+source $::env(CLINKER_FLOW)/resize.tcl
+if {[info commands ::repair_design_helper_all] eq ""} {
+    rename ::repair_design_helper ::repair_design_helper_all
+    proc ::repair_design_helper {} { clinker::resize::keep_sizes ::repair_design_helper_all }
+}
