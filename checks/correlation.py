@@ -344,7 +344,7 @@ def read_synthesis_paths(path, margin):
 def stage_margins(args, clocks, routed, report):
     margins = read_margins(args.margins)
     report.append("")
-    report.append("Stage margins: slack that each stage's worst endpoints lose by extracted route (ns), against the margin")
+    report.append(f"Stage margins: slack that each stage's worst {WORST} endpoints of each clock lose by extracted route (ns), against the margin")
     report.append(f"  {'stage':6s} {'clock':7s} {'ends':>5s} {'margin':>7s} {'median':>7s} {'p90':>7s} {'p95':>7s} {'max':>7s}")
     ok = True
     stages = []
@@ -366,9 +366,10 @@ def stage_margins(args, clocks, routed, report):
                     slack[e] = (group, s + margins["synth"][group], routed[e][2])
         else:
             slack = read_slack(args.place_slack if stage == "place" else args.cts_slack, f"{stage} slack", clocks)
-        ends = worst(slack)
         for clock in clocks:
-            loss = numpy.array([slack[e][1] - routed[e][1] for e in ends if e in routed and slack[e][0] == clock])
+            # each clock's own worst endpoints, all of them where it has fewer
+            ends = worst({e: value for e, value in slack.items() if value[0] == clock})
+            loss = numpy.array([slack[e][1] - routed[e][1] for e in ends if e in routed])
             if not len(loss):
                 continue
             margin = margins[stage][clock]
