@@ -23,7 +23,7 @@ CORRELATION_TOLERANCE    ?= 0.10
 # each of the two proofs took under 2 minutes in run Q1
 EQUIV_BUDGET_S           ?= 1200
 
-.PHONY: scan-shift xprop targets correlation correlation-tail layer-rc-fit equiv \
+.PHONY: scan-shift xprop targets correlation correlation-tail clock-tree layer-rc-fit equiv \
         scan-shift-selftest xprop-selftest targets-selftest correlation-selftest equiv-selftest
 
 # the kit's simulation models of the SRAMs and cells
@@ -210,6 +210,20 @@ layer-rc-fit: $(CORRELATION_INPUTS)
 	$(call need,$(CORRELATION)/correlation_layer_rc_fit.tsv,fitted factors)
 	cp $(CORRELATION)/correlation_layer_rc_fit.tsv $(ROOT)/flow/layer_rc_fit.tsv
 	@grep -h "^Metal\|^PASS layer_rc\|^FAIL layer_rc" $(CORRELATION)/correlation.rpt
+
+# the routed layout's clock trees: insertion, skew and the unshared clock delay of
+# the worst endpoints' paths, with the fit that the placement's estimate takes
+CLOCKS := $(C)/clock
+$(CLOCKS)/tree.tsv: $(ROUTE_DB) $(ROUTE_SPEF) $(CHECKS)/clock_tree.tcl $(SDC_FUNC)
+	@mkdir -p $(CLOCKS)
+	env IN_DB=$(ROUTE_DB) LIBS="$(LAYOUT_SLOW_LIBS)" SPEF=$(ROUTE_SPEF) SDC=$(SDC_FUNC) OUT=$@.tmp \
+	  $(PNR_CMD) $(CHECKS)/clock_tree.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@mv $@.tmp $@
+
+clock-tree: $(CLOCKS)/tree.tsv $(CORRELATION_INPUTS)
+	$(call need,$(CORRELATION)/route.tsv,routed slack of a correlation run)
+	python3 $(CHECKS)/clock_tree.py --tree $< --place $(CORRELATION)/place.tsv --route $(CORRELATION)/route.tsv \
+	  --out $(CLOCKS)/clock_tree.rpt
 
 # the paths behind the window's misses and the largest placement losses, net by net
 correlation-tail: $(CORRELATION_INPUTS)
