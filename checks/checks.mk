@@ -171,11 +171,12 @@ ROUTE_DB    := $(B)/$(ROUTE_STAGE)/clinker_tic.odb
 
 # $(call slack,DB,SPEF,CLOCK TREE,OUT)
 slack = env IN_DB=$(1) LIBS="$(LAYOUT_SLOW_LIBS)" SPEF=$(2) CLOCK_TREE=$(3) RC=$(B)/tech/layer_rc.tcl \
+        CLOCK_ESTIMATE=$(if $(filter 0,$(3)),$(B)/place/clock_estimate.sdc) \
         SDC=$(SDC_FUNC) OUT=$(4) $(PNR_CMD) $(CHECKS)/endpoint_slack.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
 
 ROUTE_SPEF  := $(call SPEF_OF,$(ROUTE_STAGE))
 
-$(CORRELATION)/place.tsv: $(B)/place/clinker_tic.odb $(CHECKS)/endpoint_slack.tcl $(SDC_FUNC)
+$(CORRELATION)/place.tsv: $(B)/place/clinker_tic.odb $(B)/place/clock_estimate.sdc $(CHECKS)/endpoint_slack.tcl $(SDC_FUNC)
 	@mkdir -p $(CORRELATION)
 	$(call slack,$<,,0,$@)
 

@@ -12,6 +12,8 @@ if {$::env(SPEF) ne ""} {
 set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc $::env(SDC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+# the placement's estimate of the built tree, register by register
+if {$::env(CLOCK_ESTIMATE) ne ""} { source $::env(CLOCK_ESTIMATE) }
 set_operating_conditions -analysis_type on_chip_variation
 
 # by the capturing clock, as the tools group them: recovery checks and bounded

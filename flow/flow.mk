@@ -133,6 +133,7 @@ $(B)/place/clinker_tic.def: $(STAMPS)/place
 	cp $(ORFS_RESULTS)/$(if $(filter 1,$(PLACE_REPAIR_TIMING)),3_6_place_repair_timing,3_place).odb $(B)/place/clinker_tic.odb
 	$(call pnr_def,$(B)/place/clinker_tic.odb,$@)
 	cp $(ORFS_RESULTS)/scan_chains.txt $(B)/place/scan_chains.txt
+	cp $(ORFS_RESULTS)/clock_estimate.sdc $(B)/place/clock_estimate.sdc
 	@grep -h "^scan:" $(ORFS_LOGS)/3_*.log
 
 # timing of the placement: slow corner, scan flops, clock gates, OCV, uncertainty
@@ -143,7 +144,7 @@ $(STAMPS)/timing: $(B)/place/clinker_tic.def FORCE
 	$(call stamp,timing,$(TIMING_INPUTS),)
 $(B)/place/timing.rpt: $(STAMPS)/timing
 	env $(call stage_env,place) IN_DB=$(B)/place/clinker_tic.odb SDC=$(SDC_FUNC) LIBS="$(LAYOUT_SLOW_LIBS)" \
-	  RC=$(B)/tech/layer_rc.tcl OUT=$@.tmp $(PNR_CMD) $(ROOT)/flow/report_timing.tcl > $(B)/place/timing.log 2>&1 \
+	  CLOCK_ESTIMATE=$(B)/place/clock_estimate.sdc RC=$(B)/tech/layer_rc.tcl OUT=$@.tmp $(PNR_CMD) $(ROOT)/flow/report_timing.tcl > $(B)/place/timing.log 2>&1 \
 	  || { tail -20 $(B)/place/timing.log; exit 1; }
 	@mv $@.tmp $@
 	@awk '/^Startpoint/{exit} {print}' $@

@@ -51,3 +51,69 @@ proc clinker::place::release_sram_registers {} {
     puts "place: [llength $held] SRAM DOUT registers released to legalization"
     set held {}
 }
+
+# The built tree's loss for the placement's own timing. A register's capture edge
+# comes early by the 5% derates on the unshared clock branches of its worst path:
+# per side base + step * log2(distance / span), at most cap, between registers
+# under one clock gate, root across gates, and from an SRAM's clock pin, whose
+# branch shares only the port, the macro's branch and the registers' insertion
+# (CLOCK_UNSHARED, fitted on a built tree by make clock-tree). The estimate goes
+# in as ideal latency, and the correlation check reads the same file.
+proc clinker::place::clock_estimate {clock file} {
+    lassign $::env(CLOCK_UNSHARED) base step span cap root insertion
+    set derate 0.05
+    set lead $::env(SRAM_LEAD)
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set out [open $file w]
+    set count 0
+    set done {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$path is_path_delay] || [$path check_role] ne "setup"} continue
+        if {[get_name [get_property $path endpoint_clock]] ne $clock} continue
+        set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$end_cell eq ""} continue
+        set end [sta::sta_to_db_inst $end_cell]
+        if {$end eq "NULL" || ![string match sg13g2_*df* [[$end getMaster] getName]]} continue
+        # the register's worst end sets its estimate
+        if {[dict exists $done [$end getName]]} continue
+        set start_pin [get_property $path startpoint]
+        if {[get_cells -quiet -of_objects $start_pin] eq ""} continue
+        set start [sta::sta_to_db_inst [get_cells -of_objects $start_pin]]
+        if {$start eq "NULL"} continue
+        if {[[$start getMaster] isBlock]} {
+            set unshared [expr {2 * $insertion - $lead}]
+        } elseif {[string match sg13g2_*df* [[$start getMaster] getName]]} {
+            if {[clock_gate $start] ne [clock_gate $end]} {
+                set unshared [expr {2 * $root}]
+            } else {
+                lassign [$start getLocation] x0 y0
+                lassign [$end getLocation] x1 y1
+                set distance [expr {max((abs($x1 - $x0) + abs($y1 - $y0)) / double($unit), $span)}]
+                set unshared [expr {2 * min($cap, $base + $step * log($distance / $span) / log(2))}]
+            }
+        } else continue
+        dict set done [$end getName] 1
+        set loss [expr {$derate * $unshared}]
+        puts $out [format "set_clock_latency -min %.3f \[sta::find_pin {%s/CLK}\]" [expr {-$loss}] [$end getName]]
+        incr count
+    }
+    close $out
+    source $file
+    puts "place: clock estimate on $count registers of $clock written to [file tail $file]"
+}
+
+# the clock gate ahead of a register, or none
+proc clinker::place::clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set cell [$driver getInst]
+        if {[$cell findITerm GATE] ne "NULL"} { return [$cell getName] }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}

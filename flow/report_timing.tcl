@@ -1,6 +1,7 @@
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)
+source $::env(CLOCK_ESTIMATE)
 set_operating_conditions -analysis_type on_chip_variation
 source $::env(RC)
 estimate_parasitics -placement
