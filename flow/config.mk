@@ -86,9 +86,11 @@ export CLOCK_UNSHARED ?= 0.515 0.112 40 1.199 1.199 2.454
 # CTS_ARGS replaces the stock arguments: the cluster size stays within IHP's
 # fanout limit of 8, and the skew is bounded, or the tree spends it on timing.
 # No distance between buffers: the tree builder spaces its own, and a set one
-# (151 um at least) strung 38 levels and 4.5 ns across this die.
+# (151 um at least) strung 38 levels and 4.5 ns across this die. No non-default
+# rule on the trunk: on every level it gave the longest tree with the most skew
+# (run C13), and on half of them (the default) no shorter one than none.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -buf_list {$(TECH_CTS_BUFFERS)} -root_buf $(TECH_CTS_ROOT_BUFFER) -max_skew 0.25
+                  -buf_list {$(TECH_CTS_BUFFERS)} -root_buf $(TECH_CTS_ROOT_BUFFER) -max_skew 0.25 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(ROOT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(ROOT)/flow/hooks/post_cts.tcl
