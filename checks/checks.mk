@@ -226,6 +226,14 @@ clock-tree: $(CLOCKS)/tree.tsv $(CORRELATION_INPUTS)
 	python3 $(CHECKS)/clock_tree.py --tree $< --place $(CORRELATION)/place.tsv --route $(CORRELATION)/route.tsv \
 	  --out $(CLOCKS)/clock_tree.rpt
 
+# stage margins from the correlation reports of two layouts: the largest loss of
+# either plus the spread between them, stepped down stage by stage
+.PHONY: stage-margins
+stage-margins:
+	$(call need,$(word 1,$(MARGIN_REPORTS)),first correlation report (MARGIN_REPORTS))
+	$(call need,$(word 2,$(MARGIN_REPORTS)),second correlation report (MARGIN_REPORTS))
+	python3 $(CHECKS)/derive_margins.py $(MARGIN_REPORTS)
+
 # the paths behind the window's misses and the largest placement losses, net by net
 correlation-tail: $(CORRELATION_INPUTS)
 	$(call need,$(CORRELATION)/route.tsv,routed slack of a correlation run)
