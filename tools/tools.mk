@@ -20,9 +20,11 @@ PNR_HOOK_ROUTE_REPAIR := $(ROOT)/tools/hooks/route_repair.tcl
 # The tool's own make variables in ORFS: normal effort; the flow's own margins
 # (flow/techsetup.py) steer timing, not the tool's sign-off aim.
 export PNR_EFFORT ?= normal
-# The global placer's seed (its default); another draws a second layout of the
-# same netlist, which measures the spread of the stage margins.
-export PNR_SEED ?= 1
+# The global placer's seed (its default), passed through ORFS's placement arguments;
+# another draws a second layout of the same netlist, which measures the spread of
+# the stage margins.
+PNR_SEED ?= 1
+export GLOBAL_PLACEMENT_ARGS = -random_seed $(PNR_SEED)
 
 # simulation
 SIM_TOOL     := poppy
