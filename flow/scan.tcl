@@ -360,7 +360,44 @@ proc clinker::scan::shift_link {net chain after} {
 
 # After the tree: each chain keeps its flops, its ends and its direction, but the
 # flops of one clock-tree leaf follow each other, so that most shift paths see no
-# skew. Leaves come in the order of their first flop on the chain.
+# skew. The chain goes on to the nearest leaf and the nearest flop each time: taken
+# in the order of their first flop on the chain, the leaves strung 101 links over
+# 300 um onto the flops' outputs (run C18), which placement had not timed.
+# from first to last through every leaf's flops, each leaf whole, nearest first
+proc clinker::scan::nearest_leaves {first leaves last} {
+    set at {}
+    foreach flop [concat [list $first] {*}[dict values $leaves]] { dict set at $flop [center $flop] }
+    set path [list $first]
+    lassign [dict get $at $first] x y
+    while {[dict size $leaves]} {
+        set best ""
+        dict for {leaf flops} $leaves {
+            foreach flop $flops {
+                lassign [dict get $at $flop] fx fy
+                set d [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $leaf $flop] }
+            }
+        }
+        lassign $best d leaf here
+        set rest [lsearch -all -inline -not -exact [dict get $leaves $leaf] $here]
+        dict unset leaves $leaf
+        while 1 {
+            lappend path $here
+            lassign [dict get $at $here] x y
+            if {![llength $rest]} break
+            set best ""
+            foreach flop $rest {
+                lassign [dict get $at $flop] fx fy
+                set d [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $flop] }
+            }
+            set here [lindex $best 1]
+            set rest [lsearch -all -inline -not -exact $rest $here]
+        }
+    }
+    lappend path $last
+}
+
 proc clinker::scan::reorder_by_leaf {file} {
     set fh [open $file w]
     set moved 0
@@ -395,7 +432,7 @@ proc clinker::scan::reorder_by_leaf {file} {
         foreach flop [lrange $order 1 end-1] {
             dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
         }
-        set new [concat [list [lindex $order 0]] {*}[dict values $leaves] [list [lindex $order end]]]
+        set new [nearest_leaves [lindex $order 0] $leaves [lindex $order end]]
 
         # A flop with a new predecessor takes its Q straight, and whatever sat on
         # its old link is removed below once it drives nothing: hold repair after
