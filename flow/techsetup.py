@@ -36,16 +36,17 @@ MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
           "RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 
 # Sign-off setup uncertainty (limits file) and the extra margin each stage adds on top,
-# in ns. On clk each margin is the largest slack that the stage's worst 1,000 endpoints
-# lost by extracted route in run C3, rounded up. Synthesis read its worst 1,000
-# endpoints at least 0.8 ns slower than route in C4 and keeps a margin above
-# placement's. No fe_clk endpoint is among the worst 1,000 of any stage, so the
-# fe_clk margins are not measured.
+# in ns. Each margin is the largest slack that the stage's worst 1,000 endpoints of
+# the clock (all 562 on fe_clk) lost by extracted route on either of two layouts
+# drawn with the placer's seeds 1 and 2 (runs C20 and C21), plus the spread between
+# the two, rounded up; no stage keeps less than the one after it. Synthesis reads
+# its paths slower than the route (a loss of -0.45 ns at most), so it takes the
+# placement's margin.
 SIGNOFF_UNCERTAINTY = {"clk": 0.235, "fe_clk": 0.29}
 STAGE_EXTRA = [             # stage, extra setup margin on clk, on fe_clk
-    ("synth", 0.45, 0.45),
-    ("place", 0.42, 0.30),
-    ("cts",   0.32, 0.12),
+    ("synth", 0.43, 1.03),
+    ("place", 0.43, 1.03),
+    ("cts",   0.39, 0.98),
     ("route", 0.00, 0.00),  # sign-off uncertainty only
 ]
 
