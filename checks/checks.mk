@@ -224,7 +224,7 @@ $(CLOCKS)/tree.tsv: $(ROUTE_DB) $(ROUTE_SPEF) $(CHECKS)/clock_tree.tcl $(SDC_FUN
 clock-tree: $(CLOCKS)/tree.tsv $(CORRELATION_INPUTS)
 	$(call need,$(CORRELATION)/route.tsv,routed slack of a correlation run)
 	python3 $(CHECKS)/clock_tree.py --tree $< --place $(CORRELATION)/place.tsv --route $(CORRELATION)/route.tsv \
-	  --out $(CLOCKS)/clock_tree.rpt
+	  --model "$(call config_value,CLOCK_UNSHARED)" --out $(CLOCKS)/clock_tree.rpt
 
 # stage margins from the correlation reports of two layouts: the largest loss of
 # either plus the spread between them, stepped down stage by stage

@@ -92,6 +92,7 @@ def main():
     parser.add_argument("--route", required=True)
     parser.add_argument("--worst", type=int, default=1000)
     parser.add_argument("--span", type=float, default=40.0)
+    parser.add_argument("--model", help="the flow's estimate, CLOCK_UNSHARED: base step span cap root insertion")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -175,12 +176,15 @@ def main():
     registers = [nominal(c) for c in tree.values() if c["clock"] == "clk" and "df" in c["master"]]
     insertion = statistics.median(registers)
 
-    def predicted(p):
+    def estimate(p, base, step, span, cap, root, insertion):
         if p["kind"] == "macro":
             return DERATE * (p["launch"] + insertion)
         if p["kind"] == "gates":
             return DERATE * 2 * root
-        return DERATE * 2 * min(cap, base + step * distance_term(p))
+        return DERATE * 2 * min(cap, base + step * math.log2(max(p["distance"], span) / span))
+
+    def predicted(p):
+        return estimate(p, base, step, args.span, cap, root, insertion)
 
     lines.append("")
     lines.append(f"Fit per side within one gate's tree, u = base + step * log2(max(d, {args.span:g} um) / {args.span:g} um), at most cap;")
@@ -195,6 +199,25 @@ def main():
                      f"{statistics.median(predicted(p) for p in chosen):6.3f} {errors[len(errors) // 20]:+9.3f} "
                      f"{statistics.median(errors):+7.3f} {errors[-len(errors) // 20 - 1]:+6.3f}")
     lines.append(f"CLOCK_UNSHARED = {base:.3f} {step:.3f} {args.span:g} {cap:.3f} {root:.3f} {insertion:.3f}")
+
+    if args.model:
+        try:
+            model = [float(v) for v in args.model.split()]
+        except ValueError:
+            fail(f"model not understood: {args.model}")
+        if len(model) != 6:
+            fail(f"model needs six figures: {args.model}")
+        lines.append("")
+        lines.append(f"The flow's estimate (CLOCK_UNSHARED = {args.model}) against this layout's loss to derates")
+        lines.append(f"  {'paths':14s} {'count':>5s} {'loss':>6s} {'model':>6s} {'error p5':>9s} {'median':>7s} {'p95':>6s}")
+        for label, chosen in (("within a gate", same), ("across gates", cross), ("from SRAMs", macro)):
+            if not chosen:
+                continue
+            flow = [estimate(p, *model) for p in chosen]
+            errors = sorted(p["loss"] - q for p, q in zip(chosen, flow))
+            lines.append(f"  {label:14s} {len(chosen):5d} {statistics.median(p['loss'] for p in chosen):6.3f} "
+                         f"{statistics.median(flow):6.3f} {errors[len(errors) // 20]:+9.3f} "
+                         f"{statistics.median(errors):+7.3f} {errors[-len(errors) // 20 - 1]:+6.3f}")
 
     open(args.out, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
