@@ -44,6 +44,15 @@ set_case_analysis 0 [get_ports test_mode]
 # hold repair; sign-off holds it at 0 here and times shift in its own mode.
 if {![info exists ::env(CLINKER_STAGE)]} { set_case_analysis 0 [get_ports scan_en] }
 
+# The flow's placement, tree and routing keep every net's transition within 0.75 ns
+# (a tenth of the period), where Liberty allows 2.51 ns. A weak gate that drives a
+# long wire with a slow edge reads its delay from the wire's capacitance almost in
+# proportion, and the routed wire differs from the estimate. Synthesis and the
+# sign-off keep Liberty's limit.
+if {[info exists ::env(CLINKER_STAGE)] && $::env(CLINKER_STAGE) ne "synth"} {
+    set_max_transition 0.75 [current_design]
+}
+
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports {s_axis_tready}]
