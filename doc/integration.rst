@@ -97,6 +97,15 @@ Figure at the pins (V3, worst of the group)  slow               typical         
 
 ``m_axis_tready`` is the one input without a register at its pin. It reaches the output and skid registers' load enables directly, which is why its hold time is long.
 
+Because the figures are taken against the edge at the clock pin, they move with the register tree's insertion even where the ports' paths do not change.
+Between the layouts of S2 and S4 the setup time at ``m_axis_tready`` rose from 0.471 to 0.752 ns at slow and its hold time fell from 1.563 to 1.234 ns.
+Its path keeps the same cells, sizes and places on both, from its input buffer through one hold delay cell, and is 0.031 ns slower on S4.
+The capture edge came earlier instead: the delay cell at the ``clk`` port that lengthens the whole register tree for the SRAM clock lead was an ``sg13g2_dlygate4sd3_1`` of 0.657 ns (latest) on S2 and an ``sg13g2_dlygate4sd2_1`` of 0.346 ns on S4, so the clock reaches ``u_tx``'s output and skid registers 0.27 to 0.30 ns sooner.
+The smaller cell came with the clock-tree step that lengthens the tree only once a delay cell has been timed.
+At the sign-off, whose port budgets count from the registers' mean clock arrival, the port's setup and hold slack hardly changed (1.279 to 1.303 ns, 0.811 to 0.863 ns).
+The wire from ``rst_n`` to its synchronizers took 0.874 ns on S2 and 0.867 ns on S4, through the same five buffers at the same places, so it did not change between them.
+The figures compared in the V3 record (0.032 and 1.923 ns at ``m_axis_tready``, 1.579 ns on ``rst_n``) are those of V2, whose layout came before runs R6 and R7 and is no longer kept, so the part of each change between V2 and S2 was not traced.
+
 The models' delay arcs are nominal and their setup and hold arcs carry the block's 5% derates.
 The chip's own 5% cell derates therefore apply to the block's instance like any cell, and no check derate may be applied to it.
 The models carry no clock uncertainty, and the chip adds its own.

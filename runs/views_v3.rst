@@ -98,6 +98,8 @@ Figure                                         Corner   V2                 V3
 
 The largest change is on ``m_axis_tready``, whose setup time at slow rose by 0.72 ns and whose hold time fell by 0.69 ns.
 Its cause, like that of the shorter wire from ``rst_n`` to its synchronizers (1.579 to 0.867 ns), was not traced.
+The V2 figures in these comparisons are those of V2's layout, which came before runs R6 and R7, not those of S2.
+Read later on the layouts of S2 and S4 (integration notes, port timing), the ``m_axis_tready`` change between them (0.471 to 0.752 ns setup) comes from the smaller delay cell at the ``clk`` port that lengthens the register tree, and the ``rst_n`` wire did not change (0.874 and 0.867 ns); the part between V2 and S2 was not traced.
 
 Clock tree and SRAM clock lead
 ------------------------------
