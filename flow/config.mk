@@ -77,9 +77,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(ROOT)/flow/hooks/place_settings.tcl
 export POST_GLOBAL_PLACE_TCL  = $(ROOT)/flow/hooks/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ROOT)/flow/hooks/pre_place_repair.tcl
-# The built tree's unshared clock delay per side, in ns, as make clock-tree fits it
-# (doc/technology.rst): base, step per doubling of the registers' distance, span
-# in um, cap, across clock gates, and the registers' insertion.
+# The built tree's unshared clock delay per side, in ns, as make clock-tree fits
+# it (technology set-up, placement's view of the clock tree): base, step per
+# doubling of the registers' distance, span in um, cap, across clock gates, and
+# the registers' insertion.
 export CLOCK_UNSHARED ?= 0.515 0.112 40 1.199 1.199 2.454
 
 # clock tree
