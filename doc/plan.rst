@@ -307,31 +307,26 @@ Stage margins
 
 Each stage of the flow times setup at the slow corner with the sign-off uncertainty plus a margin of its own, which steps down to zero at routing.
 Wires are estimated from the per-layer R and C of the technology set-up: the kit's extraction rules, times per-layer factors fitted to the extraction of this block, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off's timing takes them.
-The placement is timed with ideal clocks and the macro clock lead as ideal latency.
-No estimate of the clock tree is added there, because the repair after the tree won back its cost in the fitted runs (0.008 ns at the median of the worst 1,000 endpoints in C3, against 0.256 ns in C1).
-The repair after the tree, like the one on global routes, keeps to failing paths, since resizing cells of paths that met moved them by up to 0.49 ns between placement and the tree (run R6).
+The placement is timed with ideal clocks, the macro clock lead as ideal latency, and each register's loss to the built tree's derates as an early capture edge.
+The repairs after the tree and on global routes keep to failing paths and move no cells, and the design repair on global routes keeps the timing repair's sizes, since each of these moved paths that met by tenths of a nanosecond between placement and route (runs R6, C11 and C16).
+The flow's placement, tree and routing hold every net's transition to 0.75 ns, because a slow edge on a long wire makes a path's delay follow the wire's capacitance almost in proportion (run C24).
 
-A stage's loss is the slack that its worst 1,000 endpoints lose by the extracted route, with the stage margin taken out of both slacks.
-The margin of placement and of the clock tree on ``clk`` is the largest loss measured in C3, rounded up, and synthesis keeps a margin above placement's, since it reads its paths more than 0.8 ns slower than the route.
-No ``fe_clk`` endpoint is among the worst 1,000 of any stage, so the ``fe_clk`` margins are not derived from a measurement.
-Its worst endpoint keeps 4.0 ns of slack at every stage.
+A stage's loss is the slack that its worst 1,000 endpoints of a clock lose by the extracted route, with the stage margin taken out of both slacks; ``fe_clk`` has 562 endpoints, and all of them count.
+Each margin is the larger of two layouts' largest losses plus the spread between them, and synthesis, which reads its paths slower than the route, takes the placement's.
 
-========== ====================== ====================== ======================= ======================
-Stage      Margin clk, fe_clk     Loss in C3, median,    Loss in S2, median,     Covered in S2
-                                  90th percentile, max   90th percentile, max
-========== ====================== ====================== ======================= ======================
-synthesis  0.45, 0.45 ns          (20 ends) -1.923,      -1.409, -1.055,         yes
-                                  -1.691, -1.654 ns      -0.707 ns
-placement  0.42, 0.30 ns          -0.045, +0.098,        +0.150, +0.308,         no
-                                  +0.414 ns              +0.508 ns
-clock tree 0.32, 0.12 ns          -0.084, +0.051,        +0.010, +0.113,         yes
-                                  +0.318 ns              +0.290 ns
-route      0, 0                   --                     --                      --
-========== ====================== ====================== ======================= ======================
+========== ====================== ======================= ======================= =============
+Stage      Margin clk, fe_clk     Largest loss, C20 and   Largest loss, C24 and   Covered in
+                                  C21, clk; fe_clk        C25, clk; fe_clk        C24 and C25
+========== ====================== ======================= ======================= =============
+synthesis  0.43, 1.03 ns          -0.452, -0.781 ns; --   -0.639, -0.868 ns; --   yes
+placement  0.43, 1.03 ns          0.403, 0.382 ns;        0.344, 0.371 ns;        yes
+                                  0.606, 0.814 ns         0.745, 0.751 ns
+clock tree 0.39, 0.98 ns          0.335, 0.360 ns;        0.275, 0.252 ns;        yes
+                                  0.493, 0.733 ns         0.370, 0.305 ns
+route      0, 0                   --                      --                      --
+========== ====================== ======================= ======================= =============
 
-The largest losses in S2, as in C4, lie on regenerator registers fed from the middle row's sample store (all nine endpoints outside the correlation window), whose nets the estimate reads lighter than extraction because their routes detour in the crowded band under the store's pins or run beside parallel wires.
-The placement margin therefore covers the 90th percentile of its stage's loss but not its largest, and the correlation check, which asks for the largest, still fails (run records "Correlation runs C1 to C4" and "Correlation runs C5 to C7").
-A placement margin raised to one run's largest loss did not cover the next run's (C6).
+The technology set-up gives the derivation, and the record "Correlation runs C11 to C29" the runs.
 
 Resets and modes
 ----------------
@@ -403,6 +398,23 @@ An ``sg13g2_buf_1`` with eight scan-enable pins of 4.4 fF and their wire drives 
 The 10,605 scan flops therefore need 10,605 / 8 = 1,326 leaf buffers (rounded up), and the levels above them 166, 21 and 3, whose three top buffers the port drives together with the clock gates' test enables: 1,516 buffers in four levels.
 Each buffer is the smallest that holds the transition at its loads to 1.25 ns, half the limit, and the tree is kept from repair.
 In run K2 the worst transition at a scan-enable pin is 1.25 ns, and the tree's delay of 5.0 ns at the slow corner is an eighth of the 40 ns shift period.
+
+The sign-off's 5% derates act on the part of two registers' clock paths that they do not share, so every path between registers pays for the branches below the point where its launch and capture clocks part.
+``make clock-tree`` measures that part on a routed layout.
+Behind the engine's clock gate the tree has five to six buffer levels of 0.17 to 0.23 ns each at the slow corner, and the common-path credit leaves 0.5 to 0.6 ns unshared on each side of registers under 50 um apart and 0.9 to 1.2 ns on each side of registers over 200 um apart.
+The derates therefore take 0.05 to 0.11 ns from paths between registers.
+An SRAM clock pin shares only the clock port with the registers, because its branch must reach the pin 0.95 ns ahead of them, so the read-data paths lose about 0.20 ns (1.5 ns of macro branch and 2.45 ns of register insertion).
+
+The plan against that loss had two parts.
+A shorter tree would shrink the unshared delay in proportion.
+The fanout limit of 8 fixes the levels, since 10,362 registers need about 1,300 leaf buffers and four levels above them, so the only freedom lies in the wires and the buffers' delay.
+Non-default rules on the trunk (wider wires and spacing) were tried on every level, on half of them (the tree builder's default) and on none.
+On every level they gave the longest tree, and without them the tree was as short as with the default, within the spread between runs (runs C12, C13, C16 and C17 in the record "Correlation runs C11 to C29").
+The tree is built without them.
+Branch points that follow the data flow were the second part.
+An SRAM branch that left the register tree deeper down would share more with the read-data registers, but the branch alone takes 1.1 to 1.3 ns at slow, and below the root delay cell no point of the register tree arrives early enough to leave that much before the lead.
+Registers that exchange data lie in one clock gate's tree already, and the tree builder clusters its sinks by place alone, so the flow has no handle on which registers share a branch.
+The loss therefore stays in the tree, and the placement's timing takes it into account register by register (technology set-up, "Placement's view of the clock tree"), so that its repair works on the paths that the tree will cost most.
 
 The design is one level, so the sign-off's timing of the flat layout is already the flat timing across the hierarchy.
 

@@ -134,63 +134,113 @@ The fit is made against the extraction that the sign-off times with: OpenROAD's 
 A layer is judged when it carries at least 1% of the wire, and passes when its fit lies within 10% of the table.
 The sign-off's extraction read 1.24 to 1.33 times the capacitance of the first, unfitted table on Metal2 to Metal5 (run C1).
 The factors were fitted on C1's extraction and fitted again on R6's, once the scan reorder and the repairs had moved wire onto Metal2.
-The figures below are those of the closure run S2.
+The figures below are those of the release run S5 (the layout of C24).
 
 ========= =========== ==================== ==================== ====== ==================== ====================
 Layer     Wire share  C, table (fF/um)     C, fit (fF/um)       Ratio  R, table (ohm/um)    R, fit (ohm/um)
 ========= =========== ==================== ==================== ====== ==================== ====================
-Metal2    19.9%       0.1790               0.1801               1.006  0.443                0.443
-Metal3    31.9%       0.1720               0.1802               1.048  0.442                0.443
-Metal4    23.1%       0.1564               0.1557               0.996  0.434                0.434
-Metal5    25.1%       0.1569               0.1521               0.970  0.440                0.440
+Metal2    19.1%       0.1790               0.1680               0.939  0.443                0.443
+Metal3    34.9%       0.1720               0.1846               1.073  0.442                0.442
+Metal4    20.9%       0.1564               0.1594               1.019  0.434                0.434
+Metal5    25.2%       0.1569               0.1620               1.033  0.440                0.440
 ========= =========== ==================== ==================== ====== ==================== ====================
+
+The fit moves by several percent from one layout to the next (Metal2 0.85 to 1.02 and Metal3 1.01 to 1.16 over runs C11 to C29), because Metal2 and Metal3 share most nets and trade capacitance in the fit.
+It passed on both layouts of the released flow (C24, C25), and missed on C21 and on the three layouts C26 to C28, which were not kept.
 
 The table is judged together with the placement slack of the worst 1,000 endpoints, each of which must lie within 5% of its clock's period (0.391 ns on ``clk``, 0.481 ns on ``fe_clk``) of the slack after routing and extraction.
 Both slacks are taken without the stage margins.
 
-======================================== ============ ============ ============ ============ =======
-Figure                                   C1           C2           C3           C4           S2
-======================================== ============ ============ ============ ============ =======
-endpoints within the window              478          851          978          967          991
-offset, median (ns)                      +0.427       -0.241       -0.045       +0.056       +0.150
-largest offset, in windows               2.79         1.89         1.78         1.84         1.30
-======================================== ============ ============ ============ ============ =======
+======================================== ======= ======= ======= ======= ======= ======= ======= =======
+Figure                                   C1      C2      C3      C4      S2      S4      C11     S5
+======================================== ======= ======= ======= ======= ======= ======= ======= =======
+endpoints within the window              478     851     978     967     991     985     997     1,000
+offset, median (ns)                      +0.427  -0.241  -0.045  +0.056  +0.150  +0.130  +0.081  +0.043
+largest offset, in windows               2.79    1.89    1.78    1.84    1.30    1.40    1.10    0.88
+======================================== ======= ======= ======= ======= ======= ======= ======= =======
 
-Run C1 had the first table, C2 the fitted one, C3 kept the repair on global routes to failing paths, and C4 set the margins below.
+Run C1 had the first table, C2 the fitted one, C3 kept the repair on global routes to failing paths, and C4 set the margins of that time.
 S2 adds the table refitted on R6, the repair after the tree kept to failing paths, and the SRAM clock branches of R7.
-The window still misses by nine endpoints in S2, all regenerator registers fed by long nets from the middle-row sample store, whose routes detour or run beside parallel wires, which no estimate before routing sees.
+Up to S4 the window missed on regenerator, combiner and read-data registers.
+The release layout S5 (the layout of run C24) keeps all of the worst 1,000 within the window, after five changes that each took away a cause read on the paths: the design repair on global routes keeps the timing repair's sizes (C11), the placement sees the clock tree's derates (below), the repairs after placement move no cells (C16), the scan chains are reordered by leaf with the nearest leaf first (C20), and every net's transition is held to 0.75 ns in the flow (C24).
+The second seed of the same commit (C25) keeps all 1,000 too, at most 0.95 windows off.
+
+Placement's view of the clock tree
+----------------------------------
+
+Placement times the design with ideal clocks.
+The built trees then cost every path between registers the 5% derates on the clock branches that its launch and capture registers do not share, 0.05 times the unshared delay on each side, after the common-path credit.
+That loss is not the same for every path.
+It grows with the registers' distance, because registers further apart part nearer the root, and it is largest on the SRAMs' read data, whose clock branch shares only the port with the registers' tree.
+Before the timing repair after placement, the flow therefore gives each register of ``clk`` an early capture edge equal to the loss on its worst path, as ideal clock latency (``place/clock_estimate.sdc``).
+The placement timing report and the correlation check read the same file, so the correlation's placement slacks are the placement's own.
+
+``make clock-tree`` measures the unshared delay on a routed layout, for the worst 1,000 endpoints' paths.
+The figures of run C17, whose tree the flow's estimate was fitted on, are medians per side at the slow corner:
+
+============================= ======= =============== =============== ==============
+Registers                     Paths   Unshared,       Unshared,       Loss to the
+                                      launch (ns)     capture (ns)    derates (ns)
+============================= ======= =============== =============== ==============
+under 50 um apart             4       0.607           0.614           0.061
+50 to 100 um                  11      0.511           0.511           0.051
+100 to 200 um                 73      0.731           0.711           0.072
+200 to 400 um                 292     0.918           0.886           0.090
+400 to 800 um                 281     0.930           0.940           0.094
+800 to 1,600 um               59      1.130           1.156           0.114
+from an SRAM clock pin        280     1.551           2.462           0.200
+============================= ======= =============== =============== ==============
+
+Within one clock gate's tree the unshared delay per side is taken as u = 0.515 + 0.112 log2(d / 40 um) ns for registers d apart, at least 0.515 ns and at most 1.199 ns, fitted by least squares to C17's paths.
+Between registers of different clock gates it is the largest figure, 1.199 ns, since no such path was among the worst.
+From an SRAM clock pin it is the register tree's insertion, 2.454 ns, on the capture side and that less the 0.95 ns lead on the launch side.
+The figures stand in ``CLOCK_UNSHARED`` in the flow's settings, and ``make clock-tree`` fits them again on any routed layout and judges the flow's figures against its losses.
+On the release layout S5 the registers' estimates run from 0.052 to 0.198 ns (median 0.089 ns over 10,361 registers), and the estimate lies within -0.034 to +0.047 ns of the measured loss for 95% of the worst paths within one gate's tree, and 4 to 8 ps under it for the read-data paths, whose tree is 0.1 ns longer than C17's.
+The estimate comes from the tree's geometry and its measured delays, not from the endpoints that missed the window.
+A term that were the same for every endpoint would be a margin, and the placement has none beyond its stage margin.
+The ``fe_clk`` tree has three levels and 243 registers, and gets no estimate.
 
 Stage margins
 -------------
 
 Each stage before routing times the design with an extra setup uncertainty on top of the sign-off's (0.235 ns on ``clk``, 0.29 ns on ``fe_clk``).
-A stage's margin must cover the slack that its worst 1,000 endpoints lose by the time the layout is routed and extracted, so that a stage that meets its target leaves a routed layout that meets the sign-off.
-The margins step down to zero at routing, where the sign-off's uncertainty alone applies.
+A stage's margin must cover the slack that its worst 1,000 endpoints of the clock lose by the time the layout is routed and extracted, so that a stage that meets its target leaves a routed layout that meets the sign-off.
+``fe_clk`` has 562 endpoints, and all of them count.
 The loss is measured by the correlation check with the margins taken out of both slacks.
+The margins step down to zero at routing, where the sign-off's uncertainty alone applies.
 
-=========== ============ ============ ========================================= =======
-Stage       clk margin   fe_clk       Loss on clk of the worst 1,000 endpoints  Run
-                         margin       (median, 90th percentile, largest)
-=========== ============ ============ ========================================= =======
-synthesis   0.45 ns      0.45 ns      -1.409, -1.055, -0.707 ns                 S2
-placement   0.42 ns      0.30 ns      +0.150, +0.308, +0.508 ns                 S2
-clock tree  0.32 ns      0.12 ns      +0.010, +0.113, +0.290 ns                 S2
-routing     0            0            none, sign-off uncertainty only
-=========== ============ ============ ========================================= =======
+Each margin is derived from two routed layouts of one commit, drawn with the placer's seeds 1 and 2 (``make PNR_SEED=2``) and each built with the flow's margins in place: it is the larger of the two layouts' largest losses plus the spread between them, rounded up to 10 ps (``make stage-margins``).
+No stage keeps less than the stage after it.
+Synthesis reads its paths slower than the route, so it needs no margin of its own and takes the placement's.
+The margins were derived from runs C20 and C21 and judged on runs C24 and C25, the two layouts of the flow as released:
 
-The ``clk`` margins of placement and the clock tree are the largest losses of run C3.
-In S2 the clock tree's margin covers its largest loss, and the placement's covers the 90th percentile of its loss but not the largest, which falls on the same regenerator registers as the window's misses.
-A placement margin raised to one run's largest loss (C6, 0.46 ns) did not cover the next run's, so the placement margin stays as derived and the miss is listed.
-The ``fe_clk`` margins were not derived from a measurement, because no ``fe_clk`` endpoint is among any stage's worst 1,000.
+=========== ======= ======== ============================================ ====================== =============
+Stage       Clock   Margin   Derivation: largest loss in C20 and C21      Largest loss in C24    Release (S5)
+                                                                          and C25
+=========== ======= ======== ============================================ ====================== =============
+synthesis   clk     0.43 ns  -0.452 and -0.781 ns, the placement's margin -0.639 and -0.868 ns   @SYNTH@
+placement   clk     0.43 ns  0.403 and 0.382 ns, spread 0.021 ns          0.344 and 0.371 ns     @PLACE@
+clock tree  clk     0.39 ns  0.335 and 0.360 ns, spread 0.025 ns          0.275 and 0.252 ns     @CTS@
+synthesis   fe_clk  1.03 ns  none measured, the placement's margin        --                     --
+placement   fe_clk  1.03 ns  0.606 and 0.814 ns, spread 0.208 ns          0.745 and 0.751 ns     @PLACEFE@
+clock tree  fe_clk  0.98 ns  0.493 and 0.733 ns, spread 0.240 ns          0.370 and 0.305 ns     @CTSFE@
+routing     both    0        sign-off uncertainty only                    --                     --
+=========== ======= ======== ============================================ ====================== =============
+
+The largest ``fe_clk`` losses lie on paths into the landing stores' data inputs, which keep over 3.8 ns of slack, so the wide ``fe_clk`` margins cost the repairs nothing.
+The margins are not a fixed point of the flow.
+Built with them but without the transition limit of 0.75 ns (runs C22 and C23), the first seed lost 0.475 ns at placement and 0.449 ns at the clock tree.
+Derived again from C24 and C25 (0.40 and 0.30 ns on ``clk``), smaller margins left less slack to the placement's repair, and their layouts (runs C28 and C29) lost up to 0.478 ns at placement and missed the window, so the margins of C20 and C21 stand.
 
 Another block
 -------------
 
 Another block on this kit regenerates the set-up with ``make tech``, which needs nothing but the installed kit, the platform and the committed factors.
 The cell lists, scan twins and tracks carry over unchanged.
-Four things belong to the block and must be set or measured again:
+Five things belong to the block and must be set or measured again:
 
 - the macro list of the generator, for the block's own SRAMs.
 - the scan clock gate, which is freed only because this block's RTL instantiates it.
 - the per-layer fit, which depends on the block's wiring. The block is taken to a routed layout with factors of 1, ``make layer-rc-fit`` writes the fitted factors and wire shares, and they are committed in place of this block's.
-- the stage margins, set from the losses that the same correlation run measures and judged again on a second routed layout.
+- the stage margins, derived with ``make stage-margins`` from the correlation reports of two layouts drawn with the placer's seeds 1 and 2, and judged on two layouts built with them.
+- the clock estimate (``CLOCK_UNSHARED``), fitted by ``make clock-tree`` on the block's own routed tree.

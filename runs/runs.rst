@@ -75,7 +75,36 @@ V3    hand-off views of S4             views, Liberty --        --    --      --
                                        match
 R1.1c release run, clean checkout      sign-off,      +0.677    0     +0.089  0 edges       0     107,826 placed          ``release_r11c.rst``
       (commit db23028)                 --release
+C11   design repair on global routes   correlation    --        --    --      --            --    107,825 placed          ``correlation_c11.rst``
+      keeps the repair's sizes
+C12   placement sees the tree's        correlation    --        --    --      --            --    108,366 placed          ``correlation_c11.rst``
+      derates
+C13   C12, non-default rule on every   correlation    --        --    --      --            --    108,395 placed          ``correlation_c11.rst``
+      clock level
+C14   C12, scan-enable tree at         correlation    --        --    --      --            --    108,254 placed          ``correlation_c11.rst``
+      placement, 77 ps clock slew
+C15   C12, scan-enable tree at         correlation    --        --    --      --            --    108,363 placed          ``correlation_c11.rst``
+      placement
+C16   repairs after placement move     correlation    --        --    --      --            --    108,353 placed          ``correlation_c11.rst``
+      no cells
+C17   no non-default clock rule        correlation    --        --    --      --            --    108,371 placed          ``correlation_c11.rst``
+C18   the tool's settings in the       correlation    --        --    --      --            --    108,446 placed          ``correlation_c11.rst``
+      placement's repair (C19 the
+      same)
+C20   seed 1, scan reorder nearest     correlation    --        --    --      --            --    108,381 placed          ``correlation_c11.rst``
+      leaf first (commit 2945c51)
+C21   as C20, seed 2                   correlation    --        --    --      --            --    108,486 placed          ``correlation_c11.rst``
+C22   seed 1, derived margins          correlation    --        --    --      --            --    109,017 placed          ``correlation_c11.rst``
+      (commit 5efe493)
+C23   as C22, seed 2                   correlation    --        --    --      --            --    108,925 placed          ``correlation_c11.rst``
+C24   seed 1, transitions held to      correlation    --        --    --      --            --    111,262 placed          ``correlation_c11.rst``
+      0.75 ns (commit 8f09d79)
+C25   as C24, seed 2                   correlation    --        --    --      --            --    110,819 placed          ``correlation_c11.rst``
+C26   C24, limit on data paths         correlation    --        --    --      --            --    110,685 placed          ``correlation_c11.rst``
+      alone, seed 1 (C27 seed 2)
+C28   C24, margins derived again,      correlation    --        --    --      --            --    110,538 placed          ``correlation_c11.rst``
+      seed 1 (C29 seed 2)
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
-``layout.png`` is the routed layout of S4, whose final DEF is R9a's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
+``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
 ``signoff.csv`` holds the figures of S4, written by the sign-off command with ``--record``.
