@@ -212,20 +212,19 @@ The margins step down to zero at routing, where the sign-off's uncertainty alone
 Each margin is derived from two routed layouts of one commit, drawn with the placer's seeds 1 and 2 (``make PNR_SEED=2``) and each built with the flow's margins in place: it is the larger of the two layouts' largest losses plus the spread between them, rounded up to 10 ps (``make stage-margins``).
 No stage keeps less than the stage after it.
 Synthesis reads its paths slower than the route, so it needs no margin of its own and takes the placement's.
-The margins were derived from runs C20 and C21 and judged on runs C24 and C25, the two layouts of the flow as released:
+The margins were derived from runs C20 and C21 and judged on runs C24 and C25, the two layouts of the flow as released; the release run S5 rebuilds C24's layout:
 
-=========== ======= ======== ============================================ ====================== =============
-Stage       Clock   Margin   Derivation: largest loss in C20 and C21      Largest loss in C24    Release (S5)
-                                                                          and C25
-=========== ======= ======== ============================================ ====================== =============
-synthesis   clk     0.43 ns  -0.452 and -0.781 ns, the placement's margin -0.639 and -0.868 ns   @SYNTH@
-placement   clk     0.43 ns  0.403 and 0.382 ns, spread 0.021 ns          0.344 and 0.371 ns     @PLACE@
-clock tree  clk     0.39 ns  0.335 and 0.360 ns, spread 0.025 ns          0.275 and 0.252 ns     @CTS@
-synthesis   fe_clk  1.03 ns  none measured, the placement's margin        --                     --
-placement   fe_clk  1.03 ns  0.606 and 0.814 ns, spread 0.208 ns          0.745 and 0.751 ns     @PLACEFE@
-clock tree  fe_clk  0.98 ns  0.493 and 0.733 ns, spread 0.240 ns          0.370 and 0.305 ns     @CTSFE@
-routing     both    0        sign-off uncertainty only                    --                     --
-=========== ======= ======== ============================================ ====================== =============
+=========== ======= ======== ============================================ ===========================
+Stage       Clock   Margin   Derivation: largest loss in C20 and C21      Largest loss in C24 and C25
+=========== ======= ======== ============================================ ===========================
+synthesis   clk     0.43 ns  -0.452 and -0.781 ns, the placement's margin -0.639 and -0.868 ns
+placement   clk     0.43 ns  0.403 and 0.382 ns, spread 0.021 ns          0.344 and 0.371 ns
+clock tree  clk     0.39 ns  0.335 and 0.360 ns, spread 0.025 ns          0.275 and 0.252 ns
+synthesis   fe_clk  1.03 ns  none measured, the placement's margin        --
+placement   fe_clk  1.03 ns  0.606 and 0.814 ns, spread 0.208 ns          0.745 and 0.751 ns
+clock tree  fe_clk  0.98 ns  0.493 and 0.733 ns, spread 0.240 ns          0.370 and 0.305 ns
+routing     both    0        sign-off uncertainty only                    --
+=========== ======= ======== ============================================ ===========================
 
 The largest ``fe_clk`` losses lie on paths into the landing stores' data inputs, which keep over 3.8 ns of slack, so the wide ``fe_clk`` margins cost the repairs nothing.
 The margins are not a fixed point of the flow.

@@ -1,5 +1,5 @@
 Correlation runs C11 to C29: the tree's derates, the repairs' sizes and the margins derived
-========================================================================================
+===========================================================================================
 
 The release layout of 1.1 (S4) kept 985 of its worst 1,000 endpoints within the correlation window, and neither the placement nor the clock-tree margin covered its stage's largest loss.
 C8 had traced two causes: the built clocks' derates, which placement did not see, and the design repair on global routes, which sized down cells that the timing repair had sized up.
