@@ -91,6 +91,76 @@ C24   0.105       0.344      0.214     0.232      0.202    0.124      0.283
 C25   0.148       0.371      0.212     0.255      0.151    0.122      0.299
 ===== =========== ========== ========= ========== ======== ========== =======
 
+Clock trees before and after
+----------------------------
+
+``make clock-tree`` on S4's layout and on C24's, which the release run S5 rebuilds, at the slow corner:
+
+============================================= =============== ===============
+Figure                                        S4              C24 (S5)
+============================================= =============== ===============
+``clk`` insertion (latest), skew              2.603, 0.159 ns 2.769, 0.140 ns
+``fe_clk`` insertion (latest), skew           1.511, 0.017 ns 1.525, 0.011 ns
+derates' loss within a gate's tree, median    0.088 ns        0.088 ns
+derates' loss from the SRAMs, median          0.194 ns        0.211 ns
+largest clock-tree loss, ``clk``              0.405 ns        0.275 ns
+============================================= =============== ===============
+
+The 20 largest placement losses, with each path's unshared launch and capture clock delay (nominal), its loss to the derates after the common-path credit, and its skew (names shortened).
+On S4 the placement's slack had no clock estimate; on C24 it has:
+
+::
+
+  S4
+    loss derate   skew launch capture    um  endpoint <- startpoint @ common cell
+    0.546  0.072 -0.002  0.720   0.722   601  u_eq.u_irc.branch0_i[20]/D <- u_eq.u_irc.weight[17] @ clkbuf_3_0_0
+    0.515  0.110 +0.014  1.112   1.098   559  u_regen.res_e0[27]/D <- u_regen.step[0] @ clkbuf_0
+    0.490  0.112 +0.074  1.154   1.080   469  u_regen.part[0].regen[16]/D <- u_regen.sym[3][7] @ clkbuf_0
+    0.469  0.072 -0.002  0.720   0.722   593  u_eq.u_irc.branch0_i[23]/D <- u_eq.u_irc.weight[17] @ clkbuf_3_0_0
+    0.468  0.112 +0.070  1.154   1.085   483  u_regen.part[0].regen[17]/D <- u_regen.sym[3][7] @ clkbuf_0
+    0.462  0.072 -0.002  0.720   0.722   584  u_eq.u_irc.branch0_i[22]/D <- u_eq.u_irc.weight[17] @ clkbuf_3_0_0
+    0.455  0.112 +0.022  1.135   1.112   248  u_regen.part[2].regen[16]/D <- u_regen.sym[2][2] @ clkbuf_0
+    0.447  0.114 +0.037  1.154   1.118   384  u_regen.part[0].regen[13]/D <- u_regen.sym[3][7] @ clkbuf_0
+    0.444  0.113 +0.019  1.135   1.116   265  u_regen.part[2].regen[17]/D <- u_regen.sym[2][2] @ clkbuf_0
+    0.433  0.112 +0.022  1.135   1.112   244  u_regen.part[2].regen[13]/D <- u_regen.sym[2][2] @ clkbuf_0
+    0.419  0.090 -0.003  0.899   0.902    73  u_dec.metric[138]/D <- u_dec.metric[112] @ clkbuf_2_1_0
+    0.403  0.073 +0.018  0.741   0.723   119  u_eq.u_irc.branch0_i[25]/D <- u_eq.u_irc.operand[22] @ clkbuf_3_0_0
+    0.399  0.112 +0.023  1.135   1.112   224  u_regen.part[2].regen[14]/D <- u_regen.sym[2][2] @ clkbuf_0
+    0.398  0.072 -0.006  0.720   0.725   571  u_eq.u_irc.branch0_i[21]/D <- u_eq.u_irc.weight[17] @ clkbuf_3_0_0
+    0.393  0.074 +0.012  0.741   0.729   216  u_eq.u_irc.branch0_i[28]/D <- u_eq.u_irc.operand[22] @ clkbuf_3_0_0
+    0.389  0.073 +0.017  0.741   0.724   136  u_eq.u_irc.branch0_i[24]/D <- u_eq.u_irc.operand[22] @ clkbuf_3_0_0
+    0.387  0.113 +0.018  1.135   1.117   267  u_regen.part[2].regen[18]/D <- u_regen.sym[2][2] @ clkbuf_0
+    0.386  0.112 +0.023  1.135   1.111   234  u_regen.part[2].regen[15]/D <- u_regen.sym[2][2] @ clkbuf_0
+    0.382  0.074 +0.012  0.741   0.729   249  u_eq.u_irc.branch0_i[26]/D <- u_eq.u_irc.operand[22] @ clkbuf_3_0_0
+    0.377  0.096 +0.007  0.966   0.959   391  u_regen.part[0].regen[15]/D <- u_regen.sym[3][7] @ clkbuf_2_0_0
+
+::
+
+  C24
+    loss derate   skew launch capture    um  endpoint <- startpoint @ common cell
+    0.344  0.074 +0.027  0.749   0.722   185  u_regen.part[0].regen[17]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.332  0.074 +0.027  0.749   0.722   168  u_regen.part[0].regen[18]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.328  0.074 +0.027  0.749   0.722   183  u_regen.part[0].regen[16]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.326  0.074 +0.027  0.749   0.722   206  u_regen.part[0].regen[15]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.324  0.073 +0.028  0.749   0.720   221  u_regen.part[0].regen[14]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.308  0.075 +0.001  0.749   0.748   213  u_regen.part[0].regen[13]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.297  0.075 +0.001  0.749   0.747   221  u_regen.part[0].regen[12]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.283  0.075 -0.031  0.730   0.762  1054  u_ls.mul[4].low[17]/D <- u_ls.lstar[1] @ clkbuf_4_1_0
+    0.278  0.075 -0.037  0.730   0.768  1000  u_ls.mul[5].high[13]/D <- u_ls.lstar[1] @ clkbuf_4_1_0
+    0.272  0.075 -0.038  0.730   0.768  1038  u_ls.mul[4].low[18]/D <- u_ls.lstar[1] @ clkbuf_4_1_0
+    0.267  0.074 +0.024  0.749   0.725   267  u_regen.part[0].regen[10]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.252  0.075 -0.035  0.730   0.766  1013  u_ls.mul[4].low[19]/D <- u_ls.lstar[1] @ clkbuf_4_1_0
+    0.247  0.075 +0.001  0.749   0.748   231  u_regen.part[0].regen[11]/D <- u_regen.sym[3][2] @ clkbuf_4_1_0
+    0.245  0.075 -0.039  0.730   0.770   862  u_ls.mul[5].high[14]/D <- u_ls.lstar[1] @ clkbuf_4_1_0
+    0.238  0.075 -0.040  0.730   0.770   827  u_ls.mul[5].high[15]/D <- u_ls.lstar[1] @ clkbuf_4_1_0
+    0.232  0.062 -0.020  0.613   0.634   698  u_chest.res_e0[26]/D <- u_chest.branch[0].tap[1].acc_i[20] @ clkbuf_5_9_0
+    0.229  0.062 -0.020  0.613   0.633   728  u_chest.res_e0[22]/D <- u_chest.branch[0].tap[1].acc_i[20] @ clkbuf_5_9_0
+    0.226  0.062 -0.020  0.613   0.633   735  u_chest.res_e0[24]/D <- u_chest.branch[0].tap[1].acc_i[20] @ clkbuf_5_9_0
+    0.225  0.062 -0.020  0.613   0.634   717  u_chest.res_e0[23]/D <- u_chest.branch[0].tap[1].acc_i[20] @ clkbuf_5_9_0
+    0.225  0.074 -0.028  0.730   0.758   874  u_ls.mul[5].low[15]/D <- u_ls.lstar[1] @ clkbuf_4_1_0
+
+The tree's derates cost the same as before, 0.07 to 0.11 ns on these paths, and the placement now sees them: the largest loss fell from 0.546 to 0.344 ns, and what is left of it is the data path's.
+
 Causes and fixes
 ----------------
 
