@@ -358,11 +358,6 @@ proc clinker::scan::shift_link {net chain after} {
     return [list $kind $end $cells]
 }
 
-# After the tree: each chain keeps its flops, its ends and its direction, but the
-# flops of one clock-tree leaf follow each other, so that most shift paths see no
-# skew. The chain goes on to the nearest leaf and the nearest flop each time: taken
-# in the order of their first flop on the chain, the leaves strung 101 links over
-# 300 um onto the flops' outputs (run C18), which placement had not timed.
 # from first to last through every leaf's flops, each leaf whole, nearest first
 proc clinker::scan::nearest_leaves {first leaves last} {
     set at {}
@@ -398,6 +393,11 @@ proc clinker::scan::nearest_leaves {first leaves last} {
     lappend path $last
 }
 
+# After the tree: each chain keeps its flops, its ends and its direction, but the
+# flops of one clock-tree leaf follow each other, so that most shift paths see no
+# skew. The chain goes on to the nearest leaf and the nearest flop each time: taken
+# in the order of their first flop on the chain, the leaves strung 101 links over
+# 300 um onto the flops' outputs (run C18), which placement had not timed.
 proc clinker::scan::reorder_by_leaf {file} {
     set fh [open $file w]
     set moved 0
