@@ -6,8 +6,8 @@ It is placed in the chip as a macro, timed by its Liberty models, and joined to 
 A 300 x 300 um keep-out at the northeast corner of its core is left for the chip's process monitor.
 The ports and their behaviour are specified in the interface document, and this document gives what the chip must provide around the block.
 
-The layout and views handed over are those of the whole sign-off run S4 (commit adaebc7), and were gathered and checked by the views run V3 on the same build.
-Figures come from S4 and V3 unless another run is named.
+The layout and views handed over are those of the whole sign-off run S5 (commit 70642e0), and were gathered and checked by the views run V4 on the same build.
+Figures come from S5 and V4 unless another run is named.
 
 Clocks
 ------
@@ -25,23 +25,23 @@ Both clocks must run while either reset is asserted.
 
 The insertion delay from a clock port to the block's clock pins is given by the models' clock-tree arcs.
 The latest pins are registers, and a chip that balances its own registers against the block's balances them against that figure.
-In S4, ``make targets`` timed the latest rising arrival of ``clk`` at each of the block's 10,362 registers at slow between 2.444 and 2.603 ns, with a mean of 2.507 ns.
-Its skew of 0.159 ns is the spread of those arrivals over the whole tree, not a skew between launching and capturing registers.
+In S5, ``make targets`` timed the latest rising arrival of ``clk`` at each of the block's 10,362 registers at slow between 2.630 and 2.769 ns, with a mean of 2.698 ns.
+Its skew of 0.140 ns is the spread of those arrivals over the whole tree, not a skew between launching and capturing registers.
 These arrivals include the constraints' driving cell at the clock port, which the models leave out.
 
 ================================================== ================== ================== ==================
-Figure (V3)                                        slow               typical            fast
+Figure (V4)                                        slow               typical            fast
 ================================================== ================== ================== ==================
-``clk`` insertion delay, earliest to latest pin     1.331 to 2.338 ns  0.843 to 1.541 ns  0.578 to 1.079 ns
-``fe_clk`` insertion delay, earliest to latest pin  0.426 to 1.341 ns  0.271 to 0.849 ns  0.187 to 0.573 ns
-model's minimum period, ``clk`` and ``fe_clk``     7.136, 5.946 ns    4.516, 3.741 ns    2.979, 2.486 ns
+``clk`` insertion delay, earliest to latest pin     1.494 to 2.495 ns  0.956 to 1.620 ns  0.654 to 1.112 ns
+``fe_clk`` insertion delay, earliest to latest pin  0.443 to 1.355 ns  0.287 to 0.847 ns  0.198 to 0.566 ns
+model's minimum period, ``clk`` and ``fe_clk``     7.052, 5.230 ns    4.477, 3.343 ns    3.022, 2.240 ns
 ================================================== ================== ================== ==================
 
 The insertion delays are the models' clock-tree arcs for the rising edge at a clock slew of 0.
 
 The earliest pins are the SRAM clock pins, which lead the registers of their clock.
 Each SRAM clock pin is taken off the tree 0.9 to 1.0 ns ahead of the mean register arrival of its clock at slow, so that the SRAMs' clock to output fits the period.
-In S4 all twelve pins lead by 0.916 to 0.967 ns at slow, as ``make targets`` measures.
+In S5 all twelve pins lead by 0.931 to 0.979 ns at slow, as ``make targets`` measures.
 The lead lies inside the block and needs nothing from the chip, but it is the reason the insertion delay has a wide spread.
 
 The models' clock-tree arcs count only where the chip's clock is propagated.
@@ -51,10 +51,10 @@ Resets
 ------
 
 ============ ========== ============================================== ==========================================
-Reset        Active     Minimum assertion                              Timing inside the block at slow (V3)
+Reset        Active     Minimum assertion                              Timing inside the block at slow (V4)
 ============ ========== ============================================== ==========================================
-``rst_n``    low        160 ns with both clocks running                0.867 ns to its synchronizers, setup in
-``fe_rst_n`` low        160 ns with both clocks running                0.577 ns to its synchronizers, setup in
+``rst_n``    low        160 ns with both clocks running                0.871 ns to its synchronizers, setup in
+``fe_rst_n`` low        160 ns with both clocks running                0.475 ns to its synchronizers, setup in
 ============ ========== ============================================== ==========================================
 
 Both resets are asynchronous and may be released at any time relative to either clock.
@@ -87,12 +87,12 @@ The models give each port's timing at the block's pins against the clock edge at
 A negative setup time means that data may arrive after the edge at the block's clock pin.
 
 =========================================== ================== ================== ==================
-Figure at the pins (V3, worst of the group)  slow               typical            fast
+Figure at the pins (V4, worst of the group)  slow               typical            fast
 =========================================== ================== ================== ==================
-``s_axis`` inputs, setup, hold              -0.506, 0.889 ns   -0.319, 0.566 ns   -0.225, 0.379 ns
-``s_axis_tready``, clock to output          2.113 to 2.402 ns  1.299 to 1.483 ns  0.855 to 0.970 ns
-``m_axis_tready``, setup, hold              0.752, 1.234 ns    0.372, 0.840 ns    0.153, 0.610 ns
-``m_axis`` outputs, clock to output          2.658 to 3.093 ns  1.720 to 1.991 ns  1.186 to 1.362 ns
+``s_axis`` inputs, setup, hold              -0.506, 0.899 ns   -0.319, 0.568 ns   -0.223, 0.378 ns
+``s_axis_tready``, clock to output          2.023 to 2.271 ns  1.252 to 1.404 ns  0.823 to 0.923 ns
+``m_axis_tready``, setup, hold              0.051, 1.748 ns    -0.040, 1.146 ns   -0.082, 0.797 ns
+``m_axis`` outputs, clock to output          2.841 to 3.343 ns  1.815 to 2.122 ns  1.233 to 1.430 ns
 =========================================== ================== ================== ==================
 
 ``m_axis_tready`` is the one input without a register at its pin. It reaches the output and skid registers' load enables directly, which is why its hold time is long.
@@ -105,11 +105,12 @@ The smaller cell came with the clock-tree step that lengthens the tree only once
 At the sign-off, whose port budgets count from the registers' mean clock arrival, the port's setup and hold slack hardly changed (1.279 to 1.303 ns, 0.811 to 0.863 ns).
 The wire from ``rst_n`` to its synchronizers took 0.874 ns on S2 and 0.867 ns on S4, through the same five buffers at the same places, so it did not change between them.
 The figures compared in the V3 record (0.032 and 1.923 ns at ``m_axis_tready``, 1.579 ns on ``rst_n``) are those of V2, whose layout came before runs R6 and R7 and is no longer kept, so the part of each change between V2 and S2 was not traced.
+On S5 the register tree is longer again (2.630 to 2.769 ns at slow), and the setup time at ``m_axis_tready`` is 0.051 ns and its hold time 1.748 ns (V4).
 
 The models' delay arcs are nominal and their setup and hold arcs carry the block's 5% derates.
 The chip's own 5% cell derates therefore apply to the block's instance like any cell, and no check derate may be applied to it.
 The models carry no clock uncertainty, and the chip adds its own.
-Each model matches the flat block within 5 ps at every port (V3: 2.6 ps at slow, 1.2 ps at fast, 1.6 ps at typical), as ``make liberty-match`` measures.
+Each model matches the flat block within 5 ps at every port (V4: 4.0 ps at slow, 1.7 ps at fast, 2.6 ps at typical), as ``make liberty-match`` measures.
 
 Power
 -----
@@ -126,7 +127,7 @@ Metal1              the cells' rails
 =================== ========================================================================
 
 The chip joins the block at its TopMetal2 straps and ring, from above.
-The block is held to a static IR drop of 3% on each rail from its pins, and dropped 0.13% (1.6 mV) in S4 with its TopMetal2 pins as the sources, at a power of 108 mW on the testbench's workload.
+The block is held to a static IR drop of 3% on each rail from its pins, and dropped 0.18% (2.1 mV) in S5 with its TopMetal2 pins as the sources, at a power of 109 mW on the testbench's workload.
 In a hierarchy the drops add, so the block claims 3% of the chip's budget for each rail, of which it uses 0.13%, and the chip's grid must deliver the supply to the block's pins within the rest.
 
 Keep-out
@@ -177,17 +178,17 @@ Views
 =============================== ================================================== =============== =====
 File                            View                                               Make target     Run
 =============================== ================================================== =============== =====
-``clinker_tic.gds``             layout, SRAMs included                             ``final``       S4
-``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       S4
-``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       S4
-``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       S4
-``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       S4
-``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       S4
-``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       S4
-``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       S4
-``clinker_tic.v``               final netlist                                      ``final``       S4
-``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       S4
-``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       S4
+``clinker_tic.gds``             layout, SRAMs included                             ``final``       S5
+``clinker_tic.lef``             abstract, keep-out open on Metal1 to Metal5        ``views``       S5
+``clinker_tic_slow.lib``        Liberty model, functional mode, 1.08 V, 125 C      ``views``       S5
+``clinker_tic_fast.lib``        Liberty model, functional mode, 1.32 V, -40 C      ``views``       S5
+``clinker_tic_typ.lib``         Liberty model, functional mode, 1.2 V, 25 C        ``views``       S5
+``clinker_tic_slow.spef``       parasitics, capacitance times 1.12                 ``views``       S5
+``clinker_tic_fast.spef``       parasitics, capacitance times 0.88                 ``views``       S5
+``clinker_tic_typ.spef``        parasitics, nominal                                ``views``       S5
+``clinker_tic.v``               final netlist                                      ``final``       S5
+``clinker_tic_func.sdc``        constraints, functional mode                       ``views``       S5
+``clinker_tic_shift.sdc``       constraints, scan shift                            ``views``       S5
 =============================== ================================================== =============== =====
 
 The abstract gives the pins with their layers and the obstructions layer by layer.

@@ -104,7 +104,11 @@ C26   C24, limit on data paths         correlation    --        --    --      --
       alone, seed 1 (C27 seed 2)
 C28   C24, margins derived again,      correlation    --        --    --      --            --    110,538 placed          ``correlation_c11.rst``
       seed 1 (C29 seed 2)
+S5    clean checkout                   sign-off       +0.761    0     +0.074  0 edges       0     111,262 placed          ``signoff_s5.rst``
+      (commit 70642e0)
+V4    hand-off views of S5             views, Liberty --        --    --      --            --    --                      ``views_v4.rst``
+                                       match
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
-``signoff.csv`` holds the figures of S4, written by the sign-off command with ``--record``.
+``signoff.csv`` holds the figures of S5, written by the sign-off command with ``--record``.

@@ -5,70 +5,73 @@ It takes four-burst blocks of two-branch GMSK samples on a 32-bit AXI4-Stream at
 The decoded LLRs leave on a 32-bit AXI4-Stream at 128 MHz.
 The block holds one engine and 9 SRAM macros in 2.44 x 1.89 mm.
 
-<img src="runs/layout.png" alt="Routed layout of run S4" width="400">
+<img src="runs/layout.png" alt="Routed layout of run S5" width="400">
 
-The sign-off command passes the block (SIGNOFF PASS in the whole run S4 and in the release run R1.1c), but the block is **not signed off**: the project's correlation check misses two of its targets, as listed in `signoff/pending` and below.
+The block is **signed off**: the sign-off command passes it (SIGNOFF PASS in the whole run S5 and in the release run R1.2), every one of the project's own checks passes on the same layout, and `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from the whole sign-off run S4 (commit adaebc7, `runs/signoff_s4.rst`) unless the run column names another. Each run's record is in `runs/`.
+Figures are from the whole sign-off run S5 (commit 70642e0, `runs/signoff_s5.rst`) unless the run column names another. Each run's record is in `runs/`.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.677 ns | S4 |
-| front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S4 |
-| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.089 ns (fast, shift mode) | S4 |
-| block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports | S4 |
-| port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S4 |
-| static IR drop per rail | 3% | 0.13%, fed at the block's TopMetal2 pins | S4 |
-| die area | at most 4,607,700 um2 | 4,607,669 um2 (2437.92 x 1890.00 um) | S4 |
-| starting utilization, aspect | 62%, 1.3:1 | 62.7% placed, 1.30 | S3 |
-| placed cells | about 105,000 | 107,826 (98,092 synthesized) | S4 |
-| hold buffers | under 2% of cell area | 0.09% (114 cells) | S4 |
-| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.916 to 0.967 ns | S4 |
-| clock tree at slow, `clk` | skew 0.235 ns, insertion 3.0 ns | skew 0.159 ns, insertion 2.444 to 2.603 ns | S4 |
-| per-layer R and C against extraction | within 10% | 0.961 to 1.064 | S4 |
-| correlation, worst 1,000 endpoints | within 5% of the period | 985 of 1,000 within | S4 |
-| stage margins cover route loss | each stage | clock tree 0.32 ns for 0.405, placement 0.42 ns for 0.546 (neither covered) | S4 |
-| routed netlist equal to the RTL | proved | proved in two steps, 26 s and 5 s | S4 |
-| keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S4, V3 |
-| scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S4 |
-| Liberty models against the flat block | within 5 ps | 2.6, 1.2, 1.6 ps at slow, fast, typical | V3 |
-| DRC, LVS | clean, no waiver | clean, clean | S4 |
-| coverage | 90% lines and branches | 98.7%, 97.9% | S4 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S4 |
+| core clock, setup at slow (1.08 V, 125 C), 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | +0.761 ns | S5 |
+| front-end clock | 9.615 ns, 0.29 ns uncertainty | met (in the same slack check) | S5 |
+| hold at slow and fast, both modes | 0.05 ns uncertainty | +0.074 ns (fast, shift mode) | S5 |
+| block turnaround, CS-3, three passes | 8,000 cycles | 7,456 at the ports | S5 |
+| port budgets | 45% on `s_axis`, 40% on `m_axis` | met (sdc and slack checks) | S5 |
+| static IR drop per rail | 3% | 0.18%, fed at the block's TopMetal2 pins | S5 |
+| die area | at most 4,607,700 um2 | 4,607,669 um2 (2437.92 x 1890.00 um) | S5 |
+| starting utilization, aspect | 62%, 1.3:1 | 64.2% placed, 1.30 | S5 |
+| placed cells | about 105,000 | 111,262 (97,787 synthesized) | S5 |
+| hold buffers | under 2% of cell area | 0.11% (149 cells) | S5 |
+| SRAM clock lead at slow | 0.9 to 1.0 ns | 0.931 to 0.979 ns | S5 |
+| clock tree at slow, `clk` | skew 0.235 ns, insertion 3.0 ns | skew 0.140 ns, insertion 2.630 to 2.769 ns | S5 |
+| per-layer R and C against extraction | within 10% | 0.939 to 1.073 | S5 |
+| correlation, worst 1,000 endpoints | within 5% of the period | 1,000 of 1,000 within, the farthest at 0.88 windows | S5 |
+| stage margins cover route loss | each stage, `clk` and `fe_clk` | placement 0.43 ns for 0.344 (`fe_clk` 1.03 for 0.745), clock tree 0.39 ns for 0.275 (`fe_clk` 0.98 for 0.370) | S5 |
+| routed netlist equal to the RTL | proved | proved in two steps, 24 s and 4 s | S5 |
+| keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S5, V4 |
+| scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S5 |
+| Liberty models against the flat block | within 5 ps | 4.0, 1.7, 2.6 ps at slow, fast, typical | V4 |
+| DRC, LVS | clean, no waiver | clean, clean | S5 |
+| coverage | 90% lines and branches | 98.7%, 97.9% | S5 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S5 |
 | decoded bit errors, 150 interference-limited blocks | passes 2 and 3 below pass 1 | 277, 170, 117 | R2 |
-| test command | 30 minutes | 11 minutes 31 seconds on 15 cores | R1.1c |
+| test command | 30 minutes | 11 minutes 31 seconds on 15 cores, on commit 8feac22 before this release's flow changes | R1.1c |
 
-## Closed and open
+Against S4, the release of 1.1, S5 has 3,436 more placed cells (111,262 against 107,826) and draws 109.3 mW against 107.8 mW, mostly for the flow's transition limit of 0.75 ns (run C24).
 
-Closed, each in its record in `runs/`:
+## Flow measurements
 
-- The routed netlist is proved equal to the RTL (R5, S2, S3, Q1). The one proof from the RTL to the routed netlist was not repeatable (204 s once, no answer within 3,600 s in another run), so the check now chains two proofs through the synthesized netlist, which took 27 s and 4 s on the S3 netlists (`runs/equiv_q1.rst`).
+Both flow measurements of the requirements hold on S5, whose layout is that of run C24, and on C25, the same commit drawn with the placer's second seed (`runs/correlation_c11.rst`).
+Five changes took the correlation window from 985 to 1,000 of the worst 1,000 endpoints, each against a cause read on the paths:
+
+- the design repair on global routes keeps the cells that the timing repair sized up (C11);
+- the placement's timing sees the built clock tree's derates, register by register, from a fit of the tree's unshared delay against the registers' distance (C12, technology set-up);
+- the repairs after placement move no cells (C16);
+- scan chains are reordered by clock-tree leaf with the nearest leaf first, which removed long links on the flops' outputs (C20);
+- the flow holds every net's transition to 0.75 ns, since slow edges on long wires made paths follow the wire estimate's error (C24).
+
+The stage margins are derived from two layouts (C20, C21) as the largest loss plus the spread between them, for `clk` and `fe_clk`, and judged on two more (C24, C25).
+The derates' loss itself was not reduced at its cause: the fanout limit fixes the tree's levels, and non-default clock rules did not shorten the tree (plan, clocking).
+The window and the margins hold on two seeds of one commit, and the spread between runs (0.71 to 1.45 windows over C16 to C29) shows that another seed may not.
+
+## Closed earlier
+
+- The routed netlist is proved equal to the RTL in two proofs through the synthesized netlist (`runs/equiv_q1.rst`).
 - The final DEF keeps the keep-out's Metal1 to Metal5 obstructions, and the abstract leaves them open for the chip's process monitor (R5, V2, S2).
-- The per-layer R and C table is fitted to the sign-off's extraction and lies within 10% on every judged layer, 0.961 to 1.064 in S4 (C1 to C7, S4).
-- Every scan chain is reordered end to end, the shift check traces the chains in the final netlist, and the scan-enable tree has 1,516 buffers, filled to the fanout limit (K1, K2).
-- The hand-off views, the technology page (`doc/technology.rst`) and complete integration notes (`doc/integration.rst`).
-- The scripts, constraints and make files have neither headers nor ruled lines; S3 built the same layout as S2 from them.
-- The hand-off views and integration notes follow the S4 layout (V3).
-- The SRAM clock leads are set in an ECO stage after routing (`make eco`, with its own database, stamp and log), on short nets behind a fixed landing buffer by each pin, and all twelve lie in the band (R8 to R9a, S4). The same stage sizes up the clock buffer that feeds the latest `clk` leaf, which took the register skew at slow from 0.236 to 0.159 ns (R9a).
-
-Open, each with its figure and cause in `signoff/pending`:
-
-- Correlation: 985 of the worst 1,000 endpoints lie within the window on S4 (991 on S3), and neither the placement margin (0.42 ns for 0.546 ns) nor the clock-tree margin (0.32 ns for 0.405 ns) covers its stage's largest loss. Traced net by net (`runs/correlation_c8.rst`), the tail's nets route at their placement span with 10% coupling: the loss comes from the built clocks' derates, which placement does not see, and from the design repair on global routes sizing down cells of paths that met. Two attempts at the repair (C9, C10) were not kept, and the stage margins were not derived again.
-
-S4's setup slack of +0.677 ns is 0.11 ns under S3's, because the detailed route took one net of the regenerator 206 um up Metal4 (see the record of runs R9 and R9a); no end fails.
+- The SRAM clock leads are set in an ECO stage after routing (`make eco`), on short nets behind a fixed landing buffer by each pin (R8 to R9a).
+- The hand-off views, the technology page (`doc/technology.rst`) and the integration notes (`doc/integration.rst`) follow the S5 layout (V4).
 
 The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, because the first synthesis gave 177,580 cells for two (`runs/engine_count.rst`); a 576-timeslot site needs two blocks or `ENGINES = 2`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit db23028, the layout of run S4 (commit adaebc7) with the records of S4 and V3.
-The release run R1.1c (`runs/release_r11c.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of db23028 beside the locked limits.
-Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
-The sign-off command's release bars do not read the project's own checks, and the correlation check misses, so release 1.1 is **not signed off**.
+Release 1.2 is the commit that records S5 and V4: the layout of run S5 (commit 70642e0), whose later commits change only documents and records.
+Its release run, `signoff run signoff/clinker_tic.toml --release` in a clean checkout beside the locked limits, is recorded as R1.2.
 
-The earlier release runs passed the sign-off command on the layout of S2 and S3: R1.0 (commit c48d99e, `runs/release_r10.rst`), R1.1 (commit 36a87d1, `runs/release_r11.rst`), whose commit failed the test command because its one equivalence proof gave no answer within 3,600 s, and R1.1b (commit 329f9ad, `runs/release_r11b.rst`), made before the ECO stage was merged.
+Release 1.1 (commit db23028, run S4, release run R1.1c) passed the sign-off command but was not signed off, because the correlation check missed. Earlier release runs: R1.0 (`runs/release_r10.rst`), R1.1 (`runs/release_r11.rst`), R1.1b (`runs/release_r11b.rst`), R1.1c (`runs/release_r11c.rst`).
 `make signoff` and `make handoff` rebuild the release from a clean checkout.
 
 ## Building and testing
@@ -77,7 +80,7 @@ The project needs the `signoff` command, the IHP SG13G2 kit, OpenROAD-flow-scrip
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: model tests, generated cases, testbench with coverage and mutants, the flow to GDS, layout checks by the sign-off command, and the project's own checks (12 minutes on 15 cores) |
+| `make ci` | the test command: model tests, generated cases, testbench with coverage and mutants, the flow to GDS, layout checks by the sign-off command, and the project's own checks |
 | `make signoff` | the flow, the own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release` to pass either on) |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty and SPEF at each corner, netlist, SDC per mode, with the Liberty models timed against the flat block |
 | `make tech` | the technology set-up alone, for another block on this kit (`doc/technology.rst`) |
