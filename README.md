@@ -38,7 +38,7 @@ Figures are from the whole sign-off run S5 (commit 70642e0, `runs/signoff_s5.rst
 | coverage | 90% lines and branches | 98.7%, 97.9% | S5 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | S5 |
 | decoded bit errors, 150 interference-limited blocks | passes 2 and 3 below pass 1 | 277, 170, 117 | R2 |
-| test command | 30 minutes | 11 minutes 31 seconds on 15 cores, on commit 8feac22 before this release's flow changes | R1.1c |
+| test command | 30 minutes | 17 minutes 9 seconds on 15 cores, beside the release run | R1.2 |
 
 Against S4, the release of 1.1, S5 has 3,436 more placed cells (111,262 against 107,826) and draws 109.3 mW against 107.8 mW, mostly for the flow's transition limit of 0.75 ns (run C24).
 
@@ -68,8 +68,10 @@ The block has one engine and 9 SRAMs, not the planned two engines and 15 SRAMs, 
 
 ## Release 1.2
 
-Release 1.2 is the commit that records S5 and V4: the layout of run S5 (commit 70642e0), whose later commits change only documents and records.
-Its release run, `signoff run signoff/clinker_tic.toml --release` in a clean checkout beside the locked limits, is recorded as R1.2.
+Release 1.2 is commit 7b9303d, the layout of run S5 (commit 70642e0) with the records of S5 and V4.
+The release run R1.2 (`runs/release_r12.rst`) ran `signoff run signoff/clinker_tic.toml --release` in a clean checkout of 7b9303d beside the locked limits.
+Its verdict: SIGNOFF PASS, 30 checks passed (lock and record included); not applicable: frozen, rebuilt, levels, faults.
+With every own check passing on S5 and `signoff/pending` empty, release 1.2 is **signed off**.
 
 Release 1.1 (commit db23028, run S4, release run R1.1c) passed the sign-off command but was not signed off, because the correlation check missed. Earlier release runs: R1.0 (`runs/release_r10.rst`), R1.1 (`runs/release_r11.rst`), R1.1b (`runs/release_r11b.rst`), R1.1c (`runs/release_r11c.rst`).
 `make signoff` and `make handoff` rebuild the release from a clean checkout.
