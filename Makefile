@@ -95,7 +95,7 @@ dual-%:
 LEVEL_CPUS ?= 6-11
 level_signoff = taskset -c $(2) signoff run signoff/$(1).toml
 LEVEL_CHECKS = check-place-levels check-place-levels-selftest scan-shift-dual scan-shift-dual-selftest \
-               xprop-dual xprop-dual-selftest
+               scan-functional-dual xprop-dual xprop-dual-selftest
 LEVEL_LISTED = equiv-levels flat-timing levels-sram-lead levels-hold-buffers views-match
 
 .PHONY: ci-levels ci-levels-rtl levels-early levels-own-checks levels-signoff
@@ -112,8 +112,8 @@ levels-early:
 	$(call level_signoff,clinker_tic_dual,$(FLOW_CPUS)) --early $(B)/clinker_tic_dual/place/clinker_tic_dual.def --out $(B)/signoff/early_clinker_tic_dual -j 6
 
 LEVEL_SELFTESTS = flat-timing-selftest flat-timing-inputs-selftest scan-shift-dual-inputs-selftest \
-                  levels-sram-lead-selftest levels-hold-buffers-selftest equiv-levels-selftest views-match-selftest \
-                  liberty-match-dual-selftest
+                  scan-functional-dual-selftest levels-sram-lead-selftest levels-hold-buffers-selftest \
+                  equiv-levels-selftest views-match-selftest liberty-match-dual-selftest
 
 levels-own-checks:
 	$(MAKE) -j1 --no-print-directory $(LEVEL_CHECKS) $(LEVEL_SELFTESTS)

@@ -172,42 +172,58 @@ levels-sram-lead-selftest:
 VIEWS_MATCH           := $(LEVELS)/views_match
 # largest difference of slack (ns) between the two sessions at any engine pin
 VIEWS_MATCH_TOLERANCE ?= 0.005
-VIEWS_MATCH_ENGINE     = final/$(LEVEL_BLOCK).v $(foreach c,slow fast,views/$(LEVEL_BLOCK)_$(c).lib views/$(LEVEL_BLOCK)_$(c).spef)
+VIEWS_MATCH_MODES     := func shift
+VIEWS_MATCH_CORNERS   := slow fast typ
+VIEWS_MATCH_SESSIONS  := $(foreach m,$(VIEWS_MATCH_MODES),$(foreach c,$(VIEWS_MATCH_CORNERS),$(m)_$(c)))
+VIEWS_MATCH_FILES      = $(foreach s,$(VIEWS_MATCH_SESSIONS),$(VIEWS_MATCH)/views_$(s).tsv $(VIEWS_MATCH)/flat_$(s).tsv)
+VIEWS_MATCH_ENGINE     = final/$(LEVEL_BLOCK).v $(foreach c,$(VIEWS_MATCH_CORNERS),views/$(LEVEL_BLOCK)_$(c).lib views/$(LEVEL_BLOCK)_$(c).spef)
 
 .PHONY: views-match views-match-selftest
 
-# $(call views_session,SIDE,CORNER,LIBS,NETLISTS,FOLDER)
+# $(call views_session,SIDE,MODE,CORNER,LIBS,NETLISTS,FOLDER)
 define views_session
-	env -u CLINKER_STAGE SIDE=$(1) CORNER=$(2) LIBS="$(3)" NETLISTS="$(4)" TOP=$(LEVEL_TOP) BLOCK=$(LEVEL_BLOCK) \
-	  TOP_SPEF=$(DUAL_BUILD)/views/$(LEVEL_TOP)_$(2).spef BLOCK_SPEF=$(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_$(2).spef \
-	  SDC=$(ROOT)/constraints/$(LEVEL_TOP)_func.sdc OUT=$(5)/$(1)_$(2).tsv \
-	  timeout $(FLAT_BUDGET_S) $(PNR_CMD) $(CHECKS)/views_match.tcl > $(5)/$(1)_$(2).log 2>&1 || tail -3 $(5)/$(1)_$(2).log
+	env -u CLINKER_STAGE SIDE=$(1) MODE=$(2) CORNER=$(3) LIBS="$(4)" NETLISTS="$(5)" TOP=$(LEVEL_TOP) BLOCK=$(LEVEL_BLOCK) \
+	  TOP_SPEF=$(DUAL_BUILD)/views/$(LEVEL_TOP)_$(3).spef BLOCK_SPEF=$(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_$(3).spef \
+	  SDC=$(ROOT)/constraints/$(LEVEL_TOP)_$(2).sdc OUT=$(6)/$(1)_$(2)_$(3).tsv \
+	  timeout $(FLAT_BUDGET_S) $(PNR_CMD) $(CHECKS)/views_match.tcl > $(6)/$(1)_$(2)_$(3).log 2>&1 || tail -3 $(6)/$(1)_$(2)_$(3).log
 endef
 
-# $(call views_judge,FOLDER,CORNERS)
+# $(call views_judge,FOLDER,SESSIONS)
 views_judge = python3 $(CHECKS)/views_match.py judge --tolerance $(VIEWS_MATCH_TOLERANCE) \
-	  $(foreach c,$(2),--corner $(c):$(1)/views_$(c).tsv:$(1)/flat_$(c).tsv) --out $(1)/views_match.rpt
+	  $(foreach s,$(2),--session $(subst _,:,$(s)):$(1)/views_$(s).tsv:$(1)/flat_$(s).tsv) --out $(1)/views_match.rpt
 
+# one target a session file, MODE_CORNER in the stem; a session that fails leaves
+# its file missing or unfinished for the judge
+views_mode   = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_MATCH)/views_%.tsv:
+	$(call views_session,views,$(call views_mode,$*),$(call views_corner,$*),$(call flat_libs,$(call views_corner,$*)) \
+	  $(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_$(call views_corner,$*).lib,$(DUAL_BUILD)/final/$(LEVEL_TOP).v,$(VIEWS_MATCH))
+
+$(VIEWS_MATCH)/flat_%.tsv:
+	$(call views_session,flat,$(call views_mode,$*),$(call views_corner,$*),$(call flat_libs,$(call views_corner,$*)),$(FLAT_NETLISTS),$(VIEWS_MATCH))
+
+# The sessions run in a make of their own, as many at a time as -j allows. In the
+# shift mode the views side still holds the engine's functional views.
 views-match:
 	$(call engine_compare,$(VIEWS_MATCH_ENGINE))
 	rm -rf $(VIEWS_MATCH) && mkdir -p $(VIEWS_MATCH)
-	$(call views_session,views,slow,$(call flat_libs,slow) $(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_slow.lib,$(DUAL_BUILD)/final/$(LEVEL_TOP).v,$(VIEWS_MATCH))
-	$(call views_session,flat,slow,$(call flat_libs,slow),$(FLAT_NETLISTS),$(VIEWS_MATCH))
-	$(call views_session,views,fast,$(call flat_libs,fast) $(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_fast.lib,$(DUAL_BUILD)/final/$(LEVEL_TOP).v,$(VIEWS_MATCH))
-	$(call views_session,flat,fast,$(call flat_libs,fast),$(FLAT_NETLISTS),$(VIEWS_MATCH))
+	$(MAKE) --no-print-directory $(VIEWS_MATCH_FILES)
 	$(call engine_compare,$(VIEWS_MATCH_ENGINE))
-	$(call views_judge,$(VIEWS_MATCH),slow fast)
+	$(call views_judge,$(VIEWS_MATCH),$(VIEWS_MATCH_SESSIONS))
 
-# The slow view with 20 ps more hold on one input must fail that pin at both engines.
+# The slow view with 20 ps more hold on one input must fail that pin at both
+# engines in the functional mode.
 VIEWS_MATCH_BAD_PIN := load_valid
 views-match-selftest:
 	rm -rf $(VIEWS_MATCH)/selftest && mkdir -p $(VIEWS_MATCH)/selftest
-	$(call views_session,flat,slow,$(call flat_libs,slow),$(FLAT_NETLISTS),$(VIEWS_MATCH)/selftest)
+	$(call views_session,flat,func,slow,$(call flat_libs,slow),$(FLAT_NETLISTS),$(VIEWS_MATCH)/selftest)
 	python3 $(CHECKS)/views_match.py shift $(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_slow.lib '$(VIEWS_MATCH_BAD_PIN)' hold_rising 0.020 \
 	  $(VIEWS_MATCH)/selftest/$(LEVEL_BLOCK)_slow.lib
-	$(call views_session,views,slow,$(call flat_libs,slow) $(VIEWS_MATCH)/selftest/$(LEVEL_BLOCK)_slow.lib,$(DUAL_BUILD)/final/$(LEVEL_TOP).v,$(VIEWS_MATCH)/selftest)
-	@if $(call views_judge,$(VIEWS_MATCH)/selftest,slow) > /dev/null; then echo "selftest: the check passed the changed arc"; exit 1; \
-	elif test "$$(grep -c '^FAIL slow hold u_engine[01]/$(VIEWS_MATCH_BAD_PIN):' $(VIEWS_MATCH)/selftest/views_match.rpt)" = 2; then \
-	  grep '^FAIL slow hold u_engine[01]/$(VIEWS_MATCH_BAD_PIN):' $(VIEWS_MATCH)/selftest/views_match.rpt; \
+	$(call views_session,views,func,slow,$(call flat_libs,slow) $(VIEWS_MATCH)/selftest/$(LEVEL_BLOCK)_slow.lib,$(DUAL_BUILD)/final/$(LEVEL_TOP).v,$(VIEWS_MATCH)/selftest)
+	@if $(call views_judge,$(VIEWS_MATCH)/selftest,func_slow) > /dev/null; then echo "selftest: the check passed the changed arc"; exit 1; \
+	elif test "$$(grep -c '^FAIL func slow hold u_engine[01]/$(VIEWS_MATCH_BAD_PIN):' $(VIEWS_MATCH)/selftest/views_match.rpt)" = 2; then \
+	  grep '^FAIL func slow hold u_engine[01]/$(VIEWS_MATCH_BAD_PIN):' $(VIEWS_MATCH)/selftest/views_match.rpt; \
 	  echo "selftest: the check failed the changed arc at both engines, as it must"; \
 	else echo "selftest: the changed arc was not seen"; grep '^FAIL' $(VIEWS_MATCH)/selftest/views_match.rpt; exit 1; fi

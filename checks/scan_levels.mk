@@ -8,7 +8,8 @@ SCAN_DUAL_BLOCK  := tic_engine
 SCAN_DUAL_CHAINS := 18
 SCAN_DUAL_CHECKED = $(SCAN_DUAL)/$(SCAN_DUAL_TOP).v $(SCAN_DUAL)/$(SCAN_DUAL_BLOCK).v
 
-.PHONY: scan-shift-dual scan-shift-dual-selftest scan-shift-dual-inputs-selftest
+.PHONY: scan-shift-dual scan-shift-dual-selftest scan-shift-dual-inputs-selftest \
+        scan-functional-dual scan-functional-dual-selftest
 
 # $(call dual_trace,TOP NETLIST,ENGINE NETLIST,CHAIN LIST)
 dual_trace = $(PIN) python3 $(CHECKS)/trace_chains.py $(1) $(3) --block $(2) --top $(SCAN_DUAL_TOP) --chains $(SCAN_DUAL_CHAINS) \
@@ -88,3 +89,45 @@ scan-shift-dual-inputs-selftest:
 	  $(SCAN_DUAL_BAD)/resized.inputs.log,resized engine netlist,FAIL final/$(SCAN_DUAL_BLOCK).v differs)
 	$(call inputs_must_fail,final/$(SCAN_DUAL_BLOCK).v,$(SCAN_DUAL_BAD)/no_record.txt,\
 	  $(SCAN_DUAL_BAD)/no_record.log,missing record,FAIL no record)
+
+# Functional mode: with scan_en at 0 each scan_in reaches only its first flop's
+# scan input, which that flop then ignores, and each scan_out shows its last flop.
+# The functional constraints except the scan ports' setup on this proof.
+SCAN_FUNCTIONAL     := $(C)/scan_functional_dual
+SCAN_FUNCTIONAL_BAD := $(SCAN_FUNCTIONAL)/selftest
+
+scan-functional-dual:
+	$(call need,$(DUAL_BUILD)/final/$(SCAN_DUAL_TOP).v,routed netlist of the top)
+	$(call need,$(ENGINE_BUILD)/final/$(SCAN_DUAL_BLOCK).v,routed netlist of the engine)
+	@mkdir -p $(SCAN_FUNCTIONAL)
+	cp $(DUAL_BUILD)/final/$(SCAN_DUAL_TOP).v $(ENGINE_BUILD)/final/$(SCAN_DUAL_BLOCK).v $(SCAN_FUNCTIONAL)/
+	$(call engine_compare,final/$(SCAN_DUAL_BLOCK).v=$(SCAN_FUNCTIONAL)/$(SCAN_DUAL_BLOCK).v)
+	rm -f $(SCAN_FUNCTIONAL)/scan_chains.txt $(SCAN_FUNCTIONAL)/functional.rpt
+	$(call dual_trace,$(SCAN_FUNCTIONAL)/$(SCAN_DUAL_TOP).v,$(SCAN_FUNCTIONAL)/$(SCAN_DUAL_BLOCK).v,$(SCAN_FUNCTIONAL)/scan_chains.txt) \
+	  --functional $(SCAN_FUNCTIONAL)/functional.rpt
+
+# $(call functional_must_fail,TOP NETLIST,ENGINE NETLIST,WHAT,FAILING ITEMS): the
+# proof must fail exactly those items (CHAIN:ITEM), so that a trace that stops for
+# another reason does not count
+define functional_must_fail
+	@rm -f $(SCAN_FUNCTIONAL_BAD)/$(3).rpt
+	@if $(call dual_trace,$(1),$(2),$(SCAN_FUNCTIONAL_BAD)/$(3).chains) --functional $(SCAN_FUNCTIONAL_BAD)/$(3).rpt \
+	  > $(SCAN_FUNCTIONAL_BAD)/$(3).log 2>&1; then \
+	  echo "selftest: the functional proof passed the $(3) netlist"; exit 1; fi; \
+	failed=$$(sed -n 's/^FAIL chain \([0-9]*\) \([a-z_]*\):.*/\1:\2/p' $(SCAN_FUNCTIONAL_BAD)/$(3).rpt 2>/dev/null | tr '\n' ' ' | sed 's/ $$//'); \
+	grep "FAIL" $(SCAN_FUNCTIONAL_BAD)/$(3).log; \
+	if test "$$failed" != "$(4)"; then echo "selftest: on the $(3) netlist the proof failed $${failed:-no item}, not $(4)"; exit 1; \
+	else echo "selftest: the functional proof failed $(4) on the $(3) netlist, as it must"; fi
+endef
+
+# The proof must fail chain 3's scan_in alone on a top where scan_in[3] also
+# drives the D pin of chain 16's 100th flop, and chains 3 and 11's scan_en alone
+# on an engine whose chain 3 starts on a flop with SCE tied high.
+scan-functional-dual-selftest: scan-functional-dual
+	@mkdir -p $(SCAN_FUNCTIONAL_BAD)
+	$(call scan_mutant,$(SCAN_FUNCTIONAL)/$(SCAN_DUAL_TOP).v $(SCAN_FUNCTIONAL_BAD)/scan_in_to_d.v \
+	  --flop $(SCAN_FUNCTIONAL)/scan_chains.txt 16 100 --tie D 'scan_in[3]')
+	$(call scan_mutant,$(SCAN_FUNCTIONAL)/$(SCAN_DUAL_BLOCK).v $(SCAN_FUNCTIONAL_BAD)/enable_tied.v \
+	  --flop $(SCAN_FUNCTIONAL)/scan_chains.txt 3 1 --prefix u_engine0/ --tie SCE 1\'b1)
+	$(call functional_must_fail,$(SCAN_FUNCTIONAL_BAD)/scan_in_to_d.v,$(SCAN_FUNCTIONAL)/$(SCAN_DUAL_BLOCK).v,scan_in_to_d,3:scan_in)
+	$(call functional_must_fail,$(SCAN_FUNCTIONAL)/$(SCAN_DUAL_TOP).v,$(SCAN_FUNCTIONAL_BAD)/enable_tied.v,enable_tied,3:scan_en 11:scan_en)

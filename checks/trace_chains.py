@@ -157,11 +157,13 @@ class Netlist:
         for left, right in aliases:
             self.root[self.find(left)] = self.find(right)
         self.loads = defaultdict(list)
+        self.pins_on = defaultdict(list)
         self.driver = {}
         for name, (cell, pins) in self.instances.items():
             library = self.cells.get(cell)
             for pin, net in pins.items():
                 net = self.find(net)
+                self.pins_on[net].append((name, pin))
                 direction = library.get(pin, (None, None))[0] if library else None
                 if direction == "input":
                     self.loads[net].append((name, pin))
@@ -173,7 +175,10 @@ class Netlist:
             if kind == "input":
                 self.driver[self.find(port)] = (None, port)
         self.outputs = defaultdict(list)
+        self.output_ports = defaultdict(list)
         for port, kind in self.ports.items():
+            if kind != "input":
+                self.output_ports[self.find(port)].append(port)
             if kind == "output" and port.startswith("scan_out["):
                 self.outputs[self.find(port)].append(port)
         self.scan_flops = sorted(name for name, (cell, pins) in self.instances.items()
@@ -289,6 +294,311 @@ def trace(netlist, chain):
     return clocks[0], flops, repeaters
 
 
+def read_scan_flops(paths):
+    """Each scan flop's state, next state, asynchronous controls and scan pins, as
+    the cell's own ff group and the nextstate_type of its pins give them."""
+    flops = {}
+    for path in paths:
+        text = open(path).read()
+        for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = re.match(r'\s*"?([\w$]+)"?\s*\)', block).group(1)
+            own = re.split(r"\btest_cell\s*\(", block)[0]
+            ff = re.search(r'\bff\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)\s*\{([^{}]*)\}', own)
+            if not ff:
+                continue
+            attributes = dict(re.findall(r'(\w+)\s*:\s*"([^"]*)"\s*;', ff.group(3)))
+            scan = {}
+            outputs = {}
+            for pin, head in re.findall(r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{([^{}]*)', own):
+                kind = re.search(r"\bnextstate_type\s*:\s*\"?(\w+)", head)
+                if kind:
+                    scan[kind.group(1)] = pin
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', head)
+                if re.search(r"\bdirection\s*:\s*\"?output", head) and function:
+                    outputs[pin] = function.group(1)
+            flops[name] = dict(attributes, state=ff.group(1), inverted_state=ff.group(2),
+                               scan_in=scan.get("scan_in"), scan_enable=scan.get("scan_enable"), outputs=outputs)
+    return flops
+
+
+def parse_function(text):
+    """A Liberty Boolean function as (evaluate, variables). Inversion binds first,
+    then XOR, AND (*, & or a space) and OR (+, |)."""
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()]|\S", text)
+    at = 0
+    variables = set()
+
+    def peek():
+        return tokens[at] if at < len(tokens) else None
+
+    def take(expected=None):
+        nonlocal at
+        token = peek()
+        if token is None or (expected and token != expected):
+            raise TraceError(f"function {text!r} not understood at token {at + 1}")
+        at += 1
+        return token
+
+    def primary():
+        token = take()
+        if token == "!":
+            inner = primary()
+            value = lambda env: not inner(env)
+        elif token == "(":
+            value = either()
+            take(")")
+        elif token in ("0", "1"):
+            value = lambda env, constant=token == "1": constant
+        elif re.match(r"[A-Za-z_]", token):
+            variables.add(token)
+            value = lambda env, name=token: env[name]
+        else:
+            raise TraceError(f"function {text!r} not understood at {token!r}")
+        while peek() == "'":
+            take()
+            value = lambda env, inner=value: not inner(env)
+        return value
+
+    def exclusive():
+        value = primary()
+        while peek() == "^":
+            take()
+            value = lambda env, left=value, right=primary(): left(env) != right(env)
+        return value
+
+    def operand(token):
+        return token is not None and (token in ("!", "(", "0", "1") or re.match(r"[A-Za-z_]", token))
+
+    def both():
+        value = exclusive()
+        while peek() in ("*", "&") or operand(peek()):
+            if peek() in ("*", "&"):
+                take()
+            value = lambda env, left=value, right=exclusive(): left(env) and right(env)
+        return value
+
+    def either():
+        value = both()
+        while peek() in ("+", "|"):
+            take()
+            value = lambda env, left=value, right=both(): left(env) or right(env)
+        return value
+
+    if not text.strip():
+        raise TraceError("empty function")
+    value = either()
+    if peek() is not None:
+        raise TraceError(f"function {text!r} not understood at {peek()!r}")
+    return value, variables
+
+
+def assignments(variables, fixed):
+    free = sorted(v for v in variables if v not in fixed)
+    for bits in range(1 << len(free)):
+        env = dict(fixed)
+        env.update({v: bool(bits >> i & 1) for i, v in enumerate(free)})
+        yield env
+
+
+def scan_selection(flops, cell):
+    """The scan pins of a flop cell, checked against its next state: SCE at 1 must
+    take SCD and at 0 must not look at it, and no asynchronous control or clock
+    may read either pin."""
+    flop = flops.get(cell)
+    if flop is None:
+        raise TraceError(f"{cell} has no ff group in the Liberty")
+    scan_in, enable = flop["scan_in"], flop["scan_enable"]
+    if not scan_in or not enable:
+        raise TraceError(f"{cell} has no pin of nextstate_type scan_in and scan_enable")
+    if "next_state" not in flop or "clocked_on" not in flop:
+        raise TraceError(f"{cell}'s ff group has no next_state or clocked_on")
+    next_state, variables = parse_function(flop["next_state"])
+    if scan_in not in variables or enable not in variables:
+        raise TraceError(f"{cell}'s next state {flop['next_state']} does not read both {scan_in} and {enable}")
+    selects = {}
+    for level in (False, True):
+        takes = all(next_state(env) == env[scan_in] for env in assignments(variables, {enable: level}))
+        ignores = all(next_state({**env, scan_in: False}) == next_state({**env, scan_in: True})
+                      for env in assignments(variables, {enable: level, scan_in: False}))
+        selects[level] = "takes" if takes else "ignores" if ignores else "mixes"
+    if selects != {True: "takes", False: "ignores"}:
+        raise TraceError(f"{cell}'s next state {flop['next_state']} {selects[True]} {scan_in} at {enable} 1 "
+                         f"and {selects[False]} it at {enable} 0")
+    for control in ("clear", "preset", "clocked_on"):
+        if control in flop:
+            _, read = parse_function(flop[control])
+            if read & {scan_in, enable}:
+                raise TraceError(f"{cell}'s {control} {flop[control]} reads {' and '.join(sorted(read & {scan_in, enable}))}")
+    q_pins = [pin for pin, function in flop["outputs"].items() if function.replace(" ", "") == flop["state"]]
+    if not q_pins:
+        raise TraceError(f"{cell} has no output of function {flop['state']}")
+    return scan_in, enable, q_pins, flop["next_state"]
+
+
+def plural(count, noun):
+    return f"{count} {noun}{'' if count == 1 else 's'}"
+
+
+CONSTANT = re.compile(r"\d*'[bBdDhHoO][0-9a-fA-FxXzZ_]+|[01]")
+
+
+def source(netlist, net, what):
+    """The first cell output or input port that drives a net through repeaters, with
+    the repeaters passed and the count of inverting ones."""
+    repeaters = []
+    inversions = 0
+    seen = set()
+    while True:
+        net = netlist.find(net)
+        if net in seen:
+            raise TraceError(f"{what} loops through repeaters at net {net}")
+        seen.add(net)
+        if CONSTANT.fullmatch(net.rsplit("/", 1)[-1]):
+            raise TraceError(f"{what} is tied to {net.rsplit('/', 1)[-1]}")
+        if net not in netlist.driver:
+            unknown = [f"{n} ({netlist.instances[n][0]})" for n, _ in netlist.pins_on.get(net, [])
+                       if netlist.instances[n][0] not in netlist.cells]
+            raise TraceError(f"{what} has no driver at net {net}" + (f", only {unknown[0]} without Liberty" if unknown else ""))
+        name, pin = netlist.driver[net]
+        if name is None:
+            return None, pin, repeaters, inversions
+        through = netlist.repeater_of(name)
+        if not through or through[1] != pin:
+            return name, pin, repeaters, inversions
+        repeaters.append(name)
+        inversions += through[2]
+        net = netlist.instances[name][1].get(through[0])
+        if net is None:
+            raise TraceError(f"{what} is open at the input of {name}")
+
+
+def scan_in_reach(netlist, chain, first, scan_in):
+    port = f"scan_in[{chain}]"
+    ends = []
+    repeaters = []
+    todo = [(netlist.find(port), 0)]
+    seen = set()
+    while todo:
+        net, inversions = todo.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for other in netlist.output_ports.get(net, []):
+            raise TraceError(f"{port} reaches the output port {other}")
+        for name, pin in netlist.pins_on.get(net, []):
+            if netlist.driver.get(net) == (name, pin):
+                continue
+            cell, pins = netlist.instances[name]
+            where = f"{pin} of {name} ({cell})"
+            if cell not in netlist.cells:
+                raise TraceError(f"{port} reaches {where}, a cell without Liberty")
+            direction = netlist.cells[cell].get(pin, (None, None))[0]
+            if direction != "input":
+                raise TraceError(f"{port} reaches {where}, a pin of direction {direction}")
+            if name == first and pin == scan_in:
+                ends.append(inversions)
+                continue
+            through = netlist.repeater_of(name)
+            if through and through[0] == pin and pins.get(through[1]):
+                repeaters.append(name)
+                todo.append((netlist.find(pins[through[1]]), inversions + through[2]))
+                continue
+            raise TraceError(f"{port} reaches {where}, besides {scan_in} of its first flop")
+    if len(ends) != 1:
+        raise TraceError(f"{port} reaches {scan_in} of its first flop {first} {len(ends)} times")
+    if ends[0] % 2:
+        raise TraceError(f"{port} reaches {scan_in} of {first} through {plural(ends[0], 'inverting cell')}")
+    return f"{port} reaches {scan_in} of {first} alone, through {plural(len(repeaters), 'repeater')}"
+
+
+def scan_enable_source(netlist, first, enable, select):
+    net = netlist.instances[first][1].get(enable)
+    if net is None:
+        raise TraceError(f"{enable} of {first} is open")
+    name, pin, repeaters, inversions = source(netlist, net, f"{enable} of {first}")
+    if name is not None:
+        raise TraceError(f"{enable} of {first} is driven by {pin} of {name} ({netlist.instances[name][0]}), not by repeaters from scan_en")
+    if pin != "scan_en":
+        raise TraceError(f"{enable} of {first} comes from the port {pin}, not from scan_en")
+    if inversions % 2:
+        raise TraceError(f"{enable} of {first} comes from scan_en through {plural(inversions, 'inverting cell')}, so scan_en at 0 selects {select}")
+    return f"{enable} of {first} follows scan_en through {plural(len(repeaters), 'repeater')}, {inversions} inverting"
+
+
+def scan_out_source(netlist, chain, last, q_pins):
+    port = f"scan_out[{chain}]"
+    if netlist.ports.get(port) != "output":
+        raise TraceError(f"no output port {port}")
+    name, pin, repeaters, inversions = source(netlist, port, port)
+    if name is None:
+        raise TraceError(f"{port} is driven straight from the input port {pin}")
+    if name != last or pin not in q_pins:
+        raise TraceError(f"{port} is driven by {pin} of {name} ({netlist.instances[name][0]}), not by {'/'.join(q_pins)} of its last flop {last}")
+    return f"{port} follows {pin} of {last} through {plural(len(repeaters), 'repeater')}, {inversions} inverting"
+
+
+def functional(netlist, chains, liberty):
+    """(passed, line) for each flop cell at a chain's end and for each chain's
+    scan_in, first scan enable and scan_out."""
+    flops = read_scan_flops(liberty)
+    lines = []
+    cells = {}
+    for k, (_, chain_flops, _) in sorted(chains.items()):
+        if not chain_flops:
+            lines += [(False, f"chain {k} {item}: the chain holds no flop") for item in ("scan_in", "scan_en", "scan_out")]
+            continue
+        first, last = chain_flops[0], chain_flops[-1]
+        for flop in (first, last):
+            cell = netlist.instances[flop][0]
+            if cell not in cells:
+                try:
+                    cells[cell] = scan_selection(flops, cell)
+                    scan_in, enable, _, next_state = cells[cell]
+                    lines.append((True, f"{cell}: next state {next_state} takes {scan_in} at {enable} 1 and ignores it at {enable} 0, "
+                                        f"and no clear, preset or clock reads either"))
+                except TraceError as error:
+                    cells[cell] = None
+                    lines.append((False, f"{cell}: {error}"))
+        first_cell = cells[netlist.instances[first][0]]
+        last_cell = cells[netlist.instances[last][0]]
+        checks = (("scan_in", lambda: scan_in_reach(netlist, k, first, first_cell[0])),
+                  ("scan_en", lambda: scan_enable_source(netlist, first, first_cell[1], first_cell[0])),
+                  ("scan_out", lambda: scan_out_source(netlist, k, last, last_cell[2])))
+        for item, check in checks:
+            if (first_cell if item != "scan_out" else last_cell) is None:
+                lines.append((False, f"chain {k} {item}: its flop's scan pins are unknown"))
+                continue
+            try:
+                lines.append((True, f"chain {k} {item}: {check()}"))
+            except TraceError as error:
+                lines.append((False, f"chain {k} {item}: {error}"))
+    return lines
+
+
+def report_functional(proof, path, count, netlists):
+    """Writes the proof, prints its summary and tells whether it holds."""
+    failed = [line for passed, line in proof if not passed]
+    with open(path, "w") as out:
+        out.write(f"# written by checks/trace_chains.py from {' '.join(netlists)}\n")
+        for passed, line in proof:
+            out.write(f"{'PASS' if passed else 'FAIL'} {line}\n")
+        out.write(f"FUNCTIONAL SCAN {'FAIL' if failed or not proof else 'PASS'}\n")
+    for passed, line in proof:
+        if not passed or not line.startswith("chain "):
+            print(f"trace_chains: {'PASS' if passed else 'FAIL'} {line}")
+    whole = bool(proof) and not failed
+    for item, claim in (("scan_in", "reaching the scan input of its first flop alone"),
+                        ("scan_en", "with its first flop's scan enable following scan_en, not inverted"),
+                        ("scan_out", "driven by its last flop's Q through repeaters")):
+        lines = [passed for passed, line in proof if line.split(":")[0].endswith(f" {item}")]
+        held = count == len(lines) == sum(lines)
+        whole = whole and held
+        print(f"trace_chains: {'PASS' if held else 'FAIL'} {item}: {sum(lines)} of {count} chains, each {claim}")
+    if whole:
+        print("trace_chains: PASS functional: at scan_en 0 no scan_in value reaches a register, and each scan_out shows its chain's last flop")
+    return whole
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -297,6 +607,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="netlist of a module that the netlist instantiates")
     parser.add_argument("--top", help="module to trace, by default the netlist's first")
     parser.add_argument("--chains", type=int, default=CHAINS)
+    parser.add_argument("--functional", metavar="REPORT",
+                        help="also prove that the scan ports carry nothing with scan_en at 0, and write the proof to REPORT")
     args = parser.parse_args()
 
     try:
@@ -306,15 +618,10 @@ def main():
         left = [f for f in netlist.scan_flops if f not in chained]
         if left:
             raise TraceError(f"{len(left)} scan flops lie on no chain, e.g. {left[0]}")
+        proof = functional(netlist, chains, args.liberty) if args.functional else []
     except TraceError as error:
         sys.exit(f"trace_chains: FAIL: {error}")
 
-    with open(args.output, "w") as out:
-        out.write(f"# written by checks/trace_chains.py from {args.netlist}\n")
-        for k, (clock, flops, _) in sorted(chains.items()):
-            out.write(f"chain {k} {clock} {len(flops)}\n")
-            for f in flops:
-                out.write(f"  {f}\n")
     for clock in CLOCKS:
         lengths = [len(flops) for c, flops, _ in chains.values() if c == clock]
         if lengths:
@@ -332,6 +639,15 @@ def main():
         for name in repeaters:
             cells[netlist.instances[name][0]] += 1
     print(f"trace_chains: {sum(cells.values())} cells on the shift paths: " + (", ".join(f"{n} {c}" for c, n in sorted(cells.items())) or "none"))
+    if args.functional and not report_functional(proof, args.functional, args.chains, [args.netlist] + args.block):
+        sys.exit(f"trace_chains: FAIL: the functional proof fails, see {args.functional}")
+
+    with open(args.output, "w") as out:
+        out.write(f"# written by checks/trace_chains.py from {args.netlist}\n")
+        for k, (clock, flops, _) in sorted(chains.items()):
+            out.write(f"chain {k} {clock} {len(flops)}\n")
+            for f in flops:
+                out.write(f"  {f}\n")
 
 
 if __name__ == "__main__":

@@ -5,19 +5,44 @@ import sys
 
 
 def load(path):
+    header = None
     rows = {}
-    corner = None
+    unparsed = []
     finished = False
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         fields = line.rstrip('\n').split('\t')
-        if fields[0] == 'session':
-            corner = fields[2]
-        elif fields[0] == 'pin':
-            block, port, direction, check, slack, start, end = fields[1:8]
-            rows[(block, port, check)] = (direction, float(slack), start, end)
-        elif fields[0] == 'end':
-            finished = True
-    return corner, rows, finished
+        try:
+            if fields[0] == 'session' and len(fields) == 4 and header is None:
+                header = tuple(fields[1:])
+            elif (fields[0], len(fields)) in (('pin', 8), ('untimed', 5)) and not finished:
+                block, port, direction, check = fields[1:5]
+                if (block, port, check) in rows or direction not in ('input', 'output') or check not in ('setup', 'hold'):
+                    raise ValueError
+                rows[(block, port, check)] = (direction, float(fields[5]), *fields[6:]) if fields[0] == 'pin' else None
+            elif fields == ['end'] and not finished:
+                finished = True
+            else:
+                raise ValueError
+        except ValueError:
+            unparsed.append(f'line {number} {line.strip()[:80]!r}')
+    return header, rows, finished, unparsed
+
+
+# the session's pins, or why they can't be judged
+def session_rows(path, side, mode, corner):
+    try:
+        header, rows, finished, unparsed = load(path)
+    except OSError as error:
+        return None, f'{side} session: {error}'
+    if unparsed:
+        return None, f'{side} session: {len(unparsed)} unparsed, first {unparsed[0]}'
+    if header != (side, mode, corner):
+        return None, f'{side} session: {path} holds {" ".join(header) if header else "no session line"}'
+    if not finished:
+        return None, f'{side} session did not finish'
+    if not any(rows.values()):
+        return None, f'{side} session timed no engine pin'
+    return rows, None
 
 
 # A path that leaves an engine and comes back into the same one shares the engine's
@@ -30,25 +55,28 @@ def same_engine(block, start, end):
 def judge(args):
     lines = []
     failed = 0
-    for pair in args.corner:
-        corner, views_path, flat_path = pair.split(':')
-        try:
-            _, views, views_done = load(views_path)
-            _, flat, flat_done = load(flat_path)
-        except OSError as error:
-            lines.append(f'FAIL run {corner}: {error}')
-            failed += 1
+    for entry in args.session:
+        mode, corner, views_path, flat_path = entry.split(':')
+        views, views_fault = session_rows(views_path, 'views', mode, corner)
+        flat, flat_fault = session_rows(flat_path, 'flat', mode, corner)
+        if views_fault or flat_fault:
+            for text in (views_fault, flat_fault):
+                if text:
+                    lines.append(f'FAIL run {mode} {corner}: {text}')
+                    failed += 1
             continue
-        if not (views_done and flat_done) or not views or not flat:
-            lines.append(f'FAIL run {corner}: a session did not finish')
+        for key in sorted(set(views) ^ set(flat)):
+            lines.append(f'FAIL pins {mode} {corner} {key[2]} {key[0]}/{key[1]}: listed in the {"views" if key in views else "flat"} session only')
             failed += 1
-            continue
-        missing = sorted(set(views) ^ set(flat))
-        if missing:
-            lines.append(f'FAIL pins {corner}: {len(missing)} timed on one side only, first {"/".join(missing[0])}')
-            failed += 1
-        groups = {}
         for key in sorted(set(views) & set(flat)):
+            if bool(views[key]) != bool(flat[key]):
+                lines.append(f'FAIL pins {mode} {corner} {key[2]} {key[0]}/{key[1]}: timed in the {"views" if views[key] else "flat"} session only')
+                failed += 1
+        untimed = sorted({f'{key[0]}/{key[1]}' for key in set(views) & set(flat) if not views[key] and not flat[key]})
+        if untimed:
+            lines.append(f'untimed {mode} {corner}: {len(untimed)} pins without a path in either session, {" ".join(untimed)}')
+        groups = {}
+        for key in sorted(key for key in set(views) & set(flat) if views[key] and flat[key]):
             direction, view_slack, _, _ = views[key]
             _, flat_slack, start, end = flat[key]
             difference = view_slack - flat_slack
@@ -56,21 +84,24 @@ def judge(args):
             groups.setdefault((direction, key[2]), []).append((difference, key, view_slack, flat_slack, start, end, loop))
         for (direction, check), items in sorted(groups.items()):
             within = sum(1 for item in items if abs(item[0]) <= args.tolerance)
+            over = sum(1 for item in items if item[0] > args.tolerance)
             differences = sorted(item[0] for item in items)
-            lines.append(f'summary {corner} {direction:6s} {check:5s} pins {len(items):5d} within {within:5d} '
-                         f'({100.0 * within / len(items):5.1f}%) median {1000 * differences[len(items) // 2]:+6.1f} ps '
+            lines.append(f'summary {mode:5s} {corner:4s} {direction:6s} {check:5s} pins {len(items):5d} within {within:5d} '
+                         f'({100.0 * within / len(items):5.1f}%) over {over:4d} under {len(items) - within - over:4d} '
+                         f'median {1000 * differences[len(items) // 2]:+6.1f} ps '
                          f'range {1000 * differences[0]:+6.1f} to {1000 * differences[-1]:+6.1f} ps')
             for difference, (block, port, _), view_slack, flat_slack, start, end, loop in sorted(items, key=lambda item: -abs(item[0])):
                 if abs(difference) <= args.tolerance:
                     break
-                text = (f'{corner} {check} {block}/{port}: views {view_slack:+.4f}, flat {flat_slack:+.4f} ns, '
+                text = (f'{mode} {corner} {check} {block}/{port}: views {view_slack:+.4f}, flat {flat_slack:+.4f} ns, '
                         f'difference {1000 * difference:+.1f} ps, flat path {start} -> {end}')
                 if loop and difference < 0:
                     lines.append(f'LOOP {text}')
                 else:
                     lines.append(f'FAIL {text}')
                     failed += 1
-    verdict = f'VIEWS MATCH {"FAIL" if failed else "PASS"}: {failed} over {1000 * args.tolerance:.0f} ps or not run'
+    modes, corners = (', '.join(dict.fromkeys(entry.split(':')[field] for entry in args.session)) for field in (0, 1))
+    verdict = f'VIEWS MATCH {"FAIL" if failed else "PASS"}: {failed} over {1000 * args.tolerance:.0f} ps or not run ({modes} at {corners})'
     with open(args.out, 'w') as out:
         out.write('\n'.join(lines + [verdict]) + '\n')
     for line in lines:
@@ -102,7 +133,7 @@ def shift(args):
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest='command', required=True)
 judging = commands.add_parser('judge')
-judging.add_argument('--corner', action='append', required=True, help='CORNER:VIEWS_TSV:FLAT_TSV')
+judging.add_argument('--session', action='append', required=True, help='MODE:CORNER:VIEWS_TSV:FLAT_TSV')
 judging.add_argument('--tolerance', type=float, default=0.005)
 judging.add_argument('--out', required=True)
 shifting = commands.add_parser('shift')

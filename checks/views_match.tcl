@@ -3,7 +3,7 @@ suppress_message STA 1654
 foreach lib $::env(LIBS) { read_liberty $lib }
 set side $::env(SIDE)
 set out [open $::env(OUT) w]
-puts $out [join [list session $side $::env(CORNER)] \t]
+puts $out [join [list session $side $::env(MODE) $::env(CORNER)] \t]
 
 # views: each engine is one cell of its Liberty model; flat: its routed netlist and SPEF
 foreach netlist $::env(NETLISTS) { read_verilog $netlist }
@@ -59,7 +59,10 @@ foreach block $blocks {
             } else {
                 set found [worst -through $pin -path_delay $delay]
             }
-            if {![llength $found]} continue
+            if {![llength $found]} {
+                puts $out [join [list untimed $block $port $direction $check] \t]
+                continue
+            }
             puts $out [join [list pin $block $port $direction $check [format %.4f [lindex $found 0]] {*}[lrange $found 1 2]] \t]
         }
     }

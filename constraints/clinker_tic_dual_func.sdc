@@ -95,8 +95,8 @@ set_output_delay {*}$outside -min 0.0 $m_axis_out
 
 # Scan ports: chains 0-15 run through the engines and 16 through the top's clk
 # flops, all on clk; chain 17 on fe_clk (the receiver and the landing buffer's
-# write side). In this mode they carry nothing; they keep the shift mode's budget
-# so every port is timed.
+# write side). They keep the shift mode's 40% here too, so that every port has a
+# clock and its hold is timed; their setup is excepted below.
 set chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17}
 set fe_chains {17}
 set scan_in_fe  [get_ports [lmap c $fe_chains { string cat "scan_in\[$c\]" }]]
@@ -113,6 +113,13 @@ set_input_delay  {*}$outside -max [expr {0.40 * $fe_period}] $scan_in_fe
 set_input_delay  {*}$outside -min 0.0 $scan_in_fe
 set_output_delay {*}$outside -max [expr {0.40 * $fe_period}] $scan_out_fe
 set_output_delay {*}$outside -min 0.0 $scan_out_fe
+# The scan ports belong to the shift mode, so their setup is not timed here. With
+# scan_en at 0 every scan flop takes D, and no value at scan_in reaches a register
+# (make scan-functional-dual proves it on the layout's netlists). Hold stays timed
+# as at every clocked port, and the shift mode times both sides at 40% of 40 ns.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# (setup to scan_out: it shows a functional register that nothing outside reads in this mode)
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # resets and crossings
 # rst_n and fe_rst_n are asynchronous inputs (released at any time, interface

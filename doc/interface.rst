@@ -211,6 +211,25 @@ Chains     Clock     Flip-flops
 17         fe_clk    the top level's flip-flops on ``fe_clk``
 ========== ========= ======================================================================
 
+Scan port timing.
+Each scan port is timed on the clock of its chain, from the mean clock arrival at the registers.
+What it must meet depends on the mode.
+
+========== ================================================ =====================
+Mode       Setup, ``scan_in`` and ``scan_out``              Hold
+========== ================================================ =====================
+shift      40% of the 40 ns period outside (16 ns)          0 ns outside
+functional not timed                                        0 ns outside
+========== ================================================ =====================
+
+In the functional mode ``scan_en`` is low, so every scan flip-flop takes its functional input.
+A value at ``scan_in[k]`` reaches only the scan input of the chain's first flip-flop, which ignores it, and ``scan_out[k]`` shows the chain's last flip-flop, a functional register whose value has no use outside in this mode.
+The functional constraints therefore except the setup of all 18 chains' ports, and keep their hold as at every clocked port.
+``make scan-functional-dual`` proves these connections on the layout's netlists (Checks, section "Across the derivative's levels").
+
+The same reasoning would hold for the scan ports of ``clinker_tic``.
+Its constraints stay as released, so its scan ports keep 40% of the functional period outside for setup, as well as their hold.
+
 Engine bit.
 Bit 18 of the output header names the engine that wrote the packet, 0 for ``u_engine0`` and 1 for ``u_engine1``.
 Each engine takes the bit from its ``engine_id`` input, which the top ties to the engine's number, and writes it with the header word, the last word it writes into its output slot.
