@@ -68,6 +68,8 @@ set_output_delay {*}$outside -max [expr {0.70 * $clk_period}] [get_ports load_re
 set_input_delay  -clock clk -max [expr {0.60 * $clk_period}] $gate_inputs
 set_input_delay  -clock clk -min [expr {0.12 * $clk_period}] $gate_inputs
 
-# engine_id is tied at each instance of the top and feeds only the header's engine
-# bit, so it is timed as the constant 0; the other value gives the same paths.
+# engine_id is tied at each instance of the top, 0 and 1, and selects the header's
+# engine bit. This level times it as 0; its views are written with both values
+# (VIEW_FREE_PORTS), so that the top times u_engine1's paths too (run VM2: with
+# the views held at 0 as well, u_engine1/ob_data[18] came 285 ps early at slow).
 set_case_analysis 0 [get_ports engine_id]

@@ -38,6 +38,8 @@ set_input_delay  {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max [expr {0.40 * $clk_period}] $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
-# engine_id is tied at each instance of the top and feeds only the header's engine
-# bit, so it is timed as the constant 0; the other value gives the same paths.
+# engine_id is tied at each instance of the top, 0 and 1, and selects the header's
+# engine bit. This level times it as 0; its views are written with both values
+# (VIEW_FREE_PORTS), so that the top times u_engine1's paths too (run VM2: with
+# the views held at 0 as well, u_engine1/ob_data[18] came 285 ps early at slow).
 set_case_analysis 0 [get_ports engine_id]

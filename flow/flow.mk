@@ -62,14 +62,16 @@ CAP_SCALE_fast := 0.88
 CAP_SCALE_typ  := 1.0
 
 LAYER_RC_FIT := $(firstword $(wildcard $(ROOT)/flow/$(LEVEL)/layer_rc_fit.tsv) $(ROOT)/flow/layer_rc_fit.tsv)
-TECH_INPUTS := $(ROOT)/flow/techsetup.py $(LAYER_RC_FIT) $(SLOW_LIBS) $(CELL_LEF) $(SRAM_LEFS) \
+# A level whose stage losses differ from the flat block's takes its own margins.
+STAGE_MARGINS := $(wildcard $(ROOT)/flow/$(LEVEL)/stage_margins.tsv)
+TECH_INPUTS := $(ROOT)/flow/techsetup.py $(LAYER_RC_FIT) $(STAGE_MARGINS) $(SLOW_LIBS) $(CELL_LEF) $(SRAM_LEFS) \
                $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(RCX_RULES)
 
 tech: $(B)/tech/tech.mk
 $(STAMPS)/tech: FORCE
 	$(call stamp,tech,$(TECH_INPUTS),)
 $(B)/tech/tech.mk $(B)/tech/margins.mk &: $(STAMPS)/tech
-	python3 $(ROOT)/flow/techsetup.py $(B)/tech $(LAYER_RC_FIT)
+	python3 $(ROOT)/flow/techsetup.py $(B)/tech $(LAYER_RC_FIT) $(STAGE_MARGINS)
 
 # synthesis
 SYNTH_NETLIST := $(B)/synth/$(LEVEL).v
@@ -271,7 +273,7 @@ LIBS_fast := $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 LIBS_typ  := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)$(if $(BLOCKS), $(call block_libs,typ))
 VIEW_CORNERS := slow fast typ
-VIEW_SCRIPTS := $(ROOT)/flow/views.tcl $(ROOT)/flow/view_constraints.tcl $(ROOT)/flow/flow.mk $(SDC_FUNC)
+VIEW_SCRIPTS := $(ROOT)/flow/views.tcl $(ROOT)/flow/view_constraints.tcl $(ROOT)/flow/flow.mk $(SDC_FUNC) $(CONFIG_FILES)
 KEEPOUT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 VIEWS := $(B)/views/$(LEVEL).lef $(foreach c,$(VIEW_CORNERS),$(B)/views/$(LEVEL)_$(c).lib $(B)/views/$(LEVEL)_$(c).spef) \
          $(B)/views/$(LEVEL).v $(B)/views/$(LEVEL).gds $(B)/views/$(LEVEL)_func.sdc $(B)/views/$(LEVEL)_shift.sdc
@@ -298,6 +300,7 @@ $(B)/views/$(LEVEL)_%.spef: $(B)/views/$(LEVEL)_nominal.spef $(ROOT)/flow/scale_
 # one session a corner, so that no model can take another corner's delays
 $(B)/views/$(LEVEL)_%.lib: $(B)/views/$(LEVEL)_%.spef $(B)/final/$(LEVEL).gds $(VIEW_SCRIPTS)
 	IN_DB=$(B)/final/$(LEVEL).odb SDC=$(SDC_FUNC) LEVEL=$(LEVEL) CORNER=$* LIBS="$(LIBS_$*)" SPEF=$< CLINKER_FLOW=$(ROOT)/flow OUT=$@.tmp \
+	  VIEW_FREE_PORTS="$(call config_value,VIEW_FREE_PORTS)" \
 	  $(PNR_CMD) $(ROOT)/flow/views.tcl > $(B)/views/$*.log 2>&1 || { tail -20 $(B)/views/$*.log; exit 1; }
 	@mv $@.tmp $@
 

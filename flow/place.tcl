@@ -55,6 +55,9 @@ proc clinker::place::hold_port_registers {patterns} {
     set row_height [[lindex [$block getRows] 0] getSite]
     set row_height [$row_height getHeight]
     set core [$block getCoreArea]
+    # below the boundary buffers' rows where the pins have them, else below the first
+    set skip 1
+    if {[info exists ::clinker::boundary::rows]} { set skip [expr {max(1, $::clinker::boundary::rows)}] }
     set count 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -78,7 +81,7 @@ proc clinker::place::hold_port_registers {patterns} {
                     if {[string match {sg13g2_*df*} $master]} {
                         if {[[$iterm getMTerm] getName] ne "D" || [$inst getPlacementStatus] eq "FIRM"} continue
                         set row [expr {$count % 4}]
-                        set y [expr {[$core yMax] - ($row + 2) * $row_height}]
+                        set y [expr {[$core yMax] - ($row + 1 + $skip) * $row_height}]
                         $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
                         $inst setPlacementStatus FIRM
                         lappend held $inst

@@ -12,10 +12,13 @@ proc clinker::scan::twins {} {
     return $twin
 }
 
+# A port's net, or the net behind its boundary buffer where the pin has one
+# (flow/boundary.tcl)
 proc clinker::scan::port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} { error "scan: no port $name" }
-    return [$bterm getNet]
+    if {[info commands ::clinker::boundary::inside_net] eq ""} { source $::env(CLINKER_FLOW)/boundary.tcl }
+    return [clinker::boundary::inside_net $bterm]
 }
 
 proc clinker::scan::pin_y {name} {

@@ -62,3 +62,20 @@ export PLACE_PORT_ESTIMATE = 1
 # round the store (run E8: load_data0[30], -0.002 ns at sign-off), where the
 # registers' own path to the store has the whole period.
 export PLACE_PORT_REGISTERS = load_data*
+
+# boundary
+# Each input drives one buffer at its pin and each output is driven by one at its
+# pin, so that the views lump no long wire (run VM1: scan_in[0] ran 919 um from its
+# pin to a delay cell, 33.4 ps of hold optimism at the top; ob_data[21] left through
+# an sg13g2_buf_1 behind 80 ohm). The outputs' buffers are sized for the top's
+# nets: load_ready drives 0.227 and 0.272 pF there (layout T5), the others under
+# 0.05 pF. The flow's own port buffering is off, since it would put a second
+# buffer ahead of these.
+export BOUNDARY_INPUT_CELL   = sg13g2_buf_2
+export BOUNDARY_OUTPUT_CELLS = load_ready:sg13g2_buf_8 *:sg13g2_buf_4
+export DONT_BUFFER_PORTS     = 1
+
+# views
+# engine_id is tied to 0 at u_engine0 and to 1 at u_engine1, and selects the
+# header's engine bit: the views hold both values' paths.
+export VIEW_FREE_PORTS = engine_id

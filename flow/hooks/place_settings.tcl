@@ -5,6 +5,11 @@ if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTI
 # SRAM DOUT registers next to their pins, held while the placer runs.
 source $::env(CLINKER_FLOW)/place.tcl
 clinker::place::hold_sram_registers
+# A hardened block buffers its own pins, at the pins (flow/boundary.tcl).
+if {[info exists ::env(BOUNDARY_INPUT_CELL)] && $::env(BOUNDARY_INPUT_CELL) ne ""} {
+    source $::env(CLINKER_FLOW)/boundary.tcl
+    clinker::boundary::isolate
+}
 if {[info exists ::env(PLACE_PORT_REGISTERS)] && $::env(PLACE_PORT_REGISTERS) ne ""} {
     clinker::place::hold_port_registers $::env(PLACE_PORT_REGISTERS)
 }
