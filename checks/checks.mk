@@ -254,7 +254,7 @@ clock-tree: $(CLOCKS)/tree.tsv $(CORRELATION_INPUTS)
 stage-margins:
 	$(call need,$(word 1,$(MARGIN_REPORTS)),first correlation report (MARGIN_REPORTS))
 	$(call need,$(word 2,$(MARGIN_REPORTS)),second correlation report (MARGIN_REPORTS))
-	python3 $(CHECKS)/derive_margins.py $(MARGIN_REPORTS)
+	python3 $(CHECKS)/derive_margins.py $(MARGIN_REPORTS) $(if $(MARGIN_OUT),--out $(MARGIN_OUT))
 
 # the paths behind the window's misses and the largest placement losses, net by net
 correlation-tail: $(CORRELATION_INPUTS)

@@ -78,6 +78,30 @@ if {$::env(SIDE) eq "flat"} {
     # takes the block's derates.
     rename set_timing_derate sdc_set_timing_derate
     proc set_timing_derate {args} { lappend ::recorded [concat set_timing_derate $args]; sdc_set_timing_derate {*}$args }
+    # Exceptions from or to ports apply to the model's ports alike: a path that
+    # the mode leaves untimed is left untimed on both sides.
+    rename set_false_path sdc_set_false_path
+    proc set_false_path {args} {
+        set words {}
+        set ports 1
+        for {set i 0} {$i < [llength $args]} {incr i} {
+            set word [lindex $args $i]
+            if {$word in {-from -to -through}} {
+                set objects [lindex $args [incr i]]
+                set found {}
+                foreach object $objects {
+                    if {[catch {sta::object_type $object} type] || $type ne "Port"} { set ports 0; continue }
+                    lappend found $object
+                }
+                if {![llength $found]} { set ports 0 }
+                lappend words $word "\[get_ports [list [lmap port $found { get_full_name $port }]]\]"
+            } else {
+                lappend words $word
+            }
+        }
+        if {$ports} { lappend ::recorded [join [concat set_false_path $words] " "] }
+        sdc_set_false_path {*}$args
+    }
     rename set_clock_uncertainty sdc_set_clock_uncertainty
     proc set_clock_uncertainty {args} {}
     rename set_load sdc_set_load
@@ -88,7 +112,7 @@ if {$::env(SIDE) eq "flat"} {
 
     source $::env(CLINKER_FLOW)/view_constraints.tcl
 
-    foreach command {set_input_delay set_output_delay create_clock set_timing_derate set_clock_uncertainty set_load} {
+    foreach command {set_input_delay set_output_delay create_clock set_timing_derate set_clock_uncertainty set_load set_false_path} {
         rename $command {}
         rename sdc_$command $command
     }
@@ -105,7 +129,7 @@ if {$::env(SIDE) eq "flat"} {
         if {[lindex $line 0] eq "create_clock"} {
             set source [get_full_name [lindex $line end]]
             puts $out "[lrange $line 0 end-1] \[get_ports [list $source]\]"
-        } elseif {[lindex $line 0] eq "set_timing_derate"} {
+        } elseif {[lindex $line 0] in {set_timing_derate set_false_path}} {
             puts $out $line
         } else {
             puts $out "set_load [lindex $line 1] \[get_ports [list [lindex $line 2]]\]"

@@ -10,6 +10,8 @@ set ends [open $::env(ENDS)]
 foreach line [split [string trim [read $ends]] \n] {
     set endpoint [lindex [split $line \t] 0]
     puts "ENDPOINT $endpoint"
-    report_checks -path_delay max -to [get_pins $endpoint] -fields {cap slew fanout nets} -digits 3
+    # an endpoint without a divider is a port
+    set to [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
+    report_checks -path_delay max -to $to -fields {cap slew fanout nets} -digits 3
 }
 close $ends
