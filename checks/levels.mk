@@ -175,7 +175,10 @@ VIEWS_MATCH_TOLERANCE ?= 0.005
 VIEWS_MATCH_MODES     := func shift
 VIEWS_MATCH_CORNERS   := slow fast typ
 VIEWS_MATCH_SESSIONS  := $(foreach m,$(VIEWS_MATCH_MODES),$(foreach c,$(VIEWS_MATCH_CORNERS),$(m)_$(c)))
-VIEWS_MATCH_FILES      = $(foreach s,$(VIEWS_MATCH_SESSIONS),$(VIEWS_MATCH)/views_$(s).tsv $(VIEWS_MATCH)/flat_$(s).tsv)
+# the engine's pins that each instance ties to its own value, free in its views
+VIEWS_MATCH_FREE      ?= engine_id
+VIEWS_MATCH_FILES      = $(foreach s,$(VIEWS_MATCH_SESSIONS),$(VIEWS_MATCH)/views_$(s).tsv $(VIEWS_MATCH)/flat_$(s).tsv \
+                         $(VIEWS_MATCH)/freed_$(s).tsv)
 VIEWS_MATCH_ENGINE     = final/$(LEVEL_BLOCK).v $(foreach c,$(VIEWS_MATCH_CORNERS),views/$(LEVEL_BLOCK)_$(c).lib views/$(LEVEL_BLOCK)_$(c).spef)
 
 .PHONY: views-match views-match-selftest
@@ -183,14 +186,16 @@ VIEWS_MATCH_ENGINE     = final/$(LEVEL_BLOCK).v $(foreach c,$(VIEWS_MATCH_CORNER
 # $(call views_session,SIDE,MODE,CORNER,LIBS,NETLISTS,FOLDER)
 define views_session
 	env -u CLINKER_STAGE SIDE=$(1) MODE=$(2) CORNER=$(3) LIBS="$(4)" NETLISTS="$(5)" TOP=$(LEVEL_TOP) BLOCK=$(LEVEL_BLOCK) \
+	  FREE_PINS="$(VIEWS_MATCH_FREE)" \
 	  TOP_SPEF=$(DUAL_BUILD)/views/$(LEVEL_TOP)_$(3).spef BLOCK_SPEF=$(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_$(3).spef \
 	  SDC=$(ROOT)/constraints/$(LEVEL_TOP)_$(2).sdc OUT=$(6)/$(1)_$(2)_$(3).tsv \
 	  timeout $(FLAT_BUDGET_S) $(PNR_CMD) $(CHECKS)/views_match.tcl > $(6)/$(1)_$(2)_$(3).log 2>&1 || tail -3 $(6)/$(1)_$(2)_$(3).log
 endef
 
-# $(call views_judge,FOLDER,SESSIONS)
+# $(call views_judge,FOLDER,SESSIONS[,freed]): with the third, each session also against flat timing with the tied pins free
 views_judge = python3 $(CHECKS)/views_match.py judge --tolerance $(VIEWS_MATCH_TOLERANCE) \
-	  $(foreach s,$(2),--session $(subst _,:,$(s)):$(1)/views_$(s).tsv:$(1)/flat_$(s).tsv) --out $(1)/views_match.rpt
+	  $(foreach s,$(2),--session $(subst _,:,$(s)):$(1)/views_$(s).tsv:$(1)/flat_$(s).tsv$(if $(3),:$(1)/freed_$(s).tsv)) \
+	  --out $(1)/views_match.rpt
 
 # one target a session file, MODE_CORNER in the stem; a session that fails leaves
 # its file missing or unfinished for the judge
@@ -204,6 +209,9 @@ $(VIEWS_MATCH)/views_%.tsv:
 $(VIEWS_MATCH)/flat_%.tsv:
 	$(call views_session,flat,$(call views_mode,$*),$(call views_corner,$*),$(call flat_libs,$(call views_corner,$*)),$(FLAT_NETLISTS),$(VIEWS_MATCH))
 
+$(VIEWS_MATCH)/freed_%.tsv:
+	$(call views_session,freed,$(call views_mode,$*),$(call views_corner,$*),$(call flat_libs,$(call views_corner,$*)),$(FLAT_NETLISTS),$(VIEWS_MATCH))
+
 # The sessions run in a make of their own, as many at a time as -j allows. In the
 # shift mode the views side still holds the engine's functional views.
 views-match:
@@ -211,19 +219,31 @@ views-match:
 	rm -rf $(VIEWS_MATCH) && mkdir -p $(VIEWS_MATCH)
 	$(MAKE) --no-print-directory $(VIEWS_MATCH_FILES)
 	$(call engine_compare,$(VIEWS_MATCH_ENGINE))
-	$(call views_judge,$(VIEWS_MATCH),$(VIEWS_MATCH_SESSIONS))
+	$(call views_judge,$(VIEWS_MATCH),$(VIEWS_MATCH_SESSIONS),freed)
 
 # The slow view with 20 ps more hold on one input must fail that pin at both
 # engines in the functional mode.
 VIEWS_MATCH_BAD_PIN := load_valid
+# The slow view with 20 ps more delay on the pin that engine_id selects must fail
+# it at u_engine0 too, whose flat timing it then no longer meets with the pin free.
+VIEWS_MATCH_TIED_PIN := ob_data[18]
 views-match-selftest:
-	rm -rf $(VIEWS_MATCH)/selftest && mkdir -p $(VIEWS_MATCH)/selftest
+	rm -rf $(VIEWS_MATCH)/selftest && mkdir -p $(VIEWS_MATCH)/selftest/tied
 	$(call views_session,flat,func,slow,$(call flat_libs,slow),$(FLAT_NETLISTS),$(VIEWS_MATCH)/selftest)
+	$(call views_session,freed,func,slow,$(call flat_libs,slow),$(FLAT_NETLISTS),$(VIEWS_MATCH)/selftest)
+	cp $(VIEWS_MATCH)/selftest/flat_func_slow.tsv $(VIEWS_MATCH)/selftest/freed_func_slow.tsv $(VIEWS_MATCH)/selftest/tied/
 	python3 $(CHECKS)/views_match.py shift $(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_slow.lib '$(VIEWS_MATCH_BAD_PIN)' hold_rising 0.020 \
 	  $(VIEWS_MATCH)/selftest/$(LEVEL_BLOCK)_slow.lib
+	python3 $(CHECKS)/views_match.py shift $(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_slow.lib '$(VIEWS_MATCH_TIED_PIN)' rising_edge 0.020 \
+	  $(VIEWS_MATCH)/selftest/tied/$(LEVEL_BLOCK)_slow.lib
 	$(call views_session,views,func,slow,$(call flat_libs,slow) $(VIEWS_MATCH)/selftest/$(LEVEL_BLOCK)_slow.lib,$(DUAL_BUILD)/final/$(LEVEL_TOP).v,$(VIEWS_MATCH)/selftest)
-	@if $(call views_judge,$(VIEWS_MATCH)/selftest,func_slow) > /dev/null; then echo "selftest: the check passed the changed arc"; exit 1; \
+	$(call views_session,views,func,slow,$(call flat_libs,slow) $(VIEWS_MATCH)/selftest/tied/$(LEVEL_BLOCK)_slow.lib,$(DUAL_BUILD)/final/$(LEVEL_TOP).v,$(VIEWS_MATCH)/selftest/tied)
+	@if $(call views_judge,$(VIEWS_MATCH)/selftest,func_slow,freed) > /dev/null; then echo "selftest: the check passed the changed arc"; exit 1; \
 	elif test "$$(grep -c '^FAIL func slow hold u_engine[01]/$(VIEWS_MATCH_BAD_PIN):' $(VIEWS_MATCH)/selftest/views_match.rpt)" = 2; then \
 	  grep '^FAIL func slow hold u_engine[01]/$(VIEWS_MATCH_BAD_PIN):' $(VIEWS_MATCH)/selftest/views_match.rpt; \
 	  echo "selftest: the check failed the changed arc at both engines, as it must"; \
 	else echo "selftest: the changed arc was not seen"; grep '^FAIL' $(VIEWS_MATCH)/selftest/views_match.rpt; exit 1; fi
+	@if $(call views_judge,$(VIEWS_MATCH)/selftest/tied,func_slow,freed) > /dev/null; then echo "selftest: the check passed the changed tied arc"; exit 1; \
+	elif grep -F 'FAIL func slow setup u_engine0/$(VIEWS_MATCH_TIED_PIN):' $(VIEWS_MATCH)/selftest/tied/views_match.rpt; then \
+	  echo "selftest: the check failed the changed arc at the tied pin, as it must"; \
+	else echo "selftest: the changed tied arc was not seen"; grep '^FAIL\|^TIED' $(VIEWS_MATCH)/selftest/tied/views_match.rpt; exit 1; fi

@@ -45,6 +45,11 @@ def session_rows(path, side, mode, corner):
     return rows, None
 
 
+# The views hold the paths of every value of a pin that each instance ties to its
+# own (engine_id), so at a pin whose paths the tie selects they can only be the more
+# pessimistic. Such a pin passes (TIED) where the views agree with the flat design
+# timed with the tied pins left free.
+
 # A path that leaves an engine and comes back into the same one shares the engine's
 # clock tree at launch and capture. The model ends that tree at its clock pin, so it
 # gives no reconvergence credit inside the engine and can only be pessimistic there.
@@ -56,11 +61,15 @@ def judge(args):
     lines = []
     failed = 0
     for entry in args.session:
-        mode, corner, views_path, flat_path = entry.split(':')
+        fields = entry.split(':')
+        if len(fields) not in (4, 5):
+            sys.exit(f'views_match: session {entry} not understood')
+        mode, corner, views_path, flat_path = fields[:4]
         views, views_fault = session_rows(views_path, 'views', mode, corner)
         flat, flat_fault = session_rows(flat_path, 'flat', mode, corner)
-        if views_fault or flat_fault:
-            for text in (views_fault, flat_fault):
+        freed, freed_fault = session_rows(fields[4], 'freed', mode, corner) if len(fields) == 5 else ({}, None)
+        if views_fault or flat_fault or freed_fault:
+            for text in (views_fault, flat_fault, freed_fault):
                 if text:
                     lines.append(f'FAIL run {mode} {corner}: {text}')
                     failed += 1
@@ -95,8 +104,11 @@ def judge(args):
                     break
                 text = (f'{mode} {corner} {check} {block}/{port}: views {view_slack:+.4f}, flat {flat_slack:+.4f} ns, '
                         f'difference {1000 * difference:+.1f} ps, flat path {start} -> {end}')
+                free = freed.get((block, port, check))
                 if loop and difference < 0:
                     lines.append(f'LOOP {text}')
+                elif difference < 0 and free and abs(view_slack - free[1]) <= args.tolerance:
+                    lines.append(f'TIED {text}; with the tied pins free, flat {free[1]:+.4f} ns')
                 else:
                     lines.append(f'FAIL {text}')
                     failed += 1
@@ -111,29 +123,47 @@ def judge(args):
     return 1 if failed else 0
 
 
-# Add DELTA ns to every value of one timing group of one pin.
+# Add DELTA ns to the delays or constraints of every timing group of one type on
+# one pin (a model may write an arc twice, with and without a condition).
 def shift(args):
     text = open(args.lib).read()
     start = text.find(f'pin("{args.pin}")')
     if start < 0:
         sys.exit(f'views_match: no pin {args.pin} in {args.lib}')
-    group = text.find(f'timing_type : {args.arc};', start)
     following = text.find('pin("', start + 1)
-    if group < 0 or (following >= 0 and group > following):
-        sys.exit(f'views_match: pin {args.pin} has no {args.arc} arc')
-    close = text.find('timing()', group)
-    close = min(position for position in (close, following, len(text)) if position >= 0)
+    end = following if following >= 0 else len(text)
+    pieces = [text[:start]]
+    position = start
+    count = 0
+    while True:
+        group = text.find(f'timing_type : {args.arc};', position, end)
+        if group < 0:
+            break
+        close = text.find('timing()', group, end)
+        close = close if close >= 0 else end
 
-    def moved(match):
-        return ','.join(f'{float(value) + args.delta:.5f}' for value in match.group(1).split(','))
-    body = re.sub(r'"([-0-9.,e]+)"', lambda match: f'"{moved(match)}"', text[group:close])
-    open(args.out, 'w').write(text[:group] + body + text[close:])
+        def numbers(match):
+            return '"' + ','.join(f'{float(value) + args.delta:.5f}' for value in match.group(1).split(',')) + '"'
+
+        def moved(match):
+            return match.group(1) + re.sub(r'"([-0-9.,e]+)"', numbers, match.group(2)) + match.group(3)
+        body = re.sub(r'((?:cell_rise|cell_fall|rise_constraint|fall_constraint)\([^)]*\)\s*\{\s*values\()([^;]*)(\);)',
+                      moved, text[group:close])
+        pieces.append(text[position:group])
+        pieces.append(body)
+        position = close
+        count += 1
+    if not count:
+        sys.exit(f'views_match: pin {args.pin} has no {args.arc} arc')
+    pieces.append(text[position:])
+    open(args.out, 'w').write(''.join(pieces))
+    print(f'views_match: {count} {args.arc} groups of {args.pin} moved by {args.delta:+.3f} ns')
 
 
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest='command', required=True)
 judging = commands.add_parser('judge')
-judging.add_argument('--session', action='append', required=True, help='MODE:CORNER:VIEWS_TSV:FLAT_TSV')
+judging.add_argument('--session', action='append', required=True, help='MODE:CORNER:VIEWS_TSV:FLAT_TSV[:FREED_TSV]')
 judging.add_argument('--tolerance', type=float, default=0.005)
 judging.add_argument('--out', required=True)
 shifting = commands.add_parser('shift')

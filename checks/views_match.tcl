@@ -2,6 +2,9 @@ suppress_message STA 1647
 suppress_message STA 1654
 foreach lib $::env(LIBS) { read_liberty $lib }
 set side $::env(SIDE)
+# freed: flat, with each engine's tied pins (FREE_PINS) left unconnected, as the
+# views are written
+set flat [expr {$side in {flat freed}}]
 set out [open $::env(OUT) w]
 puts $out [join [list session $side $::env(MODE) $::env(CORNER)] \t]
 
@@ -13,14 +16,22 @@ if {![link_design -no_black_boxes $::env(TOP)]} {
 set blocks [lsort [lmap cell [get_cells -filter "ref_name == $::env(BLOCK)" *] { get_full_name $cell }]]
 if {![llength $blocks]} { error "views_match: $::env(TOP) has no instance of $::env(BLOCK)" }
 read_spef $::env(TOP_SPEF)
-if {$side eq "flat"} {
+if {$flat} {
     foreach block $blocks { read_spef -path $block $::env(BLOCK_SPEF) }
+}
+if {$side eq "freed"} {
+    foreach block $blocks {
+        foreach name $::env(FREE_PINS) {
+            set pin [get_pins $block/$name]
+            disconnect_pin [get_nets -of_objects $pin] $pin
+        }
+    }
 }
 
 # As in flat timing, the engines' inputs are cut while the SDC is read, so that
 # the port budgets count from the top's own registers in both sessions.
 set cut {}
-if {$side eq "flat"} {
+if {$flat} {
     foreach block $blocks {
         foreach pin [get_pins -quiet $block/* -filter "direction == input"] {
             lappend cut {*}[get_pins -quiet -of_objects [[$pin term] net] -filter "direction == input"]
