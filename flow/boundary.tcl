@@ -185,3 +185,116 @@ proc clinker::boundary::report {file} {
     close $fh
     puts [format "boundary: %d pins with a buffer, farthest %.2f um from its pin" $count $worst]
 }
+
+# The parent's side of a hardened block's boundary: each block input is driven by
+# a buffer at its pin, and each block output drives one buffer at its pin, so that
+# the block's timing model sees a stub of a few microns on every pin, whatever the
+# parent's net. The buffers stand in the rows outside the block's edge, held and
+# kept from repair with the stubs; the clock pins and pins held at a constant are
+# left alone.
+#
+# BOUNDARY_BLOCKS            the hardened blocks' masters
+# BOUNDARY_BLOCK_INPUT_CELL  the buffer that drives a block input
+# BOUNDARY_BLOCK_OUTPUT_CELL the buffer that a block output drives
+# MACRO_CLOCK_PINS           pins left to the clock tree
+# BOUNDARY_BLOCK_SKIP        pins left to the parent's own trees (the scan enable)
+proc clinker::boundary::isolate_blocks {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set masters {}
+    foreach {kind name} [list in $::env(BOUNDARY_BLOCK_INPUT_CELL) out $::env(BOUNDARY_BLOCK_OUTPUT_CELL)] {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} { error "boundary: no cell $name" }
+        dict set masters $kind $master
+    }
+    set clock_pins [expr {[info exists ::env(MACRO_CLOCK_PINS)] ? $::env(MACRO_CLOCK_PINS) : {}}]
+    set skip [expr {[info exists ::env(BOUNDARY_BLOCK_SKIP)] ? $::env(BOUNDARY_BLOCK_SKIP) : {}}]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_w [$site getWidth]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set rows [lsort -integer -index 0 $rows]
+    set row_h [$site getHeight]
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+
+    set made 0
+    set skipped 0
+    set occupied {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ni $::env(BOUNDARY_BLOCKS)} continue
+        set items {}
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {$name in $clock_pins || $name in $skip} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            # a pin held at a constant: its net's driver has no input
+            if {[$iterm isInputSignal]} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" && ![llength [$net getBTerms]]} { incr skipped; continue }
+                if {$driver ne "NULL"} {
+                    set inputs [lmap it [[$driver getInst] getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }]
+                    if {![llength $inputs] && ![[[$driver getInst] getMaster] isBlock]} { incr skipped; continue }
+                }
+            }
+            lappend items $iterm
+        }
+        if {![llength $items]} continue
+        set ibox [$inst getBBox]
+        foreach iterm [lsort -command [list apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}] $items] {
+            set net [$iterm getNet]
+            set input [$iterm isInputSignal]
+            set buf [odb::dbInst_create $block [dict get $masters [expr {$input ? "in" : "out"}]] "block_buf_$made"]
+            set stub [odb::dbNet_create $block "block_stub_$made"]
+            $iterm disconnect
+            $iterm connect $stub
+            if {$input} {
+                [$buf findITerm A] connect $net
+                [$buf findITerm X] connect $stub
+            } else {
+                [$buf findITerm A] connect $stub
+                [$buf findITerm X] connect $net
+            }
+            $stub setDoNotTouch 1
+            # the row outside the pin's edge, the nearest free place along it
+            set pbox [$iterm getBBox]
+            set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+            set w [[$buf getMaster] getWidth]
+            set north [expr {[$ibox yMax] - [$pbox yMax] <= [$pbox yMin] - [$ibox yMin]}]
+            set candidates [lmap row $rows {
+                lassign $row y
+                expr {($north && $y >= [$ibox yMax]) || (!$north && $y + $row_h <= [$ibox yMin]) ? $row : [continue]}
+            }]
+            if {!$north} { set candidates [lreverse $candidates] }
+            set placed 0
+            foreach row $candidates {
+                lassign $row y x0 x1 orient
+                set x [expr {$x0 + (($px - $w / 2 - $x0) / $site_w) * $site_w}]
+                if {$x < $x0 || $x + $w > $x1} continue
+                set key $y
+                if {[dict exists $occupied $key] && [dict get $occupied $key] > $x} continue
+                set clash 0
+                foreach m $macros {
+                    if {$x < [$m xMax] && $x + $w > [$m xMin] && $y < [$m yMax] && $y + $row_h > [$m yMin]} { set clash 1; break }
+                }
+                if {$clash} continue
+                dict set occupied $key [expr {$x + $w}]
+                $buf setOrient $orient
+                $buf setLocation $x $y
+                set placed 1
+                break
+            }
+            if {!$placed} { error "boundary: no row outside [$inst getName] for [[$iterm getMTerm] getName]" }
+            $buf setPlacementStatus FIRM
+            $buf setDoNotTouch 1
+            incr made
+        }
+    }
+    global_connect
+    puts "boundary: $made buffers at the hardened blocks' pins, $skipped pins held at a constant left alone"
+}

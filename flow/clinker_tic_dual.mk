@@ -58,3 +58,15 @@ export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 export ECO_ROUNDS      = 3
 export ECO_SKEW_ROUNDS = 8
 export ECO_SKEW_SLEW   = 0.15
+
+# boundary
+# A buffer at each engine pin on the top's side, so that the engine's views see a
+# stub on every pin: engine outputs drove up to 0.136 pF of top net straight, and
+# the views read ob_data[21] 36 to 38 ps later at slow than the flat design
+# (runs VM2 and VM3 on E14/T7 and E15/T8).
+export BOUNDARY_BLOCKS            = tic_engine
+export BOUNDARY_BLOCK_INPUT_CELL  = sg13g2_buf_2
+export BOUNDARY_BLOCK_OUTPUT_CELL = sg13g2_buf_8
+# scan_en and test_mode hold one value in each mode and are timed in neither;
+# scan_en hangs on the top's own enable tree, which is built afresh before the clock tree.
+export BOUNDARY_BLOCK_SKIP        = scan_en test_mode

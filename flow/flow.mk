@@ -114,7 +114,7 @@ $(B)/floorplan/$(LEVEL).def: $(STAMPS)/floorplan
 	@grep -h "^floorplan:\|^scan:\|^rows:" $(ORFS_LOGS)/2_*.log
 
 # placement: global placement, scan stitch, repair, detailed placement
-PLACE_INPUTS = $(B)/floorplan/$(LEVEL).odb $(SDC_FUNC) $(CONFIG_FILES) $(ROOT)/flow/scan.tcl $(ROOT)/flow/place.tcl \
+PLACE_INPUTS = $(B)/floorplan/$(LEVEL).odb $(SDC_FUNC) $(CONFIG_FILES) $(ROOT)/flow/scan.tcl $(ROOT)/flow/place.tcl $(ROOT)/flow/boundary.tcl \
                $(FLOW_HOOKS) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
 # Setup repair on the placement (ORFS's optional 3_6 step) before the report.
@@ -150,7 +150,7 @@ $(B)/place/timing.rpt: $(STAMPS)/timing
 	@awk '/^Startpoint/{exit} {print}' $@
 
 # clock tree: registers first, SRAM clock pins hung with their lead, repair
-CTS_INPUTS = $(B)/place/$(LEVEL).odb $(SDC_FUNC) $(CONFIG_FILES) $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan.tcl \
+CTS_INPUTS = $(B)/place/$(LEVEL).odb $(SDC_FUNC) $(CONFIG_FILES) $(ROOT)/flow/cts.tcl $(ROOT)/flow/scan.tcl $(ROOT)/flow/boundary.tcl \
              $(FLOW_HOOKS) $(wildcard $(ROOT)/tools/hooks/*.tcl) $(ROOT)/tools/tools.mk
 
 cts: $(B)/cts/$(LEVEL).def

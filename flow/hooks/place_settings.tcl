@@ -10,6 +10,11 @@ if {[info exists ::env(BOUNDARY_INPUT_CELL)] && $::env(BOUNDARY_INPUT_CELL) ne "
     source $::env(CLINKER_FLOW)/boundary.tcl
     clinker::boundary::isolate
 }
+# A parent buffers its hardened blocks' pins, at the pins.
+if {[info exists ::env(BOUNDARY_BLOCK_INPUT_CELL)] && $::env(BOUNDARY_BLOCK_INPUT_CELL) ne ""} {
+    source $::env(CLINKER_FLOW)/boundary.tcl
+    clinker::boundary::isolate_blocks
+}
 if {[info exists ::env(PLACE_PORT_REGISTERS)] && $::env(PLACE_PORT_REGISTERS) ne ""} {
     clinker::place::hold_port_registers $::env(PLACE_PORT_REGISTERS)
 }
