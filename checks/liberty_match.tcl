@@ -99,7 +99,7 @@ if {$::env(SIDE) eq "flat"} {
                 lappend words $word
             }
         }
-        if {$ports} { lappend ::recorded [join [concat set_false_path $words] " "] }
+        if {$ports} { lappend ::recorded [list set_false_path [join [concat set_false_path $words] " "]] }
         sdc_set_false_path {*}$args
     }
     rename set_clock_uncertainty sdc_set_clock_uncertainty
@@ -129,8 +129,10 @@ if {$::env(SIDE) eq "flat"} {
         if {[lindex $line 0] eq "create_clock"} {
             set source [get_full_name [lindex $line end]]
             puts $out "[lrange $line 0 end-1] \[get_ports [list $source]\]"
-        } elseif {[lindex $line 0] in {set_timing_derate set_false_path}} {
+        } elseif {[lindex $line 0] eq "set_timing_derate"} {
             puts $out $line
+        } elseif {[lindex $line 0] eq "set_false_path"} {
+            puts $out [lindex $line 1]
         } else {
             puts $out "set_load [lindex $line 1] \[get_ports [list [lindex $line 2]]\]"
         }

@@ -86,10 +86,11 @@ def judge(args):
             lines.append(f'untimed {mode} {corner}: {len(untimed)} pins without a path in either session, {" ".join(untimed)}')
         groups = {}
         for key in sorted(key for key in set(views) & set(flat) if views[key] and flat[key]):
-            direction, view_slack, _, _ = views[key]
+            direction, view_slack, view_start, view_end = views[key]
             _, flat_slack, start, end = flat[key]
             difference = view_slack - flat_slack
-            loop = same_engine(key[0], start, end)
+            # a loop pin: its worst path in either session leaves the engine and comes back
+            loop = same_engine(key[0], start, end) or same_engine(key[0], view_start, view_end)
             groups.setdefault((direction, key[2]), []).append((difference, key, view_slack, flat_slack, start, end, loop))
         for (direction, check), items in sorted(groups.items()):
             within = sum(1 for item in items if abs(item[0]) <= args.tolerance)
