@@ -10,7 +10,10 @@ SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 # 62% of the engine's own cells and stores, in the width that gives a top of two
 # engines side by side, 40 um apart, under a band of 450 um an aspect of 1.3.
 export FP_UTIL       = 0.62
-export FP_CORE_SIZE  =
+# The core as the utilization gave it at RTL freeze (die 1666.56 x 2135.70 um, the
+# die-area goal): a netlist synthesized since, with the level's own margins and
+# the boundary buffers, would take 1664.16 x 2143.26 um from the rule (run E17).
+export FP_CORE_SIZE  = 1646.40 2113.02
 export FP_KEEPOUT    = 0
 export FP_TOP_ASPECT = 1.3
 export FP_TOP_CHANNEL = 40
