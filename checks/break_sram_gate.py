@@ -4,8 +4,9 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(
-    description="Turn into a NOR the first two-input NAND of a flat netlist whose output reaches "
-                "an SRAM pin through buffers, inverters and delay cells alone.")
+    description="Turn the first two-input NAND, NOR, AND or OR of a flat netlist whose output reaches "
+                "an SRAM pin through buffers, inverters and delay cells alone into its dual (NAND into "
+                "NOR, AND into OR and back).")
 parser.add_argument("netlist")
 parser.add_argument("out")
 parser.add_argument("--pin", default="_WEN", help="the end of the SRAM pin's name (default _WEN, the write enables)")
@@ -49,15 +50,19 @@ def reaches_sram(net):
     return None
 
 
+# each two-input gate and its dual, with the same pins
+DUALS = {"nand2": "nor2", "nor2": "nand2", "and2": "or2", "or2": "and2"}
+
 for start, kind, name, pins in cells:
-    drive = re.fullmatch(r"sg13g2_nand2_([12])", kind)
-    if not drive or "Y" not in pins:
+    gate = re.fullmatch(r"sg13g2_(nand2|nor2|and2|or2)_([12])", kind)
+    output = "Y" if gate and gate.group(1) in ("nand2", "nor2") else "X"
+    if not gate or output not in pins:
         continue
-    target = reaches_sram(pins["Y"])
+    target = reaches_sram(pins[output])
     if target:
-        nor = f"sg13g2_nor2_{drive.group(1)}"
-        open(args.out, "w").write(text[:start] + nor + text[start + len(kind):])
-        print(f"break_sram_gate: {name} ({kind}) turned into {nor}, drives {target}")
+        dual = f"sg13g2_{DUALS[gate.group(1)]}_{gate.group(2)}"
+        open(args.out, "w").write(text[:start] + dual + text[start + len(kind):])
+        print(f"break_sram_gate: {name} ({kind}) turned into {dual}, drives {target}")
         break
 else:
-    sys.exit(f"break_sram_gate: no two-input NAND of {args.netlist} reaches an SRAM pin *{args.pin}")
+    sys.exit(f"break_sram_gate: no two-input NAND, NOR, AND or OR of {args.netlist} reaches an SRAM pin *{args.pin}")
