@@ -1,11 +1,11 @@
 # A hardened block's boundary: each signal input drives one buffer at its pin,
 # and each output is driven by one buffer at its pin, sized for the parent's net.
 # The block's timing model lumps whatever lies between a pin and the first or
-# last cell inside; with the buffers at the pins that is a few microns of wire,
-# so the parent timed with the model agrees with the flat design. The buffers are
-# placed before the global placer runs, held FIRM and kept from repair
-# (dont_touch, with the nets between them and the pins); hold repair puts its
-# delay cells behind the input buffers.
+# last cell inside; with the buffers at the pins that is the core's margin and a
+# row or two, 12 to 20 um of wire, so the parent timed with the model agrees with
+# the flat design. The buffers are placed before the global placer runs, held
+# FIRM and kept from repair (dont_touch, with the nets between them and the
+# pins); hold repair puts its delay cells behind the input buffers.
 #
 # BOUNDARY_INPUT_CELL   the input buffer
 # BOUNDARY_OUTPUT_CELLS pattern:cell pairs, the first whose pattern matches an
@@ -188,7 +188,7 @@ proc clinker::boundary::report {file} {
 
 # The parent's side of a hardened block's boundary: each block input is driven by
 # a buffer at its pin, and each block output drives one buffer at its pin, so that
-# the block's timing model sees a stub of a few microns on every pin, whatever the
+# the block's timing model sees a stub of 10 to 23 um on every pin, whatever the
 # parent's net. The buffers stand in the rows outside the block's edge, held and
 # kept from repair with the stubs; the clock pins and pins held at a constant are
 # left alone.
