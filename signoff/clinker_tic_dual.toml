@@ -61,6 +61,12 @@ modes = ["func"]
 reason = "each reset pin reaches the other domain as a level through a two-stage tic_sync, and the front end through its own tic_sync"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in the functional mode scan_en is 0, and each scan_in reaches only the scan input of its chain's first flop, which then ignores it (make scan-functional-dual proves it on the layout's netlists); the functional constraints except its setup, and the shift mode times it on its chain's clock"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
