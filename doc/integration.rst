@@ -203,8 +203,8 @@ It is built in two levels: the engine ``tic_engine`` (1666.56 x 2135.70 um) is l
 The chip places the top as one macro and times it by its Liberty models, as it would the flat block.
 Its ports behave as those of ``clinker_tic`` built with two engines, except the scan ports, which are 18 wide (interface, section "Two-engine derivative").
 
-The layouts handed over are those of the engine's run E12 and the top's run T5, both built by commit 20ce44d.
-The views were gathered and read back by run V5, and the models were measured against flat timing across the levels by run LM-D1, on the same files.
+The layouts handed over are those of the engine's run E18 and the top's run T12, both built by commit b385a72 (final DEF checksums 10b9bc67 and 4bfa156b).
+The views were gathered and read back by run V6, and the models were measured against flat timing across the levels by run LM-D3, both by ``make handoff-dual`` on the same files.
 The derivative is not signed off: its own misses stand in ``signoff/pending``, and the figures below describe the layouts as they are.
 
 Pins
@@ -219,10 +219,14 @@ Pins                                                                            
 ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``scan_out[17]`` west  Metal3 y 2361.24 to 2478.84
 ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``                   east  Metal3 y 2213.40 to 2256.24
 ``clk``                                                                                    north Metal2 x 1706.40, over the channel between the engines
-``scan_in[0:15]``, ``scan_out[0:16]``                                                      north Metal2 x 398.88 to 3063.36, each chain's pair over its engine's scan pins
+``scan_in[0:15]``, ``scan_out[0:16]``                                                      north Metal2 x 398.88 to 3063.36, each chain's pair over its engine's scan pins, 14 and 15 west of the keep-out
 ========================================================================================== ===== ====== ==================================================================
 
 The west pins lie in the band over ``u_engine0``, and the east pins between the engines' top edge (y 2158.38) and the keep-out.
+
+The engines' signal pins are buffered on both sides.
+E18 places a buffer in the rows at each of the engine's pins, and T12 drives each engine input from an ``sg13g2_buf_2`` and takes each engine output into an ``sg13g2_buf_8`` in the band's rows at the pin, all but ``scan_en`` and ``test_mode``, which stay on the top's own trees, and the tied ``engine_id``.
+The engine pins thus see stubs of 12 to 20 um of routed wire inside the engine and 10 to 23 um in the top.
 
 Power
 ~~~~~
@@ -249,14 +253,14 @@ top, to the engines' pins   0.144%           ST3
 together                    0.295%           SE3, ST3
 =========================== ================ ================
 
-The figures are those of the whole runs SE3 and ST3 on E12 and T5, the layouts handed over, each the larger of the two rails.
+The figures are those of the whole runs SE3 and ST3 on E12 and T5, the layouts of the previous hand-off, each the larger of the two rails.
 
 Keep-out
 ~~~~~~~~
 
 The keep-out runs from (3093.60, 2311.98) to (3393.60, 2611.98) um in the block's coordinates, at the northeast corner of its core, and holds no cell, no macro and no Metal1 to Metal5 shape, as in the flat block.
 The final DEF's obstructions on Metal1 to Metal5 reach from the keep-out to the die's northeast corner, through the 22.68 um margin north of the core and the 20.16 um margin east of it.
-The abstract leaves Metal1 to Metal5 open over that same area, and its OVERLAP layer cuts the corner out of the block's outline (V5: no obstruction of those layers in the opening, and no shape of Metal1 to Metal5 or Via1 to Via4 there in the GDS).
+The abstract leaves Metal1 to Metal5 open over that same area, and its OVERLAP layer cuts the corner out of the block's outline (V6: no obstruction of those layers in the opening, and no shape of Metal1 to Metal5 or Via1 to Via4 there in the GDS).
 The rules of the flat block's keep-out apply unchanged: the chip places and routes the process monitor on Metal1 to Metal5 only, enters from the north or the east, and keeps off TopMetal1 and TopMetal2 over it.
 
 Clocks
@@ -267,19 +271,19 @@ Each engine's clock pin is taken off the top's tree ahead of the top's registers
 The chip's tree must allow for the mean register arrival below at the ``clk`` and ``fe_clk`` ports.
 
 ==================================================== ================== ================== ==================
-Figure (V5, T5 with E12 at both instances)           slow               typical            fast
+Figure (V6, T12 with E18 at both instances)          slow               typical            fast
 ==================================================== ================== ================== ==================
-``clk``, mean register arrival, 18,990 registers     3.133 ns           2.021 ns           1.376 ns
-``clk``, earliest to latest register                 3.058 to 3.227 ns  1.930 to 2.103 ns  1.275 to 1.447 ns
-``clk``, the top's 1,738 registers, mean             3.135 ns           1.956 ns           1.293 ns
-``fe_clk``, mean register arrival, 243 registers     1.606 ns           1.022 ns           0.694 ns
-``clk`` model, earliest to latest clock-tree arc     1.851 to 2.879 ns  1.184 to 1.881 ns  0.816 to 1.303 ns
-``fe_clk`` model, earliest to latest clock-tree arc  0.535 to 1.439 ns  0.340 to 0.918 ns  0.236 to 0.628 ns
+``clk``, mean register arrival, 18,990 registers     3.313 ns           2.122 ns           1.436 ns
+``clk``, earliest to latest register                 3.226 to 3.532 ns  2.004 to 2.333 ns  1.309 to 1.633 ns
+``clk``, the top's 1,738 registers, mean             3.291 ns           2.039 ns           1.333 ns
+``fe_clk``, mean register arrival, 243 registers     1.602 ns           1.017 ns           0.688 ns
+``clk`` model, earliest to latest clock-tree arc     2.034 to 3.172 ns  1.291 to 2.102 ns  0.888 to 1.481 ns
+``fe_clk`` model, earliest to latest clock-tree arc  0.549 to 1.440 ns  0.346 to 0.918 ns  0.239 to 0.625 ns
 ==================================================== ================== ================== ==================
 
 The arrivals are the latest rising arrival at every register of both levels, linked flat with each level's parasitics, and include the constraints' driving cell at the clock port (``make handoff-dual-arrival``).
 The models' arcs are read for the rising edge at a clock slew of 0 and leave that driver out.
-The engines' lead is set at slow, so at fast the engines' registers come 0.09 ns after the top's on average.
+The engines' lead is set at slow, where the engines' registers come 0.02 ns after the top's on average, and at fast they come 0.11 ns after.
 As in the flat block, the earliest clock pins are the SRAMs', which lead the registers by 0.9 to 1.0 ns at slow, and the models' clock-tree arcs count only where the chip's clock is propagated.
 
 Resets
@@ -288,10 +292,10 @@ Resets
 Both resets keep the rules of the flat block: each is held low for at least 160 ns with both clocks running, may be released at any time, and is timed by the chip as asynchronous (a bound on the delay to the block's pin and no hold check).
 
 ============ ========== ==================================== ===============================================
-Reset        Active     Minimum assertion                    Wire to its synchronizers at slow (LM-D1)
+Reset        Active     Minimum assertion                    Wire to its synchronizers at slow (LM-D3)
 ============ ========== ==================================== ===============================================
-``rst_n``    low        160 ns with both clocks running      1.073 ns, against the bound of 7.8 ns
-``fe_rst_n`` low        160 ns with both clocks running      0.530 ns, against the bound of 7.8 ns
+``rst_n``    low        160 ns with both clocks running      0.860 ns, against the bound of 7.8 ns
+``fe_rst_n`` low        160 ns with both clocks running      0.470 ns, against the bound of 7.8 ns
 ============ ========== ==================================== ===============================================
 
 Test
@@ -309,40 +313,45 @@ Chains       Clock      Length                     Flip-flops
 17           ``fe_clk`` 243                        the top's ``fe_clk`` flip-flops
 ============ ========== ========================== ==========================================================
 
-The lengths are those of the layouts E12 and T5, 19,233 flip-flops in all.
+The lengths are those of the layouts E18 and T12, 19,233 flip-flops in all.
 The tester shifts every chain at 40 ns, as for the flat block.
 
 Port timing
 ~~~~~~~~~~~
 
 The port budgets and the driver and load that the constraints assume are those of the flat block (section "Port timing").
-The figures below are the flat side of LM-D1, the ports' timing at the pins against the clock edge at the clock pin, worst of each group.
+The figures below are the flat side of LM-D3, the ports' timing at the pins against the clock edge at the clock pin, worst of each group.
 
-=========================================== ================== ================== ==================
-Figure at the pins (LM-D1)                  slow               typical            fast
-=========================================== ================== ================== ==================
-``s_axis`` inputs, setup, hold              -0.579, 0.996 ns   -0.382, 0.645 ns   -0.281, 0.455 ns
-``s_axis_tready``, clock to output          2.114 to 2.393 ns  1.330 to 1.505 ns  0.893 to 1.008 ns
-``m_axis_tready``, setup, hold              -0.504, 2.203 ns   -0.343, 1.381 ns   -0.252, 0.928 ns
-``m_axis`` outputs, clock to output         3.266 to 3.806 ns  2.033 to 2.358 ns  1.345 to 1.550 ns
-=========================================== ================== ================== ==================
+=================================================== ================== ================== ==================
+Figure at the pins (LM-D3)                          slow               typical            fast
+=================================================== ================== ================== ==================
+``s_axis`` inputs, setup, hold                      -0.586, 0.983 ns   -0.379, 0.635 ns   -0.274, 0.434 ns
+``s_axis_tready``, clock to output                  2.146 to 2.427 ns  1.352 to 1.526 ns  0.906 to 1.023 ns
+``m_axis_tready``, setup, hold                      -0.892, 2.427 ns   -0.558, 1.503 ns   -0.390, 0.998 ns
+``m_axis`` outputs, clock to output                 3.393 to 4.022 ns  2.101 to 2.475 ns  1.379 to 1.611 ns
+``scan_in``, hold, ``clk`` and ``fe_clk`` chains    2.609, 1.066 ns    1.599, 0.683 ns    1.030, 0.463 ns
+``scan_out``, earliest clock to output, same        3.546, 1.941 ns    2.224, 1.221 ns    1.454, 0.816 ns
+=================================================== ================== ================== ==================
 
 The models follow the flat block's conventions: nominal delay arcs, setup and hold arcs carrying the block's 5% derates, no clock uncertainty.
-``make liberty-match-dual`` times each model against both levels linked flat, port by port.
-Every stream port agrees within 2.6 ps at each corner, and the 36 scan ports do not:
+They are models of the functional mode, whose constraints except the setup of every scan port and keep its hold (interface, section "Two-engine derivative", paragraph "Scan port timing"), so ``scan_in`` has hold arcs only and ``scan_out`` its clock-to-output arcs.
+Scan setup is therefore not in the models.
+It belongs to the shift mode, which keeps 40% of its 40 ns period outside the block for the scan ports, as the shift constraints give, and has no model.
 
-====== ======== =============== ============================== ===================================
-Corner Checks   Over 5 ps       Worst                          Stream ports, worst
-====== ======== =============== ============================== ===================================
-slow   212      33              39.8 ps, ``scan_in[0]`` setup  2.6 ps, ``m_axis_tdata[21]``
-fast   212      6               20.9 ps, ``scan_in[0]`` setup  1.8 ps
-typ    212      13              29.3 ps, ``scan_in[0]`` setup  1.9 ps
-====== ======== =============== ============================== ===================================
+``make liberty-match-dual`` times each model against both levels linked flat, port by port, with the constraints' port exceptions on both sides.
+In LM-D3 every stream and scan port agrees within 5 ps at each corner:
 
-The top's models are written with each engine as its own Liberty model, so they carry that model's error at the engine's scan pins, where the net is split at the pin (run record "The engine's views against flat timing on E12 and T5", section "Misses and their causes").
-At the chains' inputs the models see the data late, which makes setup pessimistic and hold optimistic, by up to 35.9 ps at slow on ``scan_in[0]`` and 23.7 ps on ``scan_in[8]``, the nets into each engine's chain 0.
-At the chains' outputs the late clock to output is up to 7.6 ps pessimistic.
-The chip must therefore add 40 ps to the models' hold times at ``scan_in[0:15]``, or time the scan ports on the handed-over netlists and parasitics.
+====== ======== =============== ====================================== ====================================
+Corner Checks   Over 5 ps       Worst (LM-D3)                          Scan ports, worst
+====== ======== =============== ====================================== ====================================
+slow   176      0               3.0 ps, ``m_axis_tdata[5]`` earliest   1.0 ps, ``scan_out[11]`` earliest
+fast   176      0               1.8 ps, ``m_axis_tdata[9]`` latest     1.5 ps, ``scan_out[5]`` earliest
+typ    176      0               2.5 ps, ``scan_out[5]`` earliest       2.5 ps, ``scan_out[5]`` earliest
+====== ======== =============== ====================================== ====================================
+
+The checks count neither the scan ports' setup nor their latest clock to output, which the mode leaves untimed on both sides.
+Each engine stands in the top's models as its own Liberty model, and the buffers on both sides of its pins keep the nets split there short (run record "Boundaries, views and stage margins of the two-engine derivative: runs E14 to E18 and T7 to T12", section "The engine's boundary"), so the scan ports that pass through the engines agree with flat timing as closely as the stream ports.
+The chip times the scan ports by the models, with no allowance added at ``scan_in``.
 
 Views and corners
 ~~~~~~~~~~~~~~~~~

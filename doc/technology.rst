@@ -265,10 +265,28 @@ largest loss at placement, ``clk``       0.877    0.865    0.967    0.743
 largest loss after the tree, ``clk``     0.709    0.648    0.594    0.499
 ======================================== ======== ======== ======== ========
 
-The stage margins stay one table, that of the flat block.
-Derived from each level's two layouts as above (E12 and E13, T5 and T6), they would be 0.89 ns at placement and 0.77 ns after the tree for the engine, and 2.36, 1.20 and 0.69 ns at synthesis, placement and after the tree for the top, on ``clk``.
-A few endpoints set these losses (the engine's ``start``, ``load_valid`` and ``ob_ack`` paths, the top's scan outputs fed from the engines), and one table over all levels would rebuild the released flat block with margins of up to 2.36 ns.
-The table was not changed, and no layouts were drawn to judge a new one; the levels' correlation stays open in ``signoff/pending``.
+The stage margins are one table for the flat block and one for each level of the derivative.
+One table over all three would over-margin the flat block, whose own layouts lose at most 0.403 ns at placement and 0.360 ns after the tree on ``clk`` (runs C20 to C25), by up to 2.6 ns at synthesis, and would rebuild its released layout.
+A level's table is ``flow/LEVEL/stage_margins.tsv``, written by ``make stage-margins MARGIN_OUT=...`` from two layouts' correlation reports; ``flow.mk`` passes it to ``techsetup.py``, which writes it into the level's ``margins.mk`` in place of the kit's table.
+The levels' tables were derived and judged as the flat block's were (``runs/closure_d2.rst``):
+
+=========== ======= ======== ======== ================================================= ======================================
+Stage       Clock   Engine   Top      Derivation: largest loss, spread                  Largest loss of the judges
+=========== ======= ======== ======== ================================================= ======================================
+synthesis   clk     1.36 ns  3.07 ns  engine: none, the placement's; top: 2.505 ns       engine -0.216; top 2.783 ns (T12s2)
+                                      (T10s2) and 1.940 ns (T10), spread 0.565 ns
+placement   clk     1.36 ns  1.75 ns  engine: 1.203 (E16) and 1.055 ns (E16s2); top:    engine 1.096 (E18s2); top 0.918 ns
+                                      the tree's                                         (T12s2)
+clock tree  clk     1.13 ns  1.75 ns  engine: 1.018 and 0.910 ns; top: 1.097 (T10s2)    engine 0.872 (E18s2); top 0.811 ns
+                                      and 0.451 ns (T10)                                 (T12s2)
+synthesis   fe_clk  --       1.08 ns  the placement's                                   top -2.410 ns
+placement   fe_clk  --       1.08 ns  the tree's                                        top 0.465 ns (T12)
+clock tree  fe_clk  --       1.08 ns  0.601 (T10s2) and 0.127 ns (T10), spread 0.474 ns top 0.407 ns (T12)
+=========== ======= ======== ======== ================================================= ======================================
+
+The judges are E17, E17s2, E18 and E18s2 for the engine and T11, T11s2, T12 and T12s2 for the top; the figures above are those of E18, E18s2, T12 and T12s2, the layouts of the release and their second seeds.
+A few paths set the levels' losses: at the engine, ``start`` and ``start_table`` paths, which take delay cells after the tree for the hold that ``start`` keeps after the clock pin, and nets from the pins' buffers that detour once routed; at the top, the engines' ``ob_req`` fan-out, which synthesis times without wire, nets from ``u_dispatch`` to the engines' pins that detour up to 2.1 times their span, and slew buffers that the repair after global routing puts on long nets.
+The windows still miss at both levels (982 and 975 of the worst 1,000 endpoints in E18 and T12), and the top's table is over 10% off on Metal2 and Metal4 in T12; the correlation stays listed in ``signoff/pending``.
 
 Another block on this kit regenerates the set-up with ``make tech``, which needs nothing but the installed kit, the platform and the committed factors.
 The cell lists, scan twins and tracks carry over unchanged.
@@ -277,5 +295,5 @@ Five things belong to the block and must be set or measured again:
 - the macro list of the generator, for the block's own SRAMs.
 - the scan clock gate, which is freed only because this block's RTL instantiates it.
 - the per-layer fit, which depends on the block's wiring. The block is taken to a routed layout with factors of 1, ``make layer-rc-fit`` writes the fitted factors and wire shares, and they are committed in place of this block's.
-- the stage margins, derived with ``make stage-margins`` from the correlation reports of two layouts drawn with the placer's seeds 1 and 2, and judged on two layouts built with them.
+- the stage margins, derived with ``make stage-margins`` from the correlation reports of two layouts drawn with the placer's seeds 1 and 2, and judged on two layouts built with them; a block or level whose losses differ from this block's by much takes its own table (``MARGIN_OUT``).
 - the clock estimate (``CLOCK_UNSHARED``), fitted by ``make clock-tree`` on the block's own routed tree.

@@ -205,8 +205,52 @@ RT2.0 release run of the top, clean    sign-off,      +0.943    0     +0.055  --
       clone (298333e)                  --release                                                  um2
 CI11  test command, clean clone        CI, all levels --        --    --      --            --    22 min 15 s             ``release_r20.rst``
       (eeaff2d), alone
+E14   engine, boundary buffers         final, views   +0.327    0     +0.069  --            0     --                      ``closure_d2.rst``
+C-E14 correlation of E14               own check      --        --    --      --            --    957 of 1000 in window   ``closure_d2.rst``
+E15s2 engine, seed 2                   final, views   +0.064    0     +0.088  --            0     --                      ``closure_d2.rst``
+T7    top on E14's views               final, views   +0.713    0     +0.053  --            0     --                      ``closure_d2.rst``
+VM2   engine views against flat        own check      --        --    --      --            --    66 checks over 5 ps     ``closure_d2.rst``
+      timing, E14 and T7
+T8    top on E15's views               final, views   +0.782    0     +0.073  --            0     --                      ``closure_d2.rst``
+T8s2  top on E15's views, seed 2       final, views   +0.483    0     +0.071  --            0     --                      ``closure_d2.rst``
+E16   engine, first own margins        final, views   +0.235    0     +0.090  --            0     margins not covered     ``closure_d2.rst``
+E16s2 engine, seed 2                   final          +0.409    0     +0.069  --            0     margins not covered     ``closure_d2.rst``
+T9    top, first own margins, on E16   final, views   +0.733    0     +0.015  --            0     margins covered         ``closure_d2.rst``
+T9s2  top, seed 2                      final, views   +0.653    0     +0.020  --            0     margins covered         ``closure_d2.rst``
+E17   engine, own margins (1.36, 1.36, final, views   +0.822    0     +0.093  --            0     margins covered; die    ``closure_d2.rst``
+      1.13)                                                                                       3,648,150 um2
+E17s2 engine, seed 2                   final          +0.711    0     +0.085  --            0     margins covered         ``closure_d2.rst``
+T10   top, boundary buffers, on E17    final, views   +0.817    0     +0.083  --            0     margins covered         ``closure_d2.rst``
+T10s2 top, seed 2                      final, views   +0.701    0     +0.031  --            0     margins not covered     ``closure_d2.rst``
+VM4   engine views against flat        own check      --        --    --      --            --    12 checks over 5 ps     ``closure_d2.rst``
+      timing, E17 and T10
+LM-D2 top's models against both levels own check      --        --    --      --            --    3.4 ps at worst         ``closure_d2.rst``
+      flat, E17 and T10
+T11   top, own margins, on E17         final, views   +0.846    0     +0.073  --            0     margins covered         ``closure_d2.rst``
+T11s2 top, seed 2                      final, views   +0.806    0     +0.085  --            0     margins covered         ``closure_d2.rst``
+VM5   engine views against flat        own check      --        --    --      --            --    8 checks over 5 ps      ``closure_d2.rst``
+      timing, E17 and T11
+E18   engine, outline frozen, the flow final, views   +0.400    0     +0.100  --            0     margins covered; 66.0%  ``closure_d2.rst``
+      of b385a72                                                                                  placed
+E18s2 engine, seed 2                   final          +0.439    0     +0.083  --            0     margins covered         ``closure_d2.rst``
+T12   top on E18, the flow of b385a72  final, views   +0.500    0     +0.060  --            0     margins covered         ``closure_d2.rst``
+T12s2 top, seed 2                      final, views   +0.618    0     +0.069  --            0     margins covered         ``closure_d2.rst``
+E19   engine, synthesis at its own     placement      --        --    --      not routed    --    66.6% placed, stopped   ``closure_d2.rst``
+      margin
+V6    hand-off views of E18 and T12    views, read    --        --    --      --            --    15 files, no fault      ``views_v6.rst``
+      (b385a72)                        back
+LM-D3 top's models against both levels own check      --        --    --      --            --    3.0 ps at worst         ``views_v6.rst``
+      flat, E18 and T12
+VM6   engine views against flat        own check      --        --    --      --            --    26 checks over 5 ps,    ``closure_d2.rst``
+      timing, E18 and T12                                                                         all pessimistic
+FT4   flat timing across both levels,  own check      +0.448    0     +0.051  --            --    clk spread 0.306 ns     ``closure_d2.rst``
+      E18 and T12
+SE4   engine of E18, whole sign-off    sign-off       +0.423    0     +0.100  --            0     106,808 placed,         ``signoff_levels_3.rst``
+      with --record (b385a72)                                                                     1,495,741 um2
+ST4   top of T12, whole sign-off with  sign-off,      --        --    --      --            --    crossings failed,       ``signoff_levels_3.rst``
+      --record (b5cf067)               stopped                                                    stopped before DRC
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
-``layout_dual.png`` and ``layout_engine.png`` are the routed top and engine of T5 and E12, the top with the engines as their abstracts, drawn from the final DEFs by the flow's picture script (``make dual-pictures``, ``make engine-pictures``) and scaled down the same way.
+``layout_dual.png`` and ``layout_engine.png`` are the routed top and engine of T12 and E18, the top with the engines as their abstracts, drawn from the final DEFs by the flow's picture script (``make dual-pictures``, ``make engine-pictures``) and scaled down the same way.
 ``signoff.csv`` holds the figures of S5 and of the derivative's last whole runs at each level, written by the sign-off command with ``--record``.

@@ -35,15 +35,15 @@ tic_engine,bench_block_cycles,7456
 tic_engine,bench_engine0_block_cycles,7456
 tic_engine,bench_engine1_block_cycles,7456
 tic_engine,bench_paced_block_cycles,8206
-tic_engine,cell_area_um2,1.45203e+06
+tic_engine,cell_area_um2,1.49575e+06
 tic_engine,core_area_um2,3.47888e+06
 tic_engine,die_area_um2,3.55927e+06
 tic_engine,excepted_endpoints,0
 tic_engine,exceptions,4
-tic_engine,hold_slack_ns,0.084209
+tic_engine,hold_slack_ns,0.100091
 tic_engine,period_ns,7.8125
-tic_engine,power_mw,85.897
-tic_engine,setup_slack_ns,0.327923
-tic_engine,synth_cells,89674
+tic_engine,power_mw,86.3667
+tic_engine,setup_slack_ns,0.423072
+tic_engine,synth_cells,92922
 tic_engine,timed_endpoints,36686
-tic_engine,wire_length_um,5.16706e+06
+tic_engine,wire_length_um,5.41022e+06
