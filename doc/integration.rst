@@ -248,12 +248,12 @@ The block claims 3% of each rail's static drop from its pins, shared as 2% insid
 =========================== ================ ================
 Static IR drop per rail      Used             Run
 =========================== ================ ================
-engine, from its pins       0.151%           SE3
-top, to the engines' pins   0.144%           ST3
-together                    0.295%           SE3, ST3
+engine, from its pins       0.198%           SE4
+top, to the engines' pins   0.138%           ST5
+together                    0.336%           SE4, ST5 (``make levels-ir``)
 =========================== ================ ================
 
-The figures are those of the whole runs SE3 and ST3 on E12 and T5, the layouts of the previous hand-off, each the larger of the two rails.
+The figures are those of the whole runs SE4 and ST5 on E18 and T12, the layouts handed over, each the larger of the two rails.
 
 Keep-out
 ~~~~~~~~
@@ -381,5 +381,5 @@ The engine's netlist and parasitics let a chip time the block flat: its netlist 
 Throughput
 ~~~~~~~~~~
 
-Each engine finishes a CS-3 block with three passes in at most 7,456 cycles of ``clk`` as the testbench measures it at the ports (SE3, ST3, both engines).
+Each engine finishes a CS-3 block with three passes in at most 7,456 cycles of ``clk`` as the testbench measures it at the ports (SE4, ST5, both engines).
 Two engines at 128 MHz then finish 2 x 128e6 / 7,456 = 34,300 blocks a second, against the 28,800 that 576 timeslots need.

@@ -249,6 +249,8 @@ SE4   engine of E18, whole sign-off    sign-off       +0.423    0     +0.100  --
       with --record (b385a72)                                                                     1,495,741 um2
 ST4   top of T12, whole sign-off with  sign-off,      --        --    --      --            --    crossings failed,       ``signoff_levels_3.rst``
       --record (b5cf067)               stopped                                                    stopped before DRC
+ST5   top of T12, whole sign-off with  sign-off       +0.445    0     +0.055  --            0     12,693 placed, 236,805  ``signoff_levels_3.rst``
+      --record (98cc0e9)                                                                          um2
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

@@ -18,19 +18,19 @@ clinker_tic_dual,bench_block_cycles,7456
 clinker_tic_dual,bench_engine0_block_cycles,7456
 clinker_tic_dual,bench_engine1_block_cycles,7456
 clinker_tic_dual,bench_paced_block_cycles,8206
-clinker_tic_dual,cell_area_um2,233009
+clinker_tic_dual,cell_area_um2,236805
 clinker_tic_dual,core_area_um2,8.73485e+06
 clinker_tic_dual,die_area_um2,8.9941e+06
-clinker_tic_dual,excepted_endpoints,96
-clinker_tic_dual,exceptions,11
-clinker_tic_dual,hold_slack_ns,0.054783
+clinker_tic_dual,excepted_endpoints,132
+clinker_tic_dual,exceptions,13
+clinker_tic_dual,hold_slack_ns,0.055076
 clinker_tic_dual,max_delays_ns,7.8
 clinker_tic_dual,period_ns,7.8125
-clinker_tic_dual,power_mw,188.45
-clinker_tic_dual,setup_slack_ns,0.943237
-clinker_tic_dual,synth_cells,7779
-clinker_tic_dual,timed_endpoints,13164
-clinker_tic_dual,wire_length_um,2.14814e+06
+clinker_tic_dual,power_mw,189.084
+clinker_tic_dual,setup_slack_ns,0.445415
+clinker_tic_dual,synth_cells,7707
+clinker_tic_dual,timed_endpoints,13128
+clinker_tic_dual,wire_length_um,2.14214e+06
 tic_engine,bench_block_cycles,7456
 tic_engine,bench_engine0_block_cycles,7456
 tic_engine,bench_engine1_block_cycles,7456

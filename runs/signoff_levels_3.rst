@@ -38,4 +38,37 @@ The functional constraints now except the scan ports' setup, and the command tak
 In that mode ``scan_in`` reaches only the scan input of each chain's first flop, which ignores it with ``scan_en`` at 0, as ``make scan-functional-dual`` proves on the layout's netlists, so ``signoff/clinker_tic_dual.toml`` lists it as a ``static`` crossing of the functional mode with that reason; the command prints such an entry as not verified.
 ``signoff run signoff/clinker_tic_dual.toml --only crossings`` then passed (7 of 7 items).
 ST4 was stopped after 25 minutes, before its DRC; its other 26 checks had passed.
-The whole run of the top was repeated as ST5 below.
+The whole run of the top was repeated as ST5 below, at the commit that lists the crossing.
+
+ST5: the top, layout of T12
+---------------------------
+
+ST5 ran ``signoff run signoff/clinker_tic_dual.toml --record`` at commit 98cc0e9, on T12 with the engine as E18's views, in 29 minutes on 7 CPUs beside the engine's release run:
+
+::
+
+  PASS  crossings    7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed, 1679 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS clinker_tic_dual: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup +0.445 ns at slow (``u_reset_sync.stage2`` to ``u_engine1/rst_n``), hold +0.055 ns, port registers within 0.023 ns (``clk``) and 0.015 ns (``fe_clk``) of the mean arrival at slow, clock pins at typical 56 ps at worst, 189.1 mW on the two-engine workload (each engine counted with its own run's 86.4 mW), static IR drop 0.138% (VDD) and 0.130% (VSS) to the engines' pins, fed at the top's 70 and 71 TopMetal2 pin shapes, 12,693 placed cells (7,707 synthesized) and 189,038 logic cells over both levels, coverage 98.8% of lines and 97.9% of branches, mutants 26 of 30 and 16 of 20, ``block_cycles`` 7,456 on both engines, DRC and LVS clean with the engine's GDS merged in, die area 8,994,097 um2 against the goal of 8,994,100.
+The levels check read SE4's report.
+The run wrote the top's figures to ``runs/signoff.csv``.
+
+Own checks on the same layouts
+------------------------------
+
+``make levels-own-checks`` and ``make handoff-dual`` ran on E18 and T12 beside SE4.
+Every check and self-test passes but four, each listed in ``signoff/pending`` with its figures and cause (``closure_d2.rst``):
+
+- ``check-place-levels``: the engine's placed utilization is 66.0% against 62% +-4%; the top passes.
+- ``flat-timing`` (FT4): setup +0.448 ns, hold +0.051 ns and every input pass; the ``clk`` spread over both levels is 0.306 ns against 0.235 ns.
+- ``views-match`` (VM6): 26 checks over 5 ps, all with the views the more pessimistic, up to 19.2 ps.
+- the correlation at each level (C-E18, C-T12), whose windows miss while each level's own margins cover its losses.
+
+``liberty-match-dual`` (LM-D3) passes at every corner, and its row left ``signoff/pending``.
+The engine's equivalence self-test needed its bad netlist made anew, since E18's synthesis left no two-input NAND on a store's write enable; it now breaks the first two-input NAND, NOR, AND or OR there (``_085499_`` on ``u_metric2.u_mem/A_WEN``), and the proof found it.
+``make levels-sram-lead`` and ``make levels-hold-buffers`` pass: the 15 SRAM clock pins lead by 0.926 to 0.961 ns, the engines' clock pins by 2.473 and 2.516 ns against the engine's insertion of 2.497 ns, and hold cells take 0.86% of the engine's cell area and 0.35% of the top's.

@@ -109,40 +109,44 @@ Flat, it synthesized to 190,585 cells, beyond the 150,000 that one sign-off leve
 The top keeps the flat block's clocks, modes, resets and stream ports, and has 18 scan chains: 0 to 7 through `u_engine0`, 8 to 15 through `u_engine1`, 16 and 17 through its own `clk` and `fe_clk` flops (`doc/interface.rst`).
 The flat `clinker_tic` stays release 1.2, and `make` with no arguments still builds it.
 
-<img src="runs/layout_dual.png" alt="Routed top of run T5, engines as their abstracts" width="400"> <img src="runs/layout_engine.png" alt="Routed engine of run E12" width="180">
+<img src="runs/layout_dual.png" alt="Routed top of run T12, engines as their abstracts" width="400"> <img src="runs/layout_engine.png" alt="Routed engine of run E18" width="180">
 
-The derivative went through a first full pass (runs H1 to H3, `runs/levels_h1.rst`, whole runs SE2 and ST2 in `runs/signoff_levels_1.rst`) and then through closure (runs E1 to E13 and T1 to T6, `runs/closure_d1.rst`).
-The layouts of closure are E12 and T5, built by commit 20ce44d, and the whole runs SE3 and ST3 judge them (`runs/signoff_levels_2.rst`).
-Both whole runs give SIGNOFF PASS: the engine's SE3 with 29 checks passed and the top's ST3 with 30, `levels` and the die-area goals included.
-Every own check of the derivative passes on these layouts but the correlation at both levels and the two comparisons of timing models against flat timing, which stand in `signoff/pending` (below), so the derivative is **not signed off**.
+The derivative went through a first full pass (runs H1 to H3, `runs/levels_h1.rst`, whole runs SE2 and ST2 in `runs/signoff_levels_1.rst`), through closure (runs E1 to E13 and T1 to T6, `runs/closure_d1.rst`, release 2.0) and through the boundary and margin work of release 2.1 (runs E14 to E19 and T7 to T12, `runs/closure_d2.rst`).
+The layouts of release 2.1 are E18 and T12, built by the flow of commit b385a72, and the whole runs SE4 and ST5 judge them (`runs/signoff_levels_3.rst`).
+Both whole runs give SIGNOFF PASS: the engine's SE4 with 29 checks passed and the top's ST5 with 30, `levels` and the die-area goals included.
+The top's Liberty models now agree with both levels timed flat within 5 ps at every port (LM-D3), and each level's own stage margins cover its losses on four layouts.
+Four own checks miss and stand in `signoff/pending` (below), so the derivative is **not signed off**.
 
 ### Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| `clk` setup at slow, 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | engine +0.328 ns; top +0.943 ns with the engines by their views; flat across the levels +0.782 ns | SE3, ST3, FT3 |
-| `fe_clk` setup at slow | 9.615 ns, 0.29 ns uncertainty | met at the top | ST3 |
-| hold at slow and fast, both modes | 0.05 ns | engine +0.084 ns; top +0.055 ns; flat across the levels +0.054 ns (fast) | SE3, ST3, FT3 |
-| clock spread over every `clk` register of both levels | 0.235 ns | 0.169 ns (each engine 0.150 ns, the top's own registers 0.080 ns) | FT3 |
-| register clock pins at typical | 150 ps | engine 67 ps at worst | SE3 |
-| port budgets | 45% on `s_axis`, 40% on `m_axis`; engine 40% inside, `start` and `rst_n` held 12% after its clock pin | met (sdc and slack checks) | SE3, ST3 |
-| static IR drop | 3%, shared 2% in the engine and 1% at the top | engine 0.151%, top 0.144%, together 0.295% (`make levels-ir`) | SE3, ST3 |
-| hold buffers | under 2% of cell area at each level | engine 0.81%, top 0.40%, whole design 0.78% | E12, T5 |
-| SRAM clock leads at slow | 0.9 to 1.0 ns, all 15 | engine 0.911 to 0.968 ns; top 0.938 to 0.962 ns | E12, T5 |
-| engine clock pins at the top | the engine's insertion (2.323 ns) within 0.1 ns | 2.302 and 2.322 ns | T5 |
-| keep-out | clean | no cell, macro or Metal1-5 shape; obstructions to the die's corner | ST3 |
-| DRC, LVS | clean, no waiver | clean at both levels, the top's GDS with the engine's merged in | SE3, ST3 |
-| coverage | 90% lines and branches | engine 99.1% and 98.7%, top 98.8% and 97.9% | SE3, ST3 |
-| mutants | the command's bars | engine 27 of 30 and 16 of 20, top 26 of 30 and 16 of 20; the top's survivors are shown to have no effect at the ports (`runs/mutants_dual.rst`) | SE3, ST3, MD2 |
-| `bench_block_cycles`, largest over both engines | 8,000 | 7,456 (both engines), which gives 2 x 128 MHz / 7,456 = 34,300 blocks a second against the 28,800 that 576 timeslots need | SE3, ST3 |
-| die area | 3,559,300 um2 (engine), 8,994,100 um2 (top) | 3,559,272 and 8,994,097 um2 | SE3, ST3 |
-| correlation window, each level | within 5% of the period | **engine 977 and 983, top 952 and 986** of the worst 1,000 | C-E12, C-E13, C-T5, C-T6 |
-| stage margins, each level | cover the route loss | **missed**: the levels' layouts call for up to 0.89 ns (engine) and 2.36 ns (top) against the table's 0.43 ns | C-E12, C-E13, C-T5, C-T6 |
-| engine views against flat timing | within 5 ps at every engine pin | **38 pin checks over 5 ps**, 93.1 to 99.8% within it | VM1 |
-| the top's Liberty models against both levels flat | within 5 ps at every port | stream ports within 2.6 ps; **52 scan-port checks over 5 ps**, up to 39.8 ps | LM-D1 |
-| scan chains | every chain shifts | 18 chains, shifted through the flat netlist of both levels, on the engine the top recorded | CI9 |
-| each level's netlist equal to its RTL | proved, with a self-test that finds a broken gate | both levels, self-tests in CI | CI9 |
-| flat block | unchanged | the final DEF rebuilt by the present flow is S5's (checksum 0c017048) | E12 |
+| `clk` setup at slow, 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | engine +0.423 ns; top +0.445 ns with the engines by their views; flat across the levels +0.448 ns | SE4, ST5, FT4 |
+| `fe_clk` setup at slow | 9.615 ns, 0.29 ns uncertainty | met at the top | ST5 |
+| hold at slow and fast, both modes | 0.05 ns | engine +0.100 ns; top +0.055 ns; flat across the levels +0.051 ns (fast, shift) | SE4, ST5, FT4 |
+| clock spread over every `clk` register of both levels | 0.235 ns | **0.306 ns**, from 3.226 to 3.532 ns at slow (listed) | FT4 |
+| register clock pins at typical | 150 ps | engine 73 ps at worst | SE4 |
+| port budgets | 45% on `s_axis`, 40% on `m_axis`; engine 40% inside, `start` and `rst_n` held 12% after its clock pin; scan ports in the shift mode only | met (sdc and slack checks) | SE4, ST5 |
+| static IR drop | 3%, shared 2% in the engine and 1% at the top | engine 0.198%, top 0.138%, together 0.336% (`make levels-ir`) | SE4, ST5 |
+| power on the two-engine workload, typical | -- | engine 86.4 mW; the whole top 189.1 mW | SE4, ST5 |
+| hold buffers | under 2% of cell area at each level | engine 0.86%, top 0.35%, whole design 0.82% | E18, T12 |
+| SRAM clock leads at slow | 0.9 to 1.0 ns, all 15 | engine 0.932 to 0.961 ns; top 0.926 to 0.946 ns | E18, T12 |
+| engine clock pins at the top | the engine's insertion (2.497 ns) within 0.1 ns | 2.473 and 2.516 ns | T12 |
+| engine's placed utilization | 62% +-4% in the frozen outline | **66.0%** (listed) | E18 |
+| keep-out | clean | no cell, macro or Metal1-5 shape; obstructions to the die's corner | ST5, V6 |
+| DRC, LVS | clean, no waiver | clean at both levels, the top's GDS with the engine's merged in | SE4, ST5 |
+| coverage | 90% lines and branches | engine 99.1% and 98.7%, top 98.8% and 97.9% | SE4, ST5 |
+| mutants | the command's bars | engine 27 of 30 and 16 of 20, top 26 of 30 and 16 of 20; the top's survivors are shown to have no effect at the ports (`runs/mutants_dual.rst`) | SE4, ST5, MD2 |
+| `bench_block_cycles`, largest over both engines | 8,000 | 7,456 (both engines), which gives 2 x 128 MHz / 7,456 = 34,300 blocks a second against the 28,800 that 576 timeslots need | SE4, ST5 |
+| die area | 3,559,300 um2 (engine), 8,994,100 um2 (top) | 3,559,272 and 8,994,097 um2 | SE4, ST5 |
+| correlation window, each level | within 5% of the period | **engine 982 and 958, top 975 and 892** of the worst 1,000 (listed) | C-E18, C-E18s2, C-T12, C-T12s2 |
+| stage margins, each level | cover the route loss | covered on four layouts of each level by the level's own table (engine 1.36, 1.36 and 1.13 ns; top 3.07, 1.75 and 1.75 ns on `clk`) | C-E17 to C-E18s2, C-T11 to C-T12s2 |
+| engine views against flat timing | within 5 ps at every engine pin, 12 sessions | **26 checks over 5 ps**, all with the views the more pessimistic, up to 19.2 ps (listed) | VM6 |
+| the top's Liberty models against both levels flat | within 5 ps at every port | every port within 3.0 ps at every corner | LM-D3 |
+| scan chains | every chain shifts | 18 chains, shifted through the flat netlist of both levels, on the engine the top recorded | E18, T12 |
+| scan ports in the functional mode | no functional path from `scan_in` | proved on the layout's netlists (`make scan-functional-dual`) | E18, T12 |
+| each level's netlist equal to its RTL | proved, with a self-test that finds a broken gate | both levels | E18, T12 |
+| flat block | unchanged | the final DEF rebuilt by the present flow is S5's (checksum 0c017048) | E18 |
 
 ### RTL freeze
 
@@ -159,9 +163,10 @@ The outlines, derived in `doc/plan.rst` (section "Two-engine derivative", Outlin
 
 `signoff/pending` lists each miss with its figure and cause:
 
-- the correlation window and stage margins at both levels (after three attempts, `runs/closure_d1.rst`): 977 to 986 of the worst 1,000 endpoints lie in the window, and the levels' own layouts call for larger stage margins than the one table of the technology set-up, which the released flat block also uses;
-- the engine's timing views against flat timing (`runs/views_match.rst`): 38 pin checks differ by over 5 ps, from nets split at the engine's pins and from paths that leave an engine and come back;
-- the top's Liberty models against both levels timed flat (`runs/views_v5.rst`): every stream port agrees within 2.6 ps, but 52 scan-port checks of chains 0 to 15 miss by up to 39.8 ps, inherited from the engine's views at its scan pins (the integration notes give the hold allowance).
+- the correlation window at both levels (after three attempts, `runs/closure_d1.rst`): 958 to 982 of the worst 1,000 engine endpoints and 892 to 975 of the top's lie in the window; each level's own stage margins cover its losses (`runs/closure_d2.rst`);
+- the engine's timing views against flat timing (VM6): 26 checks differ by over 5 ps, all with the views the more pessimistic, up to 19.2 ps, where the model's tables have coarse points in the clock pin's slew and the pin's load (after three attempts);
+- the clock spread across both levels (FT4): 0.306 ns against 0.235 ns, from the engine's tree in its frozen outline;
+- the engine's placed utilization (E18): 66.0% against the plan's 62% +-4%, from the cells that its own stage margins add.
 
 The test command builds all three levels and passed on a clean checkout with an empty home folder in 22 minutes 15 seconds on 15 cores with nothing else running (run CI11, `runs/release_r20.rst`), and in 28 minutes 23 seconds beside the top's whole run (CI10), within the aim of about 30 minutes.
 The band over the engines is 450 um high, not the planned 350 um, because the first top overflowed at global routing under the landing stores (run H1); the engine's outline was derived again so that the top stays at 1.3:1.
