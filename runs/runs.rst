@@ -251,6 +251,12 @@ ST4   top of T12, whole sign-off with  sign-off,      --        --    --      --
       --record (b5cf067)               stopped                                                    stopped before DRC
 ST5   top of T12, whole sign-off with  sign-off       +0.445    0     +0.055  --            0     12,693 placed, 236,805  ``signoff_levels_3.rst``
       --record (98cc0e9)                                                                          um2
+RE2.1 release run of the engine, clean sign-off,      +0.423    0     +0.100  --            0     106,808 placed,         ``release_r21.rst``
+      clone (d7c87ee)                  --release                                                  1,495,741 um2
+RT2.1 release run of the top, clean    sign-off,      +0.445    0     +0.055  --            0     12,693 placed, 236,805  ``release_r21.rst``
+      clone (d7c87ee)                  --release                                                  um2
+CI12  test command, clean clone        CI, all levels --        --    --      --            --    23 min 53 s             ``release_r21.rst``
+      (f454c6d), alone
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

@@ -78,6 +78,20 @@ With every own check passing on S5 and `signoff/pending` empty, release 1.2 is *
 Release 1.1 (commit db23028, run S4, release run R1.1c) passed the sign-off command but was not signed off, because the correlation check missed. Earlier release runs: R1.0 (`runs/release_r10.rst`), R1.1 (`runs/release_r11.rst`), R1.1b (`runs/release_r11b.rst`), R1.1c (`runs/release_r11c.rst`).
 `make signoff` and `make handoff` rebuild the release from a clean checkout.
 
+## Release 2.1
+
+Release 2.1 delivers the two-engine derivative `clinker_tic_dual` again, on layouts whose engine pins are buffered on both sides, whose views and models were measured at every corner and in both modes, and whose levels each take their own stage margins (`runs/closure_d2.rst`).
+It is commit d7c87ee: the layouts E18 (the engine) and T12 (the top), built by the flow of commit b385a72, with the records of the runs that led to them, of the whole runs SE4 and ST5 (`runs/signoff_levels_3.rst`) and of the hand-off views V6 (`runs/views_v6.rst`).
+The release runs (`runs/release_r21.rst`) ran `signoff run signoff/LEVEL.toml --release` in a clean checkout of d7c87ee beside the locked limits, with an empty home folder, the engine first.
+
+| Level | Release run | Verdict |
+| --- | --- | --- |
+| `tic_engine` | RE2.1 | SIGNOFF PASS, 30 checks passed (lock, record and goals included) |
+| `clinker_tic_dual` | RT2.1 | SIGNOFF PASS, 31 checks passed (lock, record, levels and goals included) |
+
+The derivative is **not signed off**: four own checks miss and stand in `signoff/pending` (section "Open" below).
+The flat block's layout did not change (its final DEF, rebuilt by this release's flow, is S5's, checksum 0c017048, in the test command's run CI12 on a clean checkout of f454c6d), so release 1.2 stands.
+
 ## Release 2.0
 
 Release 2.0 delivers the two-engine derivative `clinker_tic_dual` beside the flat `clinker_tic` of release 1.2.
@@ -98,7 +112,7 @@ The two products build apart:
 | Product | Build | Hand-off |
 | --- | --- | --- |
 | `clinker_tic`, one engine, release 1.2 | `make` (the flat flow to GDS in `build/`), `make signoff` | `make handoff` (`build/handoff/`) |
-| `clinker_tic_dual`, two engines, release 2.0 | `make engine-final engine-views`, then `make dual-final dual-views` (`build/tic_engine/`, `build/clinker_tic_dual/`), `make levels-signoff` | `make handoff-dual` (`build/handoff_dual/`) |
+| `clinker_tic_dual`, two engines, release 2.1 | `make engine-final engine-views`, then `make dual-final dual-views` (`build/tic_engine/`, `build/clinker_tic_dual/`), `make levels-signoff` | `make handoff-dual` (`build/handoff_dual/`) |
 
 Chip integration takes the derivative's pins, supplies, clock insertion, resets, scan chains and drop share from `doc/integration.rst` (section "Two-engine derivative").
 
@@ -168,7 +182,7 @@ The outlines, derived in `doc/plan.rst` (section "Two-engine derivative", Outlin
 - the clock spread across both levels (FT4): 0.306 ns against 0.235 ns, from the engine's tree in its frozen outline;
 - the engine's placed utilization (E18): 66.0% against the plan's 62% +-4%, from the cells that its own stage margins add.
 
-The test command builds all three levels and passed on a clean checkout with an empty home folder in 22 minutes 15 seconds on 15 cores with nothing else running (run CI11, `runs/release_r20.rst`), and in 28 minutes 23 seconds beside the top's whole run (CI10), within the aim of about 30 minutes.
+The test command builds all three levels and passed on a clean checkout of f454c6d with an empty home folder in 23 minutes 53 seconds on 15 cores with nothing else running (run CI12, `runs/release_r21.rst`), within the aim of about 30 minutes; it rebuilt the final DEFs of S5, E18 and T12 exactly.
 The band over the engines is 450 um high, not the planned 350 um, because the first top overflowed at global routing under the landing stores (run H1); the engine's outline was derived again so that the top stays at 1.3:1.
 
 ## Building and testing
