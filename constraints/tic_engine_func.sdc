@@ -60,13 +60,31 @@ set_output_delay {*}$outside -min 0.0 $outputs
 set_output_delay {*}$outside -max [expr {0.70 * $clk_period}] [get_ports load_ready]
 
 # start and rst_n also enable the stores' clock gate, which stands at the clock's
-# root well ahead of the registers: their 60% counts from the clock pin. They
-# hold for 12% (0.94 ns) after the pin, since the top's registers that drive them
-# see the clock when the engine's registers do, 1.0 ns after the pin at the fast
-# corner and 2.5 ns at slow (run E8). Held from the edge itself, start and rst_n
-# took 2.8 ns of delay cells and left their setup paths 0.06 ns short (run E11).
-set_input_delay  -clock clk -max [expr {0.60 * $clk_period}] $gate_inputs
-set_input_delay  -clock clk -min [expr {0.12 * $clk_period}] $gate_inputs
+# root well ahead of the registers: their 60% for setup counts from the clock pin.
+# Their hold counts from the mean arrival at the registers, as the other inputs'
+# does, at every corner: the top's registers that drive them see the clock when
+# the engine's registers do (the top's tree leads each engine's clock pin by the
+# engine's insertion), and the gate itself holds with a whole tree's insertion to
+# spare. Held 12% after the pin instead (release 2.1), their budget was 1.5 ns
+# more pessimistic at slow than the top that drives them, and hold repair after
+# the tree paid for it with delay cells (1.941 ns of them on start to
+# u_ctrl.solved[1], run E15s2).
+# The hold is set first and the setup added: a set_input_delay without -add_delay
+# replaces the port's other delays, so a flow that reads these constraints again
+# once the tree is built keeps no hold counted from the pin (the clock edge).
+# Before the tree is built the registers see the edge at the pin, and the built
+# tree brings it to them 2.4 ns later at slow (the insertion that the placement's
+# clock estimate takes, CLOCK_UNSHARED in the flow's settings, fitted on a built
+# tree; E21's mean register arrival was 2.47 ns): until then the setup counts
+# less that insertion, so that the registers' paths from these ports are timed
+# as they will be. The root clock gate's own path from them, a cell or two beside
+# the clock pin, is timed from the pin once the tree is built. Counted from the
+# pin before the tree, their paths read up to 2.7 ns worse at placement than
+# once routed (E21, E21s2), and the placement repaired them for nothing.
+set gate_setup [expr {0.60 * $clk_period}]
+if {!$clock_tree_built} { set gate_setup [expr {$gate_setup - 2.4}] }
+set_input_delay  {*}$outside -min 0.0 $gate_inputs
+set_input_delay  -clock clk -max $gate_setup -add_delay $gate_inputs
 
 # engine_id is tied at each instance of the top, 0 and 1, and selects the header's
 # engine bit. This level times it as 0; its views are written with both values

@@ -672,3 +672,120 @@ proc clinker::cts::report_lead {{file ""}} {
         close $fh
     }
 }
+
+# The tree builder groups sinks by distance alone, so one branch can serve
+# registers on both sides of a store. Over a store only Metal5 runs, east to
+# west, and a clock net between a buffer north of a store and one south of it,
+# both within the store's width, is routed round the store's end: in E18 the
+# branch from clkbuf_4_9_0 south of sample0 to clkbuf_5_20_0 north of it and
+# back to clkbuf_7_104 came 0.25 ns later routed than the estimate had it, and
+# set the register spread. Each such buffer is hung from the nearest buffer of
+# the same tree, outside its own subtree, that it reaches without crossing a store,
+# that drives fewer than 8 pins, whose output is within window (ns) of the
+# parent's, and whose net is at least 50 um shorter than the one round the
+# store. Returns the number of buffers moved.
+proc clinker::cts::store_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+# whether a net from (ax, ay) to (bx, by) must run round a store's end
+proc clinker::cts::crosses {boxes ax ay bx by} {
+    expr {[route_length $boxes $ax $ay $bx $by] > abs($ax - $bx) + abs($ay - $by)}
+}
+
+# the length of a net from (ax, ay) to (bx, by) that runs round the ends of the
+# stores between them
+proc clinker::cts::route_length {boxes ax ay bx by} {
+    set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {min($ay, $by) < $y0 && max($ay, $by) > $y1 && $ax > $x0 && $ax < $x1 && $bx > $x0 && $bx < $x1} {
+            set round [expr {abs($ay - $by) + min($ax + $bx - 2 * $x0, 2 * $x1 - $ax - $bx)}]
+            set length [expr {max($length, $round)}]
+        }
+    }
+    return $length
+}
+
+proc clinker::cts::tree_buffer {inst} {
+    expr {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
+# whether a tree buffer lies in the subtree of another
+proc clinker::cts::below {inst above} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set drv [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$drv eq "NULL"} { return 0 }
+        set inst [$drv getInst]
+        if {$inst eq $above} { return 1 }
+        if {![tree_buffer $inst]} { return 0 }
+    }
+    return 0
+}
+
+proc clinker::cts::untangle {window} {
+    set block [ord::get_db_block]
+    set boxes [store_boxes]
+    # each tree buffer's parent, level and root net
+    set info {}
+    foreach inst [$block getInsts] {
+        if {![tree_buffer $inst]} continue
+        set level 0
+        set net [[$inst findITerm A] getNet]
+        set parent ""
+        while {1} {
+            set drv [$net getFirstOutput]
+            if {$drv eq "NULL" || ![tree_buffer [$drv getInst]]} break
+            if {$parent eq ""} { set parent [$drv getInst] }
+            incr level
+            set net [[[$drv getInst] findITerm A] getNet]
+        }
+        dict set info [$inst getName] [list $inst $parent $level [$net getName]]
+    }
+    set moved 0
+    estimate_parasitics -placement
+    dict for {name item} $info {
+        lassign $item inst parent level root
+        if {$parent eq ""} continue
+        lassign [center [$inst getBBox]] cx cy
+        lassign [center [$parent getBBox]] px py
+        if {![crosses $boxes $px $py $cx $cy]} continue
+        set parent_at [arrival [$parent getName]/X]
+        set detour [route_length $boxes $px $py $cx $cy]
+        set best {}
+        dict for {other oitem} $info {
+            lassign $oitem candidate - olevel oroot
+            if {$candidate eq $parent || $candidate eq $inst || $oroot ne $root} continue
+            # not from its own subtree
+            if {[below $candidate $inst]} continue
+            set out [[$candidate findITerm X] getNet]
+            if {[llength [loads $out]] >= 8} continue
+            lassign [center [$candidate getBBox]] qx qy
+            if {[crosses $boxes $qx $qy $cx $cy]} continue
+            if {abs([arrival $other/X] - $parent_at) > $window} continue
+            set distance [expr {abs($qx - $cx) + abs($qy - $cy)}]
+            if {$distance > $detour - 50000} continue
+            if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
+        }
+        if {![llength $best]} {
+            puts [format "cts: %s runs %.0f um round a store from %s, and no other buffer serves it in less" $name [expr {$detour / 1000.0}] [$parent getName]]
+            continue
+        }
+        lassign $best distance candidate
+        set in [$inst findITerm A]
+        $in disconnect
+        $in connect [[$candidate findITerm X] getNet]
+        estimate_parasitics -placement
+        puts [format "cts: %s hung from %s (%.0f um) in place of %s (%.0f um round a store)" $name [$candidate getName] \
+                  [expr {$distance / 1000.0}] [$parent getName] [expr {$detour / 1000.0}]]
+        incr moved
+    }
+    puts "cts: $moved tree buffers hung from a buffer on their side of the stores"
+    return $moved
+}

@@ -10,6 +10,7 @@ proc clinker::place::hold_sram_registers {} {
     variable held
     set block [ord::get_db_block]
     set gap [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set rows [expr {[info exists ::env(SRAM_REG_ROWS)] && $::env(SRAM_REG_ROWS) ne "" ? $::env(SRAM_REG_ROWS) : 2}]
     set held {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -29,8 +30,9 @@ proc clinker::place::hold_sram_registers {} {
             set pb [$it getBBox]
             set w [[$flop getMaster] getWidth]
             set h [[$flop getMaster] getHeight]
-            # two rows, alternately, to leave the legalizer little to do
-            set row [expr {$i % 2}]
+            # two rows, alternately, to leave the legalizer little to do (more
+            # where SRAM_REG_ROWS asks for them)
+            set row [expr {$i % $rows}]
             if {[$pb yMin] - [$mb yMin] < [$mb yMax] - [$pb yMax]} {
                 set y [expr {[$mb yMin] - $gap - ($row + 1) * $h}]
             } else {

@@ -39,6 +39,14 @@ export CTS_TREE_DELAY_CELL = sg13g2_dlygate4sd2_1
 # 0.2 ns late with the engine's own wire table (run E5).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
                   -buf_list {$(TECH_CTS_BUFFERS)} -root_buf $(TECH_CTS_ROOT_BUFFER) -max_skew 0.25 -apply_ndr full
+# The builder groups registers by distance alone, and in the frozen outline some
+# branches served registers north and south of a store: only Metal5 runs over a
+# store, east to west, so those nets ran round the store's end and came up to
+# 0.25 ns later routed than estimated (E18: 0.402 ns of register spread before
+# the ECO). Each buffer whose net would run round a store is hung from a buffer
+# on its own side whose output comes within 0.04 ns of its parent's
+# (flow/cts.tcl, untangle).
+export CTS_UNTANGLE_WINDOW = 0.04
 
 # routing
 # The stores block Metal2 to Metal4, so trunks between the rows took detours of
@@ -65,6 +73,10 @@ export PLACE_PORT_ESTIMATE = 1
 # round the store (run E8: load_data0[30], -0.002 ns at sign-off), where the
 # registers' own path to the store has the whole period.
 export PLACE_PORT_REGISTERS = load_data*
+# The SRAM DOUT registers start in three rows under their pins, not two: in two,
+# the legalizer moved one of them 54 um along the row once the repair's cells
+# stood among them (E21; E21s2 56 um), against the plan's 50 um.
+export SRAM_REG_ROWS = 3
 
 # boundary
 # Each input drives one buffer at its pin and each output is driven by one at its

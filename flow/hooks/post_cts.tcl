@@ -13,6 +13,9 @@ if {[info exists ::env(MACRO_LEADS)]} {
     }
 }
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CTS_UNTANGLE_WINDOW)] && $::env(CTS_UNTANGLE_WINDOW) ne ""} {
+    clinker::cts::untangle $::env(CTS_UNTANGLE_WINDOW)
+}
 clinker::cts::hang_srams $::env(SRAM_LEAD) 0.04
 source $::env(CLINKER_FLOW)/scan.tcl
 clinker::scan::reorder_by_leaf $::env(RESULTS_DIR)/scan_chains_cts.txt
