@@ -70,3 +70,8 @@ export BOUNDARY_BLOCK_OUTPUT_CELL = sg13g2_buf_8
 # scan_en and test_mode hold one value in each mode and are timed in neither;
 # scan_en hangs on the top's own enable tree, which is built afresh before the clock tree.
 export BOUNDARY_BLOCK_SKIP        = scan_en test_mode
+# The cells that serve the engines' pins stand at them while the placer runs: the
+# dispatcher's registers that drive engine inputs midway between the pins they
+# drive, and each engine's acknowledge gates at its ob_req and ob_ack pins, as
+# copies where the gates also select the output store's data (flow/place.tcl).
+export PLACE_BLOCK_PIN_CELLS = 1

@@ -180,3 +180,182 @@ proc clinker::place::clock_gate {inst} {
     }
     return ""
 }
+
+# At a parent of hardened blocks, the cells that serve the blocks' pins stand at
+# those pins while the placer runs (BOUNDARY_BLOCKS): a register that drives block
+# inputs, and at most as many other pins, goes to the mean place of those inputs'
+# buffers (the dispatcher's table entries midway between the two engines' pins),
+# and a gate that drives an input of a block, and at most as many other pins, from
+# an output of the same block through at most one other gate (an acknowledge from
+# the request) goes with that gate to the mean place of the two pins' buffers. Where the placer was free, each engine's acknowledge gate stood by the
+# output store, 1.7 mm from one engine's pins, and the dispatcher's registers
+# stood in one cluster that the nets to both engines left 2.1 times their span
+# long (runs T10 to T12). The cells are released to legalization after the global
+# placement, as the DOUT registers are.
+proc clinker::place::block_buffer_pin {inst} {
+    # the block pin on the other side of a boundary buffer, or ""
+    if {![string match block_buf_* [$inst getName]]} { return "" }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match block_stub_* [$net getName]]} continue
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] isBlock]} {
+                return [list [[$other getInst] getName] [[$other getMTerm] getName] [expr {[$iterm isInputSignal] ? "out" : "in"}]]
+            }
+        }
+    }
+    return ""
+}
+
+# The block outputs' buffers that reach a gate's inputs through fewer than depth
+# other gates: {{buffer path} ...}, path the gates between.
+proc clinker::place::from_block_outputs {inst buffers depth} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        set name [$cell getName]
+        if {[dict exists $buffers $name]} {
+            if {[lindex [dict get $buffers $name] 2] eq "out"} { lappend found [list [dict get $buffers $name] {}] }
+            continue
+        }
+        if {$depth <= 1 || [[$cell getMaster] isBlock] || [string match {sg13g2_*df*} [[$cell getMaster] getName]]} continue
+        if {[$cell getPlacementStatus] in {FIRM LOCKED}} continue
+        foreach item [from_block_outputs $cell $buffers [expr {$depth - 1}]] {
+            lassign $item buffer path
+            lappend found [list $buffer [linsert $path 0 $cell]]
+        }
+    }
+    return $found
+}
+
+# Copies of a chain of gates (each driving the next), the last one's copy driving
+# only the given buffer's input; returns the copies.
+proc clinker::place::copy_chain {chain buffer} {
+    set block [ord::get_db_block]
+    set copies {}
+    set previous ""
+    foreach cell $chain {
+        set index 0
+        while {[$block findInst block_copy_$index] ne "NULL"} { incr index }
+        set copy [odb::dbInst_create $block [$cell getMaster] block_copy_$index]
+        set out [odb::dbNet_create $block block_copy_net_$index]
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [$copy findITerm [[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                $pin connect $out
+            } elseif {$previous ne "" && [$net getFirstOutput] ne "NULL" && [[$net getFirstOutput] getInst] eq [lindex $chain [expr {[llength $copies] - 1}]]} {
+                $pin connect $previous
+            } else {
+                $pin connect $net
+            }
+        }
+        set previous $out
+        lappend copies $copy
+    }
+    set input [$buffer findITerm A]
+    set held [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    $input disconnect
+    $input connect $previous
+    $buffer setDoNotTouch $held
+    global_connect
+    return $copies
+}
+
+proc clinker::place::hold_block_pin_cells {} {
+    variable held
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_h [$site getHeight]
+    # the boundary buffers: each one's block, its pin's side and its place
+    set buffers {}
+    set top_row {}
+    foreach inst [$block getInsts] {
+        set pin [block_buffer_pin $inst]
+        if {$pin eq ""} continue
+        lassign [$inst getLocation] x y
+        dict set buffers [$inst getName] [list {*}$pin $x $y $inst]
+        set owner [lindex $pin 0]
+        if {![dict exists $top_row $owner] || [dict get $top_row $owner] < $y} { dict set top_row $owner $y }
+    }
+    set places {}
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED} || [[$inst getMaster] isBlock]} continue
+        if {[string match block_copy_* [$inst getName]]} continue
+        if {[dict exists $buffers [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set outs {}
+        set other 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {$load eq $iterm || ![$load isInputSignal]} continue
+                    set name [[$load getInst] getName]
+                    if {[dict exists $buffers $name] && [lindex [dict get $buffers $name] 2] eq "in"} {
+                        lappend outs [dict get $buffers $name]
+                    } else {
+                        incr other
+                    }
+                }
+                if {[llength [$net getBTerms]]} { incr other }
+            }
+        }
+        if {![llength $outs]} continue
+        if {[string match {sg13g2_*df*} $master]} {
+            if {$other > [llength $outs]} continue
+            set pins $outs
+            set cells [list $inst]
+        } else {
+            # a gate, with the gate before it, from a block's output to an input
+            # of the same block; where the gates serve other pins too, copies of
+            # them serve the block's input alone
+            set pins {}
+            set cells {}
+            foreach found [from_block_outputs $inst $buffers 2] {
+                lassign $found in path
+                foreach out $outs {
+                    if {[lindex $in 0] ne [lindex $out 0]} continue
+                    set chain [concat $path [list $inst]]
+                    if {$other} { set chain [copy_chain $chain [lindex $out 5]] }
+                    lappend pins $in $out
+                    lappend cells {*}$chain
+                    incr copies [expr {$other ? [llength $chain] : 0}]
+                }
+            }
+            if {![llength $pins]} continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 3 }]] / double([llength $pins]))}]
+        set owners [lsort -unique [lmap pin $pins { lindex $pin 0 }]]
+        set y [tcl::mathfunc::max {*}[lmap owner $owners { dict get $top_row $owner }]]
+        foreach cell $cells { dict set places [$cell getName] [list $cell $x $y] }
+    }
+    # in the rows above the boundary buffers, in order along each row
+    set count 0
+    set taken {}
+    foreach item [lsort -integer -index 1 [dict values $places]] {
+        lassign $item inst x y
+        set w [[$inst getMaster] getWidth]
+        for {set row 1} {$row < 12} {incr row} {
+            set ry [expr {$y + $row * $row_h}]
+            if {![dict exists $taken $ry] || [dict get $taken $ry] <= $x - $w / 2} break
+        }
+        set cx [expr {max($x - $w / 2, [expr {[dict exists $taken $ry] ? [dict get $taken $ry] : 0}])}]
+        dict set taken $ry [expr {$cx + $w}]
+        $inst setLocation $cx $ry
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr count
+    }
+    puts "place: $count cells held at the hardened blocks' pins that they serve, $copies of them copies of gates"
+}

@@ -15,6 +15,10 @@ if {[info exists ::env(BOUNDARY_BLOCK_INPUT_CELL)] && $::env(BOUNDARY_BLOCK_INPU
     source $::env(CLINKER_FLOW)/boundary.tcl
     clinker::boundary::isolate_blocks
 }
+# ... and the cells that serve only those pins stand at them (flow/place.tcl).
+if {[info exists ::env(PLACE_BLOCK_PIN_CELLS)] && $::env(PLACE_BLOCK_PIN_CELLS) eq "1"} {
+    clinker::place::hold_block_pin_cells
+}
 if {[info exists ::env(PLACE_PORT_REGISTERS)] && $::env(PLACE_PORT_REGISTERS) ne ""} {
     clinker::place::hold_port_registers $::env(PLACE_PORT_REGISTERS)
 }
