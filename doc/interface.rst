@@ -230,6 +230,11 @@ The functional constraints therefore except the setup of all 18 chains' ports, a
 The same reasoning would hold for the scan ports of ``clinker_tic``.
 Its constraints stay as released, so its scan ports keep 40% of the functional period outside for setup, as well as their hold.
 
+Engine pins.
+The top and each engine split the ``clk`` period at the engine's pins as the plan's partition boundary gives (plan, section "Two-engine derivative", Partition boundary): 60% outside and 40% inside, counted from the mean clock arrival at the engine's registers.
+``start`` and ``rst_n`` also enable the engine's store clock gate at its clock root, so their setup counts from the engine's clock pin; their hold counts from the mean arrival at the engine's registers at every corner, as every other input's does, because the top's registers that drive them see the edge with the engine's registers.
+These budgets are internal to ``clinker_tic_dual``: the chip sees only the ports above.
+
 Engine bit.
 Bit 18 of the output header names the engine that wrote the packet, 0 for ``u_engine0`` and 1 for ``u_engine1``.
 Each engine takes the bit from its ``engine_id`` input, which the top ties to the engine's number, and writes it with the header word, the last word it writes into its output slot.
