@@ -203,8 +203,8 @@ It is built in two levels: the engine ``tic_engine`` (1666.56 x 2135.70 um) is l
 The chip places the top as one macro and times it by its Liberty models, as it would the flat block.
 Its ports behave as those of ``clinker_tic`` built with two engines, except the scan ports, which are 18 wide (interface, section "Two-engine derivative").
 
-The layouts handed over are those of the engine's run E18 and the top's run T12, both built by commit b385a72 (final DEF checksums 10b9bc67 and 4bfa156b).
-The views were gathered and read back by run V6, and the models were measured against flat timing across the levels by run LM-D3, both by ``make handoff-dual`` on the same files.
+The layouts handed over are those of the engine's run E22 and the top's run T15, both built by commit c6d41c1 (final DEF checksums 0c58382b and 04cf6d41).
+The views were gathered and read back by run V7, and the models were measured against flat timing across the levels by run LM-D4, both by ``make handoff-dual`` on the same files.
 The derivative is not signed off: its own misses stand in ``signoff/pending``, and the figures below describe the layouts as they are.
 
 Pins
@@ -225,7 +225,7 @@ Pins                                                                            
 The west pins lie in the band over ``u_engine0``, and the east pins between the engines' top edge (y 2158.38) and the keep-out.
 
 The engines' signal pins are buffered on both sides.
-E18 places a buffer in the rows at each of the engine's pins, and T12 drives each engine input from an ``sg13g2_buf_2`` and takes each engine output into an ``sg13g2_buf_8`` in the band's rows at the pin, all but ``scan_en`` and ``test_mode``, which stay on the top's own trees, and the tied ``engine_id``.
+E22 places a buffer in the rows at each of the engine's pins, and T15 drives each engine input from an ``sg13g2_buf_2`` and takes each engine output into an ``sg13g2_buf_8`` in the band's rows at the pin, all but ``scan_en`` and ``test_mode``, which stay on the top's own trees, and the tied ``engine_id``.
 The engine pins thus see stubs of 12 to 20 um of routed wire inside the engine and 10 to 23 um in the top.
 
 Power
@@ -260,7 +260,7 @@ Keep-out
 
 The keep-out runs from (3093.60, 2311.98) to (3393.60, 2611.98) um in the block's coordinates, at the northeast corner of its core, and holds no cell, no macro and no Metal1 to Metal5 shape, as in the flat block.
 The final DEF's obstructions on Metal1 to Metal5 reach from the keep-out to the die's northeast corner, through the 22.68 um margin north of the core and the 20.16 um margin east of it.
-The abstract leaves Metal1 to Metal5 open over that same area, and its OVERLAP layer cuts the corner out of the block's outline (V6: no obstruction of those layers in the opening, and no shape of Metal1 to Metal5 or Via1 to Via4 there in the GDS).
+The abstract leaves Metal1 to Metal5 open over that same area, and its OVERLAP layer cuts the corner out of the block's outline (V7: no obstruction of those layers in the opening, and no shape of Metal1 to Metal5 or Via1 to Via4 there in the GDS).
 The rules of the flat block's keep-out apply unchanged: the chip places and routes the process monitor on Metal1 to Metal5 only, enters from the north or the east, and keeps off TopMetal1 and TopMetal2 over it.
 
 Clocks
@@ -271,19 +271,19 @@ Each engine's clock pin is taken off the top's tree ahead of the top's registers
 The chip's tree must allow for the mean register arrival below at the ``clk`` and ``fe_clk`` ports.
 
 ==================================================== ================== ================== ==================
-Figure (V6, T12 with E18 at both instances)          slow               typical            fast
+Figure (V7, T15 with E22 at both instances)          slow               typical            fast
 ==================================================== ================== ================== ==================
-``clk``, mean register arrival, 18,990 registers     3.313 ns           2.122 ns           1.436 ns
-``clk``, earliest to latest register                 3.226 to 3.532 ns  2.004 to 2.333 ns  1.309 to 1.633 ns
-``clk``, the top's 1,738 registers, mean             3.291 ns           2.039 ns           1.333 ns
-``fe_clk``, mean register arrival, 243 registers     1.602 ns           1.017 ns           0.688 ns
-``clk`` model, earliest to latest clock-tree arc     2.034 to 3.172 ns  1.291 to 2.102 ns  0.888 to 1.481 ns
-``fe_clk`` model, earliest to latest clock-tree arc  0.549 to 1.440 ns  0.346 to 0.918 ns  0.239 to 0.625 ns
+``clk``, mean register arrival, 18,990 registers     3.212 ns           2.074 ns           1.415 ns
+``clk``, earliest to latest register                 3.122 to 3.331 ns  1.984 to 2.168 ns  1.328 to 1.504 ns
+``clk``, the top's 1,738 registers, mean             3.214 ns           2.038 ns           1.373 ns
+``fe_clk``, mean register arrival, 243 registers     1.613 ns           1.023 ns           0.692 ns
+``clk`` model, earliest to latest clock-tree arc     1.941 to 2.978 ns  1.238 to 1.942 ns  0.855 to 1.357 ns
+``fe_clk`` model, earliest to latest clock-tree arc  0.542 to 1.447 ns  0.342 to 0.921 ns  0.237 to 0.630 ns
 ==================================================== ================== ================== ==================
 
 The arrivals are the latest rising arrival at every register of both levels, linked flat with each level's parasitics, and include the constraints' driving cell at the clock port (``make handoff-dual-arrival``).
 The models' arcs are read for the rising edge at a clock slew of 0 and leave that driver out.
-The engines' lead is set at slow, where the engines' registers come 0.02 ns after the top's on average, and at fast they come 0.11 ns after.
+The engines' lead is set at slow, where the engines' registers and the top's come within 0.01 ns of each other on average, and at fast the engines' come 0.05 ns after.
 As in the flat block, the earliest clock pins are the SRAMs', which lead the registers by 0.9 to 1.0 ns at slow, and the models' clock-tree arcs count only where the chip's clock is propagated.
 
 Resets
@@ -292,10 +292,10 @@ Resets
 Both resets keep the rules of the flat block: each is held low for at least 160 ns with both clocks running, may be released at any time, and is timed by the chip as asynchronous (a bound on the delay to the block's pin and no hold check).
 
 ============ ========== ==================================== ===============================================
-Reset        Active     Minimum assertion                    Wire to its synchronizers at slow (LM-D3)
+Reset        Active     Minimum assertion                    Wire to its synchronizers at slow (LM-D4)
 ============ ========== ==================================== ===============================================
-``rst_n``    low        160 ns with both clocks running      0.860 ns, against the bound of 7.8 ns
-``fe_rst_n`` low        160 ns with both clocks running      0.470 ns, against the bound of 7.8 ns
+``rst_n``    low        160 ns with both clocks running      1.128 ns, against the bound of 7.8 ns
+``fe_rst_n`` low        160 ns with both clocks running      0.549 ns, against the bound of 7.8 ns
 ============ ========== ==================================== ===============================================
 
 Test
@@ -313,24 +313,24 @@ Chains       Clock      Length                     Flip-flops
 17           ``fe_clk`` 243                        the top's ``fe_clk`` flip-flops
 ============ ========== ========================== ==========================================================
 
-The lengths are those of the layouts E18 and T12, 19,233 flip-flops in all.
+The lengths are those of the layouts E22 and T15, 19,233 flip-flops in all.
 The tester shifts every chain at 40 ns, as for the flat block.
 
 Port timing
 ~~~~~~~~~~~
 
 The port budgets and the driver and load that the constraints assume are those of the flat block (section "Port timing").
-The figures below are the flat side of LM-D3, the ports' timing at the pins against the clock edge at the clock pin, worst of each group.
+The figures below are the flat side of LM-D4, the ports' timing at the pins against the clock edge at the clock pin, worst of each group.
 
 =================================================== ================== ================== ==================
-Figure at the pins (LM-D3)                          slow               typical            fast
+Figure at the pins (LM-D4)                          slow               typical            fast
 =================================================== ================== ================== ==================
-``s_axis`` inputs, setup, hold                      -0.586, 0.983 ns   -0.379, 0.635 ns   -0.274, 0.434 ns
-``s_axis_tready``, clock to output                  2.146 to 2.427 ns  1.352 to 1.526 ns  0.906 to 1.023 ns
-``m_axis_tready``, setup, hold                      -0.892, 2.427 ns   -0.558, 1.503 ns   -0.390, 0.998 ns
-``m_axis`` outputs, clock to output                 3.393 to 4.022 ns  2.101 to 2.475 ns  1.379 to 1.611 ns
-``scan_in``, hold, ``clk`` and ``fe_clk`` chains    2.609, 1.066 ns    1.599, 0.683 ns    1.030, 0.463 ns
-``scan_out``, earliest clock to output, same        3.546, 1.941 ns    2.224, 1.221 ns    1.454, 0.816 ns
+``s_axis`` inputs, setup, hold                      -0.615, 1.003 ns   -0.394, 0.647 ns   -0.283, 0.443 ns
+``s_axis_tready``, clock to output                  2.269 to 2.550 ns  1.414 to 1.593 ns  0.941 to 1.056 ns
+``m_axis_tready``, setup, hold                      -1.061, 2.402 ns   -0.695, 1.516 ns   -0.502, 1.031 ns
+``m_axis`` outputs, clock to output                 3.357 to 3.852 ns  2.108 to 2.412 ns  1.407 to 1.602 ns
+``scan_in``, hold, ``clk`` and ``fe_clk`` chains    2.275, 1.088 ns    1.502, 0.693 ns    1.044, 0.469 ns
+``scan_out``, earliest clock to output, same        3.399, 2.050 ns    2.130, 1.283 ns    1.421, 0.853 ns
 =================================================== ================== ================== ==================
 
 The models follow the flat block's conventions: nominal delay arcs, setup and hold arcs carrying the block's 5% derates, no clock uncertainty.
@@ -339,14 +339,14 @@ Scan setup is therefore not in the models.
 It belongs to the shift mode, which keeps 40% of its 40 ns period outside the block for the scan ports, as the shift constraints give, and has no model.
 
 ``make liberty-match-dual`` times each model against both levels linked flat, port by port, with the constraints' port exceptions on both sides.
-In LM-D3 every stream and scan port agrees within 5 ps at each corner:
+In LM-D4 every stream and scan port agrees within 5 ps at each corner:
 
 ====== ======== =============== ====================================== ====================================
-Corner Checks   Over 5 ps       Worst (LM-D3)                          Scan ports, worst
+Corner Checks   Over 5 ps       Worst (LM-D4)                          Scan ports, worst
 ====== ======== =============== ====================================== ====================================
-slow   176      0               3.0 ps, ``m_axis_tdata[5]`` earliest   1.0 ps, ``scan_out[11]`` earliest
-fast   176      0               1.8 ps, ``m_axis_tdata[9]`` latest     1.5 ps, ``scan_out[5]`` earliest
-typ    176      0               2.5 ps, ``scan_out[5]`` earliest       2.5 ps, ``scan_out[5]`` earliest
+slow   176      0               2.9 ps, ``m_axis_tdata[28]`` earliest  1.0 ps, ``scan_out[12]`` earliest
+fast   176      0               1.4 ps, ``m_axis_tdata[2]`` earliest   1.3 ps, ``scan_out[5]`` earliest
+typ    176      0               2.4 ps, ``m_axis_tdata[27]`` earliest  1.7 ps, ``scan_out[5]`` earliest
 ====== ======== =============== ====================================== ====================================
 
 The checks count neither the scan ports' setup nor their latest clock to output, which the mode leaves untimed on both sides.

@@ -268,25 +268,34 @@ largest loss after the tree, ``clk``     0.709    0.648    0.594    0.499
 The stage margins are one table for the flat block and one for each level of the derivative.
 One table over all three would over-margin the flat block, whose own layouts lose at most 0.403 ns at placement and 0.360 ns after the tree on ``clk`` (runs C20 to C25), by up to 2.6 ns at synthesis, and would rebuild its released layout.
 A level's table is ``flow/LEVEL/stage_margins.tsv``, written by ``make stage-margins MARGIN_OUT=...`` from two layouts' correlation reports; ``flow.mk`` passes it to ``techsetup.py``, which writes it into the level's ``margins.mk`` in place of the kit's table.
-The levels' tables were derived and judged as the flat block's were (``runs/closure_d2.rst``):
+The levels' tables were derived and judged as the flat block's were, from two layouts built with the fixes of release 2.2 and the tables of release 2.1, and judged on two layouts built with the new tables (``runs/closure_d3.rst``):
 
 =========== ======= ======== ======== ================================================= ======================================
 Stage       Clock   Engine   Top      Derivation: largest loss, spread                  Largest loss of the judges
 =========== ======= ======== ======== ================================================= ======================================
-synthesis   clk     1.36 ns  3.07 ns  engine: none, the placement's; top: 2.505 ns       engine -0.216; top 2.783 ns (T12s2)
-                                      (T10s2) and 1.940 ns (T10), spread 0.565 ns
-placement   clk     1.36 ns  1.75 ns  engine: 1.203 (E16) and 1.055 ns (E16s2); top:    engine 1.096 (E18s2); top 0.918 ns
-                                      the tree's                                         (T12s2)
-clock tree  clk     1.13 ns  1.75 ns  engine: 1.018 and 0.910 ns; top: 1.097 (T10s2)    engine 0.872 (E18s2); top 0.811 ns
-                                      and 0.451 ns (T10)                                 (T12s2)
-synthesis   fe_clk  --       1.08 ns  the placement's                                   top -2.410 ns
-placement   fe_clk  --       1.08 ns  the tree's                                        top 0.465 ns (T12)
-clock tree  fe_clk  --       1.08 ns  0.601 (T10s2) and 0.127 ns (T10), spread 0.474 ns top 0.407 ns (T12)
+synthesis   clk     0.61 ns  2.91 ns  engine: none, the placement's; top: 2.154 ns       engine -0.639 ns (E22s2); top 2.319
+                                      (T14s2) and 1.398 ns (T14), spread 0.756 ns        ns (T15)
+placement   clk     0.61 ns  1.43 ns  engine: 0.518 (E21s2) and 0.432 ns (E21); top:    engine 0.547 (E22s2); top 1.086 ns
+                                      1.036 (T14) and 0.651 ns (T14s2)                   (T15)
+clock tree  clk     0.48 ns  1.00 ns  engine: 0.338 (E21s2) and 0.200 ns (E21); top:    engine 0.465 (E22s2); top 0.932 ns
+                                      0.866 (T14) and 0.738 ns (T14s2)                   (T15)
+synthesis   fe_clk  --       0.48 ns  the placement's                                   top -2.330 ns (T15s2)
+placement   fe_clk  --       0.48 ns  0.459 (T14) and 0.447 ns (T14s2)                  top 0.461 ns (T15s2)
+clock tree  fe_clk  --       0.42 ns  0.227 (T14s2) and 0.034 ns (T14), spread 0.193    top 0.154 ns (T15s2)
+                                      ns
 =========== ======= ======== ======== ================================================= ======================================
 
-The judges are E17, E17s2, E18 and E18s2 for the engine and T11, T11s2, T12 and T12s2 for the top; the figures above are those of E18, E18s2, T12 and T12s2, the layouts of the release and their second seeds.
-A few paths set the levels' losses: at the engine, ``start`` and ``start_table`` paths, which take delay cells after the tree for the hold that ``start`` keeps after the clock pin, and nets from the pins' buffers that detour once routed; at the top, the engines' ``ob_req`` fan-out, which synthesis times without wire, nets from ``u_dispatch`` to the engines' pins that detour up to 2.1 times their span, and slew buffers that the repair after global routing puts on long nets.
-The windows still miss at both levels (982 and 975 of the worst 1,000 endpoints in E18 and T12), and the top's table is over 10% off on Metal2 and Metal4 in T12; the correlation stays listed in ``signoff/pending``.
+The judges are E22 and E22s2 for the engine and T15 and T15s2 for the top, the layouts of release 2.2 and their second seeds.
+These paths set the figures now:
+
+- engine, placement and tree: the fan-out of ``load_valid``, ``slot_free`` and ``ob_ack`` from their pin buffers to the load-data and queue registers (``even_data1``, ``word_data1``, ``queue_data0``, ``u_ctrl.dec_busy``), which placement reads 0.43 to 0.55 ns better than routed;
+- engine, synthesis: none; synthesis reads every path slower than the route (the decoder's and channel estimator's registers);
+- top, synthesis: the dispatcher's own paths across the band, which synthesis times without wire: ``tag2_valid`` to the queue data registers, ``queue_read`` to ``start[1]``, and ``load_ready`` from an engine through the dispatcher's skid to ``load_data1``;
+- top, placement and tree on ``clk``: the dispatcher's table entries, held midway between the engines' pins while placed, from their write strobes (``table_write[7]`` to ``table_entries[492]``, T15), ``u_engine0/ob_req`` to the output store's data inputs (T14), and ``load_ready`` to the dispatcher's load data (T14s2, T15s2);
+- top, ``fe_clk``: the stream's data from ``s_axis_tdata`` into the receiver, at placement, and the landing pointers to the landing stores after the tree.
+
+Against release 2.1 the engine's margins fell from 1.36, 1.36 and 1.13 ns, since ``start`` no longer takes delay cells after the tree and placement times it with the tree's insertion, and the top's from 3.07, 1.75 and 1.75 ns on ``clk`` and 1.08 ns on ``fe_clk``.
+The windows still miss at both levels (812 and 987 of the worst 1,000 endpoints in E22 and E22s2, 825 and 945 in T15 and T15s2), and the top's table is over 10% off on Metal2 in T15; the correlation stays listed in ``signoff/pending``.
 
 Another block on this kit regenerates the set-up with ``make tech``, which needs nothing but the installed kit, the platform and the committed factors.
 The cell lists, scan twins and tracks carry over unchanged.
