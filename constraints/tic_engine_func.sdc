@@ -60,31 +60,19 @@ set_output_delay {*}$outside -min 0.0 $outputs
 set_output_delay {*}$outside -max [expr {0.70 * $clk_period}] [get_ports load_ready]
 
 # start and rst_n also enable the stores' clock gate, which stands at the clock's
-# root well ahead of the registers: their 60% for setup counts from the clock pin.
-# Their hold counts from the mean arrival at the registers, as the other inputs'
-# does, at every corner: the top's registers that drive them see the clock when
-# the engine's registers do (the top's tree leads each engine's clock pin by the
-# engine's insertion), and the gate itself holds with a whole tree's insertion to
-# spare. Held 12% after the pin instead (release 2.1), their budget was 1.5 ns
-# more pessimistic at slow than the top that drives them, and hold repair after
-# the tree paid for it with delay cells (1.941 ns of them on start to
-# u_ctrl.solved[1], run E15s2).
-# The hold is set first and the setup added: a set_input_delay without -add_delay
-# replaces the port's other delays, so a flow that reads these constraints again
-# once the tree is built keeps no hold counted from the pin (the clock edge).
-# Before the tree is built the registers see the edge at the pin, and the built
-# tree brings it to them 2.4 ns later at slow (the insertion that the placement's
-# clock estimate takes, CLOCK_UNSHARED in the flow's settings, fitted on a built
-# tree; E21's mean register arrival was 2.47 ns): until then the setup counts
-# less that insertion, so that the registers' paths from these ports are timed
-# as they will be. The root clock gate's own path from them, a cell or two beside
-# the clock pin, is timed from the pin once the tree is built. Counted from the
-# pin before the tree, their paths read up to 2.7 ns worse at placement than
-# once routed (E21, E21s2), and the placement repaired them for nothing.
-set gate_setup [expr {0.60 * $clk_period}]
-if {!$clock_tree_built} { set gate_setup [expr {$gate_setup - 2.4}] }
+# root well ahead of the registers. The top's registers that drive them see the
+# clock when the engine's registers do, so both count from the mean arrival at the
+# registers, as the other inputs do, with 60% of the period from the clock pin less
+# the tree's insertion at slow (2.4 ns, the placement's estimate, CLOCK_UNSHARED)
+# for setup, so that at slow their setup ends where 60% from the pin would, for the
+# gate. One input delay takes one reference for both -min and -max: counted from
+# the pin, their hold needed 1.5 ns more at slow than the top's launch gives (12%
+# after the pin in release 2.1, with delay cells after the tree; 1.941 ns of them
+# on start to u_ctrl.solved[1], run E15s2), and a setup from the pin beside a hold
+# from the registers put the hold back on the pin at sign-off (run SE5).
+set gate_setup [expr {0.60 * $clk_period - 2.4}]
+set_input_delay  {*}$outside -max $gate_setup $gate_inputs
 set_input_delay  {*}$outside -min 0.0 $gate_inputs
-set_input_delay  -clock clk -max $gate_setup -add_delay $gate_inputs
 
 # engine_id is tied at each instance of the top, 0 and 1, and selects the header's
 # engine bit. This level times it as 0; its views are written with both values

@@ -30,23 +30,19 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # The partition's budgets: 40% of the period inside on each side, counted from
 # the mean arrival at its registers, and 60% outside at the top. start and rst_n
-# also enable the stores' clock gate at the clock's root, so their setup counts
-# from the clock pin; their hold counts from the mean arrival at the registers,
-# as the other inputs' does, since the top's registers that drive them see the
-# clock with the engine's registers.
+# also enable the stores' clock gate at the clock's root: the top keeps 60% from
+# the clock pin less the tree's insertion at slow (2.4 ns), 29% from the mean.
 [[timing.port]]
 name = "start"
 modes = ["func"]
-input_pct = [0.0, 60]
+input_pct = [0.0, 29]
 driver = "sg13g2_buf_4"
-against = "pin"
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_pct = [0.0, 60]
+input_pct = [0.0, 29]
 driver = "sg13g2_buf_4"
-against = "pin"
 
 [[timing.port]]
 name = "*"
