@@ -232,7 +232,7 @@ Its constraints stay as released, so its scan ports keep 40% of the functional p
 
 Engine pins.
 The top and each engine split the ``clk`` period at the engine's pins as the plan's partition boundary gives (plan, section "Two-engine derivative", Partition boundary): 60% outside and 40% inside, counted from the mean clock arrival at the engine's registers.
-``start`` and ``rst_n`` also enable the engine's store clock gate at its clock root, so their setup counts from the engine's clock pin; their hold counts from the mean arrival at the engine's registers at every corner, as every other input's does, because the top's registers that drive them see the edge with the engine's registers.
+``start`` and ``rst_n`` also enable the engine's store clock gate at its clock root, so the top keeps for them 60% of the period from the engine's clock pin less the tree's insertion at slow (2.4 ns), which is 29% from the mean arrival, and their hold counts from the mean arrival as every other input's does, because the top's registers that drive them see the edge with the engine's registers.
 These budgets are internal to ``clinker_tic_dual``: the chip sees only the ports above.
 
 Engine bit.

@@ -483,7 +483,7 @@ The exceptions are these:
 
 - ``load_ready`` is combinational from the engine's load registers and drives the dispatcher's skid enables. It stays combinational, because a register there would move the flat build's load handshake by a cycle, and the flat netlist would no longer equal release 1.2's (design review, D3). Its path through the engine has a budget of its own.
 - ``engine_id`` is a static tie that feeds only the header's engine bit. The engine's constraints time it as the constant 0, since the other value gives the same paths.
-- ``start`` and ``rst_n`` also enable the stores' clock gate, which stands at the engine's clock root well ahead of its registers. Their setup budget therefore counts from the clock pin rather than from the mean register arrival. Their hold counts from the mean register arrival at every corner, as the other inputs' does, since the top's registers that drive them see the clock with the engine's registers (the top's tree leads each engine's clock pin by the engine's insertion), and the gate holds with the whole insertion to spare. Held from the edge itself they took 2.8 ns of delay cells each (run E11); held 12% of the period after the pin (release 2.1), the budget was still about 1.5 ns more pessimistic at slow than the top that drives them, and hold repair after the tree paid for it with delay cells (1.941 ns on ``start`` to ``u_ctrl.solved[1]``, run E15s2). Before the tree is built, the flow counts their setup less the tree's insertion of 2.4 ns at slow, so that the placement times their paths to the registers as they will be once the tree is built (release 2.2, ``runs/closure_d3.rst``).
+- ``start`` and ``rst_n`` also enable the stores' clock gate, which stands at the engine's clock root well ahead of its registers. The top's registers that drive them see the clock with the engine's registers (the top's tree leads each engine's clock pin by the engine's insertion), so both their setup and their hold count from the mean register arrival, as every other input's do, and the top keeps 60% of the period from the clock pin less the tree's insertion at slow (2.4 ns), 29% from the mean, so that at slow their setup ends where 60% from the pin would, for the gate. Held from the edge itself they took 2.8 ns of delay cells each (run E11), and held 12% of the period after the pin (release 2.1) about 1.5 ns more at slow than the top's launch gives, which hold repair after the tree paid for with delay cells (1.941 ns on ``start`` to ``u_ctrl.solved[1]``, run E15s2). A setup counted from the pin beside a hold counted from the registers is not possible in the sign-off's timer, where one input delay takes one reference for both (run SE5, ``runs/closure_d3.rst``).
 
 The budgets split the ``clk`` period of 7.8125 ns between the levels in the functional mode.
 The engine's constraints and sign-off configuration hold its share.
@@ -494,7 +494,7 @@ Engine ports                                    Engine   Top      Counted from
 inputs, other than those below                  40%      60%      the mean clock arrival at the engine's registers
 outputs, other than ``load_ready``              40%      60%      the mean clock arrival at the engine's registers
 ``load_ready``                                  30%      70%      the mean clock arrival at the engine's registers
-``start``, ``rst_n``                            40%      60%      setup: the engine's clock pin; hold: the mean arrival
+``start``, ``rst_n``                            71%      29%      the mean clock arrival at the engine's registers
 ``engine_id``                                   --       --       timed as the constant 0
 ``scan_en``                                     --       --       static, 0 in functional operation
 =============================================== ======== ======== ================================================
