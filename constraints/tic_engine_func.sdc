@@ -30,6 +30,17 @@ if {!$clock_tree_built} {
     set_clock_latency [expr {-$sram_lead}] $sram_clk_pins
 }
 
+# The stores' clock gate stands at the clock's root, 2.4 ns ahead of the registers
+# at slow (the insertion of the placement's clock estimate), and the registers'
+# gate 0.8 ns down the tree, 1.6 ns ahead: until the tree is built they get that
+# lead as ideal latency, so that the paths into their enables are timed as they
+# will be. Without it the enable of the stores' gate hung at the end of a chain of
+# 20 slew buffers on rst_n, -0.335 ns once routed (E25).
+if {!$clock_tree_built} {
+    set_clock_latency -2.4 [get_pins -quiet u_gate_mem.u_icg/CLK]
+    set_clock_latency -1.6 [get_pins -quiet u_gate.u_icg/CLK]
+}
+
 # test pins in functional mode
 # scan_en is 0 in functional operation; the flow leaves it free so that shift
 # paths get hold repair. test_mode reaches nothing inside the engine.
