@@ -268,34 +268,36 @@ largest loss after the tree, ``clk``     0.709    0.648    0.594    0.499
 The stage margins are one table for the flat block and one for each level of the derivative.
 One table over all three would over-margin the flat block, whose own layouts lose at most 0.403 ns at placement and 0.360 ns after the tree on ``clk`` (runs C20 to C25), by up to 2.6 ns at synthesis, and would rebuild its released layout.
 A level's table is ``flow/LEVEL/stage_margins.tsv``, written by ``make stage-margins MARGIN_OUT=...`` from two layouts' correlation reports; ``flow.mk`` passes it to ``techsetup.py``, which writes it into the level's ``margins.mk`` in place of the kit's table.
-The levels' tables were derived and judged as the flat block's were, from two layouts built with the fixes of release 2.2 and the tables of release 2.1, and judged on two layouts built with the new tables (``runs/closure_d3.rst``):
+The levels' tables were derived as the flat block's were, each from two layouts built with the table before it, and judged on two layouts built with them (``runs/closure_d3.rst``).
+The first tables of release 2.2 (engine 0.61, 0.61 and 0.48 ns from E21 and E21s2; top 2.91/0.48, 1.43/0.48 and 1.00/0.42 ns from T14 and T14s2) were not covered on E24s2 and T17, and the tables below were derived from those layouts and their first seeds:
 
 =========== ======= ======== ======== ================================================= ======================================
 Stage       Clock   Engine   Top      Derivation: largest loss, spread                  Largest loss of the judges
 =========== ======= ======== ======== ================================================= ======================================
-synthesis   clk     0.61 ns  2.91 ns  engine: none, the placement's; top: 2.154 ns       engine -0.639 ns (E22s2); top 2.319
-                                      (T14s2) and 1.398 ns (T14), spread 0.756 ns        ns (T15)
-placement   clk     0.61 ns  1.43 ns  engine: 0.518 (E21s2) and 0.432 ns (E21); top:    engine 0.547 (E22s2); top 1.086 ns
-                                      1.036 (T14) and 0.651 ns (T14s2)                   (T15)
-clock tree  clk     0.48 ns  1.00 ns  engine: 0.338 (E21s2) and 0.200 ns (E21); top:    engine 0.465 (E22s2); top 0.932 ns
-                                      0.866 (T14) and 0.738 ns (T14s2)                   (T15)
-synthesis   fe_clk  --       0.48 ns  the placement's                                   top -2.330 ns (T15s2)
-placement   fe_clk  --       0.48 ns  0.459 (T14) and 0.447 ns (T14s2)                  top 0.461 ns (T15s2)
-clock tree  fe_clk  --       0.42 ns  0.227 (T14s2) and 0.034 ns (T14), spread 0.193    top 0.154 ns (T15s2)
+synthesis   clk     0.82 ns  1.99 ns  engine: none, the placement's; top: 1.818 (T17)   engine -0.281 ns (E25); top 2.125
+                                      and 1.646 ns (T17s2)                               ns (T18), not covered
+placement   clk     0.82 ns  1.63 ns  engine: the tree's; top: 1.125 (T17) and 0.623    engine 0.709 (E25); top 0.678 ns
+                                      ns (T17s2)                                         (T18s2)
+clock tree  clk     0.82 ns  1.55 ns  engine: 0.523 (E24s2) and 0.229 ns (E24); top:    engine 0.637 (E25); top 0.537 ns
+                                      1.111 (T17) and 0.680 ns (T17s2)                   (T18)
+synthesis   fe_clk  --       0.71 ns  the placement's                                   top -0.700 ns (T18s2)
+placement   fe_clk  --       0.71 ns  the tree's                                        top 0.543 ns (T18)
+clock tree  fe_clk  --       0.71 ns  0.390 (T17) and 0.078 ns (T17s2), spread 0.312    top 0.366 ns (T18)
                                       ns
 =========== ======= ======== ======== ================================================= ======================================
 
-The judges are E22 and E22s2 for the engine and T15 and T15s2 for the top, the layouts of release 2.2 and their second seeds.
+The engine's judges are E25, E25s2, E26 and E26s2, and the top's T18 and T18s2, the layouts of the release and their second seeds.
+The top's table is not covered at synthesis on T18, the top of the release, whose synthesis loss moves by up to 0.5 ns from one layout to the next (1.646 to 2.319 ns on T14 to T18s2).
 These paths set the figures now:
 
-- engine, placement and tree: the fan-out of ``load_valid``, ``slot_free`` and ``ob_ack`` from their pin buffers to the load-data and queue registers (``even_data1``, ``word_data1``, ``queue_data0``, ``u_ctrl.dec_busy``), which placement reads 0.43 to 0.55 ns better than routed;
-- engine, synthesis: none; synthesis reads every path slower than the route (the decoder's and channel estimator's registers);
-- top, synthesis: the dispatcher's own paths across the band, which synthesis times without wire: ``tag2_valid`` to the queue data registers, ``queue_read`` to ``start[1]``, and ``load_ready`` from an engine through the dispatcher's skid to ``load_data1``;
-- top, placement and tree on ``clk``: the dispatcher's table entries, held midway between the engines' pins while placed, from their write strobes (``table_write[7]`` to ``table_entries[492]``, T15), ``u_engine0/ob_req`` to the output store's data inputs (T14), and ``load_ready`` to the dispatcher's load data (T14s2, T15s2);
-- top, ``fe_clk``: the stream's data from ``s_axis_tdata`` into the receiver, at placement, and the landing pointers to the landing stores after the tree.
+- engine, placement and tree: the fan-out of ``load_valid``, ``slot_free`` and ``ob_ack`` from their pin buffers to the load-data and queue registers (``even_data0``, ``word_data1``, ``queue_data0``, ``u_ctrl.dec_busy``; 0.523 and 0.555 ns after the tree on E24s2 and E25s2), and on E25 a multiplier of the least-squares unit (``u_ls.lstar[0]`` to ``u_ls.mul[0].low[20]``, 0.709 ns at placement and 0.637 ns after the tree);
+- engine, synthesis: none, since synthesis reads every path slower than the route;
+- top, synthesis: the dispatcher's own paths across the band, which synthesis times without wire (``tag2_valid`` to the queue data registers, ``queue_read`` to the write data);
+- top, placement and tree on ``clk``: the dispatcher's table entries, held midway between the engines' pins while placed, from their write strobes (``table_write[7]`` to ``table_entries[475]``, T17), ``u_engine0/ob_req`` to the output store's data inputs and ``start_tsc`` into the engines (T18);
+- top, ``fe_clk``: the landing pointers to the landing stores, and the stream's data from ``s_axis_tdata`` into the receiver.
 
-Against release 2.1 the engine's margins fell from 1.36, 1.36 and 1.13 ns, since ``start`` no longer takes delay cells after the tree and placement times it with the tree's insertion, and the top's from 3.07, 1.75 and 1.75 ns on ``clk`` and 1.08 ns on ``fe_clk``.
-The windows still miss at both levels (812 and 987 of the worst 1,000 endpoints in E22 and E22s2, 825 and 945 in T15 and T15s2), and the top's table is over 10% off on Metal2 in T15; the correlation stays listed in ``signoff/pending``.
+Against release 2.1 the engine's margins fell from 1.36, 1.36 and 1.13 ns, since ``start`` no longer takes delay cells after the tree and placement times it with the tree's insertion, and the top's from 3.07, 1.75 and 1.75 ns on ``clk`` while ``fe_clk``'s fell from 1.08 to 0.71 ns.
+The windows still miss at both levels (961 and 959 of the worst 1,000 endpoints in E26 and E26s2, 933 and 914 in T18 and T18s2), and the top's table is over 10% off on Metal2 in T18s2; the correlation stays listed in ``signoff/pending``.
 
 Another block on this kit regenerates the set-up with ``make tech``, which needs nothing but the installed kit, the platform and the committed factors.
 The cell lists, scan twins and tracks carry over unchanged.

@@ -257,8 +257,79 @@ RT2.1 release run of the top, clean    sign-off,      +0.445    0     +0.055  --
       clone (d7c87ee)                  --release                                                  um2
 CI12  test command, clean clone        CI, all levels --        --    --      --            --    23 min 53 s             ``release_r21.rst``
       (f454c6d), alone
+E20   engine, start's hold from the    final, views   +0.163    0     +0.019  --            0     66.1% placed, spread    ``closure_d3.rst``
+      mean arrival (first form)                                                                   0.265 ns
+E21   engine, hold set first, tree     final, views   +0.958    0     +0.033  --            0     66.1% placed, spread    ``closure_d3.rst``
+      untangled                                                                                   0.154 ns
+E21s2 engine, seed 2                   final, views   +0.879    0     +0.064  --            0     66.0% placed, spread    ``closure_d3.rst``
+                                                                                                  0.127 ns
+E22   engine, margins 0.61, 0.61, 0.48 final, views   +0.818    0     +0.035  --            0     64.9% placed, spread    ``closure_d3.rst``
+      ns (c6d41c1)                                                                                0.201 ns, margins
+                                                                                                  covered
+E22s2 engine, seed 2                   final, views   +0.080    0     +0.089  --            0     65.0% placed, spread    ``closure_d3.rst``
+                                                                                                  0.148 ns, margins
+                                                                                                  covered
+E23   engine, sg13g2_buf_2 at the      final, views   +0.237    0     +0.064  --            0     65.0% placed, views'    ``closure_d3.rst``
+      outputs                                                                                     experiment
+E24   engine, start and rst_n from the final, views   +0.736    0     +0.065  --            0     64.9% placed, spread    ``closure_d3.rst``
+      mean (97da561)                                                                              0.176 ns, margins
+                                                                                                  covered
+E24s2 engine, seed 2                   final, views   +0.071    0     +0.081  --            0     65.0% placed, tree      ``closure_d3.rst``
+                                                                                                  margin not covered
+E25   engine, margins 0.82 ns          final, views   -0.309    0     +0.076  --            0     65.6% placed, stores'   ``closure_d3.rst``
+      (37d9f14)                                                                                   gate late
+E25s2 engine, seed 2                   final, views   +0.381    0     +0.077  --            0     65.0% placed, spread    ``closure_d3.rst``
+                                                                                                  0.231 ns
+E26   engine, gates' lead before the   final, views   +0.461    0     +0.035  --            0     64.7% placed, spread    ``closure_d3.rst``
+      tree (e5f88a2)                                                                              0.149 ns, margins
+                                                                                                  covered
+E26s2 engine, seed 2                   final, views   +0.263    0     +0.053  --            0     64.8% placed, spread    ``closure_d3.rst``
+                                                                                                  0.196 ns, margins
+                                                                                                  covered
+T13   top on E18, cells held at the    final, views   +0.655    0     +0.043  --            0     179 congested cells at  ``closure_d3.rst``
+      engines' pins, 3 threads                                                                    global route
+T14   top on E22, margins of 2.1       final, views   +0.610    0     +0.045  --            0     1,013 congested cells   ``closure_d3.rst``
+T14s2 top on E22, seed 2               final, views   +0.612    0     +0.046  --            0     888 congested cells     ``closure_d3.rst``
+T15   top on E22, margins 2.91, 1.43,  final, views   +0.716    0     +0.040  --            0     874 congested cells,    ``closure_d3.rst``
+      1.00 ns (c6d41c1)                                                                           margins covered
+T15s2 top on E22, seed 2               final, views   +0.812    0     +0.062  --            0     211 congested cells,    ``closure_d3.rst``
+                                                                                                  margins covered
+T16   top on E23                       final, views   +0.324    0     +0.092  --            0     views' experiment       ``closure_d3.rst``
+T17   top on E26, margins 2.91, 1.43,  final, views   +0.686    0     +0.017  --            0     margins not covered     ``closure_d3.rst``
+      1.00 ns
+T17s2 top on E26, seed 2               final, views   +0.879    0     +0.066  --            0     261 congested cells,    ``closure_d3.rst``
+                                                                                                  margins covered
+T18   top on E26, margins 1.99, 1.63,  final, views   +0.893    0     +0.092  --            0     198 congested cells,    ``closure_d3.rst``
+      1.55 ns (223c1ad)                                                                           synthesis margin not
+                                                                                                  covered
+T18s2 top on E26, seed 2               final, views   +0.862    0     +0.080  --            0     169 congested cells,    ``closure_d3.rst``
+                                                                                                  margins covered
+FT5   flat timing across both levels,  own check      +0.875    0     +0.071  --            --    clk spread 0.209 ns     ``closure_d3.rst``
+      E22 and T15
+VM7   engine views against flat        own check      --        --    --      --            --    61 checks over 5 ps,    ``closure_d3.rst``
+      timing, E22 and T15                                                                         all pessimistic
+VM8   engine views against flat        own check      --        --    --      --            --    40 checks over 5 ps,    ``closure_d3.rst``
+      timing, E23 and T16                                                                         all pessimistic
+V7    hand-off views of E22 and T15    views, read    --        --    --      --            --    15 files, no fault      ``closure_d3.rst``
+      (c6d41c1)                        back
+LM-D4 top's models against both levels own check      --        --    --      --            --    2.9 ps at worst         ``closure_d3.rst``
+      flat, E22 and T15
+FT6   flat timing across both levels,  own check      +0.910    0     +0.050  --            --    clk spread 0.182 ns     ``closure_d3.rst``
+      E26 and T18
+VM9   engine views against flat        own check      --        --    --      --            --    37 checks over 5 ps,    ``closure_d3.rst``
+      timing, E26 and T18                                                                         all pessimistic
+V8    hand-off views of E26 and T18    views, read    --        --    --      --            --    15 files, no fault      ``signoff_levels_4.rst``
+      (223c1ad)                        back
+LM-D5 top's models against both levels own check      --        --    --      --            --    3.3 ps at worst         ``signoff_levels_4.rst``
+      flat, E26 and T18
+SE5   engine of E22, whole sign-off    sign-off       +0.816    0     -1.515  --            0     slack failed (start,    ``signoff_levels_4.rst``
+      with --record (c6d41c1)                                                                     rst_n)
+SE6   engine of E26, whole sign-off    sign-off       +0.543    0     +0.098  --            0     103,592 placed,         ``signoff_levels_4.rst``
+      with --record (223c1ad)                                                                     1,457,498 um2
+ST6   top of T18, whole sign-off with  sign-off       +0.910    0     +0.053  --            0     13,014 placed, 236,540  ``signoff_levels_4.rst``
+      --record (223c1ad)                                                                          um2
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
-``layout_dual.png`` and ``layout_engine.png`` are the routed top and engine of T12 and E18, the top with the engines as their abstracts, drawn from the final DEFs by the flow's picture script (``make dual-pictures``, ``make engine-pictures``) and scaled down the same way.
+``layout_dual.png`` and ``layout_engine.png`` are the routed top and engine of T18 and E26, the top with the engines as their abstracts, drawn from the final DEFs by the flow's picture script (``make dual-pictures``, ``make engine-pictures``) and scaled down the same way.
 ``signoff.csv`` holds the figures of S5 and of the derivative's last whole runs at each level, written by the sign-off command with ``--record``.

@@ -18,32 +18,32 @@ clinker_tic_dual,bench_block_cycles,7456
 clinker_tic_dual,bench_engine0_block_cycles,7456
 clinker_tic_dual,bench_engine1_block_cycles,7456
 clinker_tic_dual,bench_paced_block_cycles,8206
-clinker_tic_dual,cell_area_um2,236805
+clinker_tic_dual,cell_area_um2,236536
 clinker_tic_dual,core_area_um2,8.73485e+06
 clinker_tic_dual,die_area_um2,8.9941e+06
 clinker_tic_dual,excepted_endpoints,132
 clinker_tic_dual,exceptions,13
-clinker_tic_dual,hold_slack_ns,0.055076
+clinker_tic_dual,hold_slack_ns,0.052697
 clinker_tic_dual,max_delays_ns,7.8
 clinker_tic_dual,period_ns,7.8125
-clinker_tic_dual,power_mw,189.084
-clinker_tic_dual,setup_slack_ns,0.445415
-clinker_tic_dual,synth_cells,7707
+clinker_tic_dual,power_mw,189.566
+clinker_tic_dual,setup_slack_ns,0.910075
+clinker_tic_dual,synth_cells,7746
 clinker_tic_dual,timed_endpoints,13128
-clinker_tic_dual,wire_length_um,2.14214e+06
+clinker_tic_dual,wire_length_um,2.40025e+06
 tic_engine,bench_block_cycles,7456
 tic_engine,bench_engine0_block_cycles,7456
 tic_engine,bench_engine1_block_cycles,7456
 tic_engine,bench_paced_block_cycles,8206
-tic_engine,cell_area_um2,1.49575e+06
+tic_engine,cell_area_um2,1.4575e+06
 tic_engine,core_area_um2,3.47888e+06
 tic_engine,die_area_um2,3.55927e+06
 tic_engine,excepted_endpoints,0
 tic_engine,exceptions,4
-tic_engine,hold_slack_ns,0.100091
+tic_engine,hold_slack_ns,0.098493
 tic_engine,period_ns,7.8125
-tic_engine,power_mw,86.3667
-tic_engine,setup_slack_ns,0.423072
-tic_engine,synth_cells,92922
+tic_engine,power_mw,86.4583
+tic_engine,setup_slack_ns,0.543262
+tic_engine,synth_cells,88987
 tic_engine,timed_endpoints,36686
-tic_engine,wire_length_um,5.41022e+06
+tic_engine,wire_length_um,5.25623e+06

@@ -9,7 +9,7 @@ The block holds one engine and 9 SRAM macros in 2.44 x 1.89 mm.
 
 The block is **signed off**: the sign-off command passes it (SIGNOFF PASS in the whole run S5 and in the release run R1.2), every one of the project's own checks passes on the same layout, and no row of `signoff/pending` concerns it.
 
-A two-engine derivative, `clinker_tic_dual` (release 2.0), places a hardened copy of the engine twice beside all 15 SRAM macros in 3.41 x 2.63 mm, so that one block serves a 72-carrier site. The sign-off command passes both of its levels, but it is **not signed off**, because some of the project's own checks on it miss (sections "Release 2.0" and "Two-engine derivative").
+A two-engine derivative, `clinker_tic_dual` (release 2.2), places a hardened copy of the engine twice beside all 15 SRAM macros in 3.41 x 2.63 mm, so that one block serves a 72-carrier site. The sign-off command passes both of its levels, but it is **not signed off**, because some of the project's own checks on it miss (sections "Release 2.2" and "Two-engine derivative").
 
 ## Targets and results
 
@@ -78,6 +78,14 @@ With every own check passing on S5 and `signoff/pending` empty, release 1.2 is *
 Release 1.1 (commit db23028, run S4, release run R1.1c) passed the sign-off command but was not signed off, because the correlation check missed. Earlier release runs: R1.0 (`runs/release_r10.rst`), R1.1 (`runs/release_r11.rst`), R1.1b (`runs/release_r11b.rst`), R1.1c (`runs/release_r11c.rst`).
 `make signoff` and `make handoff` rebuild the release from a clean checkout.
 
+## Release 2.2
+
+Release 2.2 delivers the two-engine derivative `clinker_tic_dual` again, with the causes that set each level's stage margins fixed where they could be, both levels' margins derived again, the engine placed within its planned utilization in the frozen outline and the clock spread across both levels within its target (`runs/closure_d3.rst`).
+Its layouts are E26 (the engine) and T18 (the top), built by the flow of commit 223c1ad, with the records of the runs that led to them, of the whole runs SE6 and ST6 (`runs/signoff_levels_4.rst`) and of the hand-off views V8.
+
+The derivative is **not signed off**: five own checks miss and stand in `signoff/pending` (section "Open" below).
+The flat block's layout did not change (its final DEF, rebuilt by this release's flow, is S5's, checksum 0c017048), so release 1.2 stands.
+
 ## Release 2.1
 
 Release 2.1 delivers the two-engine derivative `clinker_tic_dual` again, on layouts whose engine pins are buffered on both sides, whose views and models were measured at every corner and in both modes, and whose levels each take their own stage margins (`runs/closure_d2.rst`).
@@ -112,7 +120,7 @@ The two products build apart:
 | Product | Build | Hand-off |
 | --- | --- | --- |
 | `clinker_tic`, one engine, release 1.2 | `make` (the flat flow to GDS in `build/`), `make signoff` | `make handoff` (`build/handoff/`) |
-| `clinker_tic_dual`, two engines, release 2.1 | `make engine-final engine-views`, then `make dual-final dual-views` (`build/tic_engine/`, `build/clinker_tic_dual/`), `make levels-signoff` | `make handoff-dual` (`build/handoff_dual/`) |
+| `clinker_tic_dual`, two engines, release 2.2 | `make engine-final engine-views`, then `make dual-final dual-views` (`build/tic_engine/`, `build/clinker_tic_dual/`), `make levels-signoff` | `make handoff-dual` (`build/handoff_dual/`) |
 
 Chip integration takes the derivative's pins, supplies, clock insertion, resets, scan chains and drop share from `doc/integration.rst` (section "Two-engine derivative").
 
@@ -123,44 +131,45 @@ Flat, it synthesized to 190,585 cells, beyond the 150,000 that one sign-off leve
 The top keeps the flat block's clocks, modes, resets and stream ports, and has 18 scan chains: 0 to 7 through `u_engine0`, 8 to 15 through `u_engine1`, 16 and 17 through its own `clk` and `fe_clk` flops (`doc/interface.rst`).
 The flat `clinker_tic` stays release 1.2, and `make` with no arguments still builds it.
 
-<img src="runs/layout_dual.png" alt="Routed top of run T12, engines as their abstracts" width="400"> <img src="runs/layout_engine.png" alt="Routed engine of run E18" width="180">
+<img src="runs/layout_dual.png" alt="Routed top of run T18, engines as their abstracts" width="400"> <img src="runs/layout_engine.png" alt="Routed engine of run E26" width="180">
 
-The derivative went through a first full pass (runs H1 to H3, `runs/levels_h1.rst`, whole runs SE2 and ST2 in `runs/signoff_levels_1.rst`), through closure (runs E1 to E13 and T1 to T6, `runs/closure_d1.rst`, release 2.0) and through the boundary and margin work of release 2.1 (runs E14 to E19 and T7 to T12, `runs/closure_d2.rst`).
-The layouts of release 2.1 are E18 and T12, built by the flow of commit b385a72, and the whole runs SE4 and ST5 judge them (`runs/signoff_levels_3.rst`).
-Both whole runs give SIGNOFF PASS: the engine's SE4 with 29 checks passed and the top's ST5 with 30, `levels` and the die-area goals included.
-The top's Liberty models now agree with both levels timed flat within 5 ps at every port (LM-D3), and each level's own stage margins cover its losses on four layouts.
-Four own checks miss and stand in `signoff/pending` (below), so the derivative is **not signed off**.
+The derivative went through a first full pass (runs H1 to H3, `runs/levels_h1.rst`, whole runs SE2 and ST2 in `runs/signoff_levels_1.rst`), through closure (runs E1 to E13 and T1 to T6, `runs/closure_d1.rst`, release 2.0), through the boundary and margin work of release 2.1 (runs E14 to E19 and T7 to T12, `runs/closure_d2.rst`) and through the margins' causes of release 2.2 (runs E20 to E26 and T13 to T18, `runs/closure_d3.rst`).
+The layouts of release 2.2 are E26 and T18, built by the flow of commit 223c1ad, and the whole runs SE6 and ST6 judge them (`runs/signoff_levels_4.rst`).
+Both whole runs give SIGNOFF PASS: the engine's SE6 with 29 checks passed and the top's ST6 with 30, `levels` and the die-area goals included.
+The top's Liberty models agree with both levels timed flat within 5 ps at every port (LM-D5), and the clock spread across both levels is 0.182 ns against 0.235 ns (FT6).
+Five own checks miss and stand in `signoff/pending` (below), so the derivative is **not signed off**.
 
 ### Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| `clk` setup at slow, 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | engine +0.423 ns; top +0.445 ns with the engines by their views; flat across the levels +0.448 ns | SE4, ST5, FT4 |
-| `fe_clk` setup at slow | 9.615 ns, 0.29 ns uncertainty | met at the top | ST5 |
-| hold at slow and fast, both modes | 0.05 ns | engine +0.100 ns; top +0.055 ns; flat across the levels +0.051 ns (fast, shift) | SE4, ST5, FT4 |
-| clock spread over every `clk` register of both levels | 0.235 ns | **0.306 ns**, from 3.226 to 3.532 ns at slow (listed) | FT4 |
-| register clock pins at typical | 150 ps | engine 73 ps at worst | SE4 |
-| port budgets | 45% on `s_axis`, 40% on `m_axis`; engine 40% inside, `start` and `rst_n` held 12% after its clock pin; scan ports in the shift mode only | met (sdc and slack checks) | SE4, ST5 |
-| static IR drop | 3%, shared 2% in the engine and 1% at the top | engine 0.198%, top 0.138%, together 0.336% (`make levels-ir`) | SE4, ST5 |
-| power on the two-engine workload, typical | -- | engine 86.4 mW; the whole top 189.1 mW | SE4, ST5 |
-| hold buffers | under 2% of cell area at each level | engine 0.86%, top 0.35%, whole design 0.82% | E18, T12 |
-| SRAM clock leads at slow | 0.9 to 1.0 ns, all 15 | engine 0.932 to 0.961 ns; top 0.926 to 0.946 ns | E18, T12 |
-| engine clock pins at the top | the engine's insertion (2.497 ns) within 0.1 ns | 2.473 and 2.516 ns | T12 |
-| engine's placed utilization | 62% +-4% in the frozen outline | **66.0%** (listed) | E18 |
-| keep-out | clean | no cell, macro or Metal1-5 shape; obstructions to the die's corner | ST5, V6 |
-| DRC, LVS | clean, no waiver | clean at both levels, the top's GDS with the engine's merged in | SE4, ST5 |
-| coverage | 90% lines and branches | engine 99.1% and 98.7%, top 98.8% and 97.9% | SE4, ST5 |
-| mutants | the command's bars | engine 27 of 30 and 16 of 20, top 26 of 30 and 16 of 20; the top's survivors are shown to have no effect at the ports (`runs/mutants_dual.rst`) | SE4, ST5, MD2 |
-| `bench_block_cycles`, largest over both engines | 8,000 | 7,456 (both engines), which gives 2 x 128 MHz / 7,456 = 34,300 blocks a second against the 28,800 that 576 timeslots need | SE4, ST5 |
-| die area | 3,559,300 um2 (engine), 8,994,100 um2 (top) | 3,559,272 and 8,994,097 um2 | SE4, ST5 |
-| correlation window, each level | within 5% of the period | **engine 982 and 958, top 975 and 892** of the worst 1,000 (listed) | C-E18, C-E18s2, C-T12, C-T12s2 |
-| stage margins, each level | cover the route loss | covered on four layouts of each level by the level's own table (engine 1.36, 1.36 and 1.13 ns; top 3.07, 1.75 and 1.75 ns on `clk`) | C-E17 to C-E18s2, C-T11 to C-T12s2 |
-| engine views against flat timing | within 5 ps at every engine pin, 12 sessions | **26 checks over 5 ps**, all with the views the more pessimistic, up to 19.2 ps (listed) | VM6 |
-| the top's Liberty models against both levels flat | within 5 ps at every port | every port within 3.0 ps at every corner | LM-D3 |
-| scan chains | every chain shifts | 18 chains, shifted through the flat netlist of both levels, on the engine the top recorded | E18, T12 |
-| scan ports in the functional mode | no functional path from `scan_in` | proved on the layout's netlists (`make scan-functional-dual`) | E18, T12 |
-| each level's netlist equal to its RTL | proved, with a self-test that finds a broken gate | both levels | E18, T12 |
-| flat block | unchanged | the final DEF rebuilt by the present flow is S5's (checksum 0c017048) | E18 |
+| `clk` setup at slow, 5% OCV, extracted | 7.8125 ns, 0.235 ns uncertainty | engine +0.543 ns; top +0.910 ns with the engines by their views; flat across the levels +0.910 ns | SE6, ST6, FT6 |
+| `fe_clk` setup at slow | 9.615 ns, 0.29 ns uncertainty | met at the top | ST6 |
+| hold at slow and fast, both modes | 0.05 ns | engine +0.098 ns; top +0.053 ns; flat across the levels +0.050 ns (fast, shift) | SE6, ST6, FT6 |
+| clock spread over every `clk` register of both levels | 0.235 ns | 0.182 ns, from 3.261 to 3.442 ns at slow (each engine 0.158 ns, the top 0.107 ns) | FT6 |
+| register clock pins at typical | 150 ps | engine 54 ps at worst | SE6 |
+| port budgets | 45% on `s_axis`, 40% on `m_axis`; engine 40% inside, `start` and `rst_n` 71% inside (the top 60% from the engine's clock pin less its 2.4 ns insertion); scan ports in the shift mode only | met (sdc and slack checks) | SE6, ST6 |
+| static IR drop | 3%, shared 2% in the engine and 1% at the top | engine 0.118%, top 0.156%, together 0.274% (`make levels-ir`) | SE6, ST6 |
+| power on the two-engine workload, typical | -- | engine 86.5 mW; the whole top 189.6 mW | SE6, ST6 |
+| hold buffers | under 2% of cell area at each level | engine 0.79%, top 0.40% | E26, T18 |
+| SRAM clock leads at slow | 0.9 to 1.0 ns, all 15 | **engine 0.847 to 0.967 ns**, `u_sample0` and `u_sample1` short (listed); top 0.923 to 0.957 ns | E26, T18 |
+| engine clock pins at the top | the engine's insertion (2.501 ns) within 0.1 ns | 2.498 and 2.503 ns | T18 |
+| engine's placed utilization | 62% +-4% in the frozen outline | 64.7% | E26 |
+| SRAM DOUT registers | within 50 um of their pins | **one at 95 um** in the engine (listed); the top passes | E26, T18 |
+| keep-out | clean | no cell, macro or Metal1-5 shape; obstructions to the die's corner | ST6, V8 |
+| DRC, LVS | clean, no waiver | clean at both levels, the top's GDS with the engine's merged in | SE6, ST6 |
+| coverage | 90% lines and branches | engine 99.1% and 98.7%, top 98.8% and 97.9% | SE6, ST6 |
+| mutants | the command's bars | engine 27 of 30 and 16 of 20, top 26 of 30 and 16 of 20 | SE6, ST6 |
+| `bench_block_cycles`, largest over both engines | 8,000 | 7,456 (both engines), which gives 2 x 128 MHz / 7,456 = 34,300 blocks a second against the 28,800 that 576 timeslots need | SE6, ST6 |
+| die area | 3,559,300 um2 (engine), 8,994,100 um2 (top) | 3,559,272 and 8,994,097 um2 | SE6, ST6 |
+| correlation window, each level | within 5% of the period | **engine 961 and 959, top 933 and 914** of the worst 1,000 (listed) | C-E26, C-E26s2, C-T18, C-T18s2 |
+| stage margins, each level | cover the route loss | engine 0.82 ns at every stage, covered on E25 to E26s2; top 1.99, 1.63 and 1.55 ns on `clk` and 0.71 ns on `fe_clk`, covered on T18s2 and at T18's placement and tree, **not at T18's synthesis** (2.125 ns, listed) | C-E25 to C-E26s2, C-T18, C-T18s2 |
+| engine views against flat timing | within 5 ps at every engine pin, 12 sessions | **37 checks over 5 ps**, all with the views the more pessimistic, up to 30.5 ps (listed) | VM9 |
+| the top's Liberty models against both levels flat | within 5 ps at every port | every port within 3.3 ps at every corner | LM-D5 |
+| scan chains | every chain shifts | 18 chains, shifted through the flat netlist of both levels, on the engine the top recorded | E26, T18 |
+| scan ports in the functional mode | no functional path from `scan_in` | proved on the layout's netlists (`make scan-functional-dual`) | E26, T18 |
+| each level's netlist equal to its RTL | proved, with a self-test that finds a broken gate | both levels | E26, T18 |
+| flat block | unchanged | the final DEF rebuilt by the present flow is S5's (checksum 0c017048) | E26, flat check at 223c1ad |
 
 ### RTL freeze
 
@@ -177,12 +186,14 @@ The outlines, derived in `doc/plan.rst` (section "Two-engine derivative", Outlin
 
 `signoff/pending` lists each miss with its figure and cause:
 
-- the correlation window at both levels (after three attempts, `runs/closure_d1.rst`): 958 to 982 of the worst 1,000 engine endpoints and 892 to 975 of the top's lie in the window; each level's own stage margins cover its losses (`runs/closure_d2.rst`);
-- the engine's timing views against flat timing (VM6): 26 checks differ by over 5 ps, all with the views the more pessimistic, up to 19.2 ps, where the model's tables have coarse points in the clock pin's slew and the pin's load (after three attempts);
-- the clock spread across both levels (FT4): 0.306 ns against 0.235 ns, from the engine's tree in its frozen outline;
-- the engine's placed utilization (E18): 66.0% against the plan's 62% +-4%, from the cells that its own stage margins add.
+- the correlation window at both levels (after three attempts, `runs/closure_d1.rst`): 959 and 961 of the worst 1,000 engine endpoints and 914 and 933 of the top's lie in the window; the engine's own stage margins cover its losses, and the top's cover them but for T18's synthesis stage, whose loss (2.125 ns) exceeds the table's 1.99 ns (`runs/closure_d3.rst`);
+- the engine's timing views against flat timing (VM9): 37 checks differ by over 5 ps, all with the views the more pessimistic, up to 30.5 ps, where the model's tables have coarse points in the clock pin's slew and the pin's load (after three attempts; the last untried cure, smaller output buffers, was run and not taken);
+- the engine's placement check (E26): its utilization is 64.7%, within the plan, but one SRAM DOUT register stands 95 um from its pin, moved by the placement's timing repair;
+- the engine's SRAM clock leads (E26): `u_sample0` and `u_sample1` lead the registers by 0.873 and 0.847 ns against 0.9 to 1.0 ns, since the ECO's skew sizing brought the registers earlier after the leads were set.
 
-The test command builds all three levels and passed on a clean checkout of f454c6d with an empty home folder in 23 minutes 53 seconds on 15 cores with nothing else running (run CI12, `runs/release_r21.rst`), within the aim of about 30 minutes; it rebuilt the final DEFs of S5, E18 and T12 exactly.
+Weaknesses seen and not listed as misses: the engine's placement and tree margins are set by the fan-out of `load_valid`, `slot_free` and `ob_ack`, whose worst paths also set the engine's sign-off setup slack (SE6); the band's global-route congestion is no lower than release 2.1's; the engine's register spread varies from 0.149 to 0.231 ns over the release's flow and seeds (E24 to E26s2), so the 0.235 ns target across both levels holds with little room on some seeds; the top's synthesis loss moves by up to 0.5 ns between layouts.
+
+The test command builds all three levels; CI12 passed it on release 2.1's flow in 23 minutes 53 seconds on 15 cores (`runs/release_r21.rst`).
 The band over the engines is 450 um high, not the planned 350 um, because the first top overflowed at global routing under the landing stores (run H1); the engine's outline was derived again so that the top stays at 1.3:1.
 
 ## Building and testing
