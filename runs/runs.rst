@@ -328,6 +328,10 @@ SE6   engine of E26, whole sign-off    sign-off       +0.543    0     +0.098  --
       with --record (223c1ad)                                                                     1,457,498 um2
 ST6   top of T18, whole sign-off with  sign-off       +0.910    0     +0.053  --            0     13,014 placed, 236,540  ``signoff_levels_4.rst``
       --record (223c1ad)                                                                          um2
+RE2.2 release run of the engine, clean sign-off,      +0.543    0     +0.098  --            0     103,592 placed,         ``release_r22.rst``
+      clone (bc1c9b1)                  --release                                                  1,457,498 um2
+RT2.2 release run of the top, clean    sign-off,      +0.910    0     +0.053  --            0     13,014 placed, 236,540  ``release_r22.rst``
+      clone (bc1c9b1)                  --release                                                  um2
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

@@ -81,7 +81,13 @@ Release 1.1 (commit db23028, run S4, release run R1.1c) passed the sign-off comm
 ## Release 2.2
 
 Release 2.2 delivers the two-engine derivative `clinker_tic_dual` again, with the causes that set each level's stage margins fixed where they could be, both levels' margins derived again, the engine placed within its planned utilization in the frozen outline and the clock spread across both levels within its target (`runs/closure_d3.rst`).
-Its layouts are E26 (the engine) and T18 (the top), built by the flow of commit 223c1ad, with the records of the runs that led to them, of the whole runs SE6 and ST6 (`runs/signoff_levels_4.rst`) and of the hand-off views V8.
+It is commit bc1c9b1: the layouts E26 (the engine) and T18 (the top), built by the flow of commit 223c1ad, with the records of the runs that led to them, of the whole runs SE6 and ST6 (`runs/signoff_levels_4.rst`) and of the hand-off views V8.
+The release runs (`runs/release_r22.rst`) ran `signoff run signoff/LEVEL.toml --release` in a clean checkout of bc1c9b1 beside the locked limits, with an empty home folder, the engine first, on layouts built in that checkout, which gave E26's and T18's final DEFs exactly.
+
+| Level | Release run | Verdict |
+| --- | --- | --- |
+| `tic_engine` | RE2.2 | SIGNOFF PASS, 30 checks passed (lock, record and goals included) |
+| `clinker_tic_dual` | RT2.2 | SIGNOFF PASS, 31 checks passed (lock, record, levels and goals included) |
 
 The derivative is **not signed off**: five own checks miss and stand in `signoff/pending` (section "Open" below).
 The flat block's layout did not change (its final DEF, rebuilt by this release's flow, is S5's, checksum 0c017048), so release 1.2 stands.
