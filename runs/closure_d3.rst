@@ -6,14 +6,16 @@ They fix the causes that set each level's stage margins in ``closure_d2.rst``, d
 Runs named E are builds of the engine and T builds of the top, each by the flow with 6 threads (T13 with 3), in a folder of its own on a copy of the working tree taken when the run started, or, for E24 to E26 and T17 and T18, in the build folder at a commit; a second seed is named ``s2`` (``PNR_SEED=2``, checked in the placer's log).
 Each build was followed by ``make correlation`` at its level (runs C-E20 and so on).
 FT5 and FT6 are ``make flat-timing``, VM7 to VM9 ``make views-match``.
-E26 and T18 were built in the build folder by ``make engine-final engine-views dual-final dual-views``, E22 and T15 once there too, which gave their final DEFs exactly (checksums 0c58382b and 04cf6d41); the flat block's final DEF is still S5's (0c017048, rebuilt by the flow of d0593b3's working tree).
+E26 and T18 were built in the build folder by ``make engine-final engine-views dual-final dual-views``, E22 and T15 once there too, which gave their final DEFs exactly (checksums 0c58382b and 04cf6d41).
+The flat block's final DEF is still S5's (0c017048, rebuilt by the flow of d0593b3's working tree).
 
 ``start`` and ``rst_n`` at the engine
 -------------------------------------
 
 In release 2.1 both ports held for 12% of the period after the engine's clock pin, while the top's registers that launch them see the clock with the engine's registers, 1.0 ns after the pin at fast and 2.5 ns at slow.
 Their hold now counts from the mean arrival at the registers, at every corner, as every other input's does (``at_mean_arrival``, which gives a reference pin once the tree is built), and their setup still counts from the pin for the stores' root clock gate.
-The reason stands in ``constraints/tic_engine_func.sdc``, the plan's budget table and the interface notes (section "Two-engine derivative", paragraph "Engine pins"); the engine's sign-off entries for both ports now read ``input_pct = [0.0, 60]`` against the pin, and the command's ``sdc`` check passed them on E22 (22 of 22 items).
+The reason stands in ``constraints/tic_engine_func.sdc``, the plan's budget table and the interface notes (section "Two-engine derivative", paragraph "Engine pins").
+The engine's sign-off entries for both ports now read ``input_pct = [0.0, 60]`` against the pin, and the command's ``sdc`` check passed them on E22 (22 of 22 items).
 
 E20 had the change in its first form, the setup set and the hold added.
 Its route still carried 2.5 ns of delay cells on ``start`` (``hold31064`` to ``hold31067``, four ``sg13g2_dlygate4sd*`` on the way to ``cfg_table[303]``), whose hold at fast had 1.445 ns to spare on the routed layout.
@@ -30,7 +32,8 @@ The whole run SE5 on E22 then failed its slack check at every corner (``signoff_
   fail hold/func/slow_1p08V_125C: -1.4173 ns (at least 0), start to cfg_table[131]$_DFFE_PP_/D; 580 of 17720 endpoints miss
   fail removal/func/slow_1p08V_125C: -1.5151 ns (at least 0), rst_n to u_chest.h_wburst[1]$_DFFE_PN0P_/RESET_B; 322 of 565 endpoints miss
 
-In the sign-off's timer a port has one input delay for each clock edge, with one reference for ``-min`` and ``-max``, so the setup counted from the pin put the hold back on the pin; the flow's timer had kept the two apart, and E22's layout met them there.
+In the sign-off's timer a port has one input delay for each clock edge, with one reference for ``-min`` and ``-max``, so the setup counted from the pin put the hold back on the pin.
+The flow's timer had kept the two apart, and E22's layout met them there.
 Both ports now count setup and hold from the mean register arrival, as every other input does, and the top keeps 60% of the period from the pin less the tree's 2.4 ns at slow for their setup, 29% from the mean, so that at slow it ends where 60% from the pin would, for the stores' gate.
 Timed on E22's netlist and parasitics by the sign-off's timer, the new constraints gave ``start`` +0.226 ns of hold at fast and +0.681 ns at slow, and the stores' gate +0.950 ns of setup at slow.
 
@@ -146,7 +149,7 @@ its judges          E25, E25s2, E26, E26s2         T18 not (synthesis 2.125 on
 E24 and E24s2 carry the constraints that SE5 asked for, and the top's T17 and T17s2 stand on E26's views.
 The engine's placement and tree losses come from the fan-out of ``load_valid``, ``slot_free`` and ``ob_ack`` (section "The engine's high-fanout inputs"; ``load_valid`` to ``even_data0[2]``, 0.523 ns after the tree on E24s2), and on E25 from a multiplier of the least-squares unit (``u_ls.lstar[0]`` to ``u_ls.mul[0].low[20]``, 0.709 ns at placement).
 The top's come from the dispatcher (section "The top's round trip and its long nets") and, on ``fe_clk``, from the landing pointers to the landing stores.
-The top's synthesis loss moves by up to 0.5 ns from one layout to the next (1.646 to 2.319 ns on T14 to T18s2), and T18's exceeds its table, so the top's table is not covered on the release's own layout; that stays listed with the top's correlation.
+The top's synthesis loss moves by up to 0.5 ns from one layout to the next (1.646 to 2.319 ns on T14 to T18s2), and T18's exceeds its table, so the top's table is not covered on the release's own layout, which stays listed with the top's correlation.
 The flat block keeps the kit's table, and its layout did not change.
 
 The engine in its frozen outline
@@ -187,11 +190,13 @@ The one cure that ``closure_d2.rst`` left untried, output buffers whose tables h
 VM8 left 40 checks over 5 ps, up to 18.0 ps, all with the views the more pessimistic (VM7: up to 188.4 ps, at ``u_engine0/ob_data[18]``, the header's engine bit).
 It does not close the check, and the top's flow slack fell from +0.716 ns (T15) to +0.324 ns (T16, ``u_reset_sync.stage2`` to ``u_engine1/rst_n``), so it was not taken, and ``views-match`` stays listed.
 
-The hand-off of E22 and T15 (V7, ``make handoff-dual``) read back without fault, and its models agreed with both levels flat within 2.9 ps at every port and corner (LM-D4); the release's are V8 and LM-D5 (``signoff_levels_4.rst``).
+The hand-off of E22 and T15 (V7, ``make handoff-dual``) read back without fault, and its models agreed with both levels flat within 2.9 ps at every port and corner (LM-D4).
+The release's are V8 and LM-D5 (``signoff_levels_4.rst``).
 
 The correlation windows on the release's layouts: engine 961 and 959 of the worst 1,000 (C-E26, C-E26s2), top 933 and 914 (C-T18, C-T18s2), with the top's wire table over 10% off on Metal2.
 E24 had 996.
-On E26 the endpoints outside are the configuration registers that ``start`` loads (``cfg_table``, ``cfg_tag``), which placement reads up to 1.08 ns worse than routed, since before the tree its setup counts from the pin less the estimated insertion; on T18 they are the output store's data inputs from ``u_engine0/ob_req``, read up to 0.61 ns better at placement than routed.
+On E26 the endpoints outside are the configuration registers that ``start`` loads (``cfg_table``, ``cfg_tag``), which placement reads up to 1.08 ns worse than routed.
+On T18 they are the output store's data inputs from ``u_engine0/ob_req``, read up to 0.61 ns better at placement than routed.
 Neither was traced further.
 Both rows stay listed in ``signoff/pending``.
 
@@ -221,7 +226,7 @@ The whole runs on them are SE6 and ST6 (``signoff_levels_4.rst``).
 Not checked here
 ----------------
 
-A first E20s2 was built again with the first seed by its correlation step, after the flow's files had changed under it, and was discarded; a first E21 and E21s2 were stopped when E20's stale hold was found.
+A first E20s2 was built again with the first seed by its correlation step, after the flow's files had changed under it, and was discarded, and a first E21 and E21s2 were stopped when E20's stale hold was found.
 Two first builds of T13 held 4 and 626 cells (before the copies and before registers with other loads were taken) and were discarded.
 E23 and T16 were built once, with one seed, and only as the views' experiment.
 The detours of the dispatcher's nets were judged by the global route's congestion, not net by net, since the repair's buffers split those nets.
