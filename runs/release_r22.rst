@@ -55,3 +55,9 @@ Both release runs give SIGNOFF PASS, with the lock, the record, the goals and, a
 The derivative is not signed off: five own checks miss on these layouts and stand in ``signoff/pending`` with their figures and causes (``closure_d3.rst``, ``signoff_levels_4.rst``): the correlation at both levels (at the top with the stage margins not covering T18's synthesis stage), the engine's views against flat timing, the engine's placement check (one SRAM DOUT register 95 um from its pin) and the engine's SRAM clock leads (two pins short of 0.9 ns).
 The flat block ``clinker_tic`` stays release 1.2: this release's flow rebuilds S5's final DEF (checksum 0c017048), as a flat build at 223c1ad did.
 
+
+Test command
+------------
+
+CI13 ran ``.ci/run`` on a clean clone of 6f13ed6, the release commit bc1c9b1 with the release runs recorded, with an empty home folder, no limits beside it and nothing else running: it passed in 21 minutes 54 seconds.
+Its own checks failed where ``signoff/pending`` lists them (``check-place-levels``, ``levels-sram-lead``, ``views-match``), and it rebuilt the final DEFs of S5, E26 and T18 exactly (checksums 0c017048, a226994e and 536022af).

@@ -332,6 +332,8 @@ RE2.2 release run of the engine, clean sign-off,      +0.543    0     +0.098  --
       clone (bc1c9b1)                  --release                                                  1,457,498 um2
 RT2.2 release run of the top, clean    sign-off,      +0.910    0     +0.053  --            0     13,014 placed, 236,540  ``release_r22.rst``
       clone (bc1c9b1)                  --release                                                  um2
+CI13  test command, clean clone        CI, all levels --        --    --      --            --    21 min 54 s             ``release_r22.rst``
+      (6f13ed6), alone
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

@@ -175,7 +175,7 @@ Five own checks miss and stand in `signoff/pending` (below), so the derivative i
 | scan chains | every chain shifts | 18 chains, shifted through the flat netlist of both levels, on the engine the top recorded | E26, T18 |
 | scan ports in the functional mode | no functional path from `scan_in` | proved on the layout's netlists (`make scan-functional-dual`) | E26, T18 |
 | each level's netlist equal to its RTL | proved, with a self-test that finds a broken gate | both levels | E26, T18 |
-| flat block | unchanged | the final DEF rebuilt by the present flow is S5's (checksum 0c017048) | E26, flat check at 223c1ad |
+| flat block | unchanged | the final DEF rebuilt by the present flow is S5's (checksum 0c017048) | CI13 |
 
 ### RTL freeze
 
@@ -199,7 +199,7 @@ The outlines, derived in `doc/plan.rst` (section "Two-engine derivative", Outlin
 
 Weaknesses seen and not listed as misses: the engine's placement and tree margins are set by the fan-out of `load_valid`, `slot_free` and `ob_ack`, whose worst paths also set the engine's sign-off setup slack (SE6); the band's global-route congestion is no lower than release 2.1's; the engine's register spread varies from 0.149 to 0.231 ns over the release's flow and seeds (E24 to E26s2), so the 0.235 ns target across both levels holds with little room on some seeds; the top's synthesis loss moves by up to 0.5 ns between layouts.
 
-The test command builds all three levels; CI12 passed it on release 2.1's flow in 23 minutes 53 seconds on 15 cores (`runs/release_r21.rst`).
+The test command builds all three levels and passed on a clean checkout of 6f13ed6 with an empty home folder in 21 minutes 54 seconds on 15 cores with nothing else running (run CI13, `runs/release_r22.rst`), within the aim of about 30 minutes; it rebuilt the final DEFs of S5, E26 and T18 exactly.
 The band over the engines is 450 um high, not the planned 350 um, because the first top overflowed at global routing under the landing stores (run H1); the engine's outline was derived again so that the top stays at 1.3:1.
 
 ## Building and testing
