@@ -95,7 +95,7 @@ T18              E26             198           106%              2.882
 T18s2            E26             169           105%              2.845
 ================ =============== ============= ================= ==========
 
-The band's congestion is no lower than T12's on every layout: on E22's views three of four layouts had their tightest area at (1569.6, 2361.6) um, over the east of engine 0, where the held registers of the control ports stack, and T18 and T18s2 are close to T12.
+The count of congested cells fell on the release's tops (T18 198, T18s2 169, against T12's 463) and on T13, but rose on three of four tops on E22's views (874 to 1,013), whose tightest area lay at (1569.6, 2361.6) um, over the east of engine 0, where the held registers of the control ports stack; the tightest area stays between 103% and 114%.
 Every layout routed with 0 violations at the flow's end, and the wire grew 8 to 14%.
 The synthesis loss that the round trip set (2.281 ns on T8) is now set by the dispatcher's own paths across the band, which synthesis times without wire (``tag2_valid`` to the queue data registers, 2.125 ns on T18; ``queue_read`` to the write data, 1.818 ns on T17), and, after placement, by the table entries' write strobes (``table_write[7]`` to ``table_entries[475]``, 1.125 ns on T17) and ``u_engine0/ob_req`` to the output store's data inputs (0.605 ns on T18).
 

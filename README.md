@@ -197,7 +197,7 @@ The outlines, derived in `doc/plan.rst` (section "Two-engine derivative", Outlin
 - the engine's placement check (E26): its utilization is 64.7%, within the plan, but one SRAM DOUT register stands 95 um from its pin, moved by the placement's timing repair;
 - the engine's SRAM clock leads (E26): `u_sample0` and `u_sample1` lead the registers by 0.873 and 0.847 ns against 0.9 to 1.0 ns, since the ECO's skew sizing brought the registers earlier after the leads were set.
 
-Weaknesses seen and not listed as misses: the engine's placement and tree margins are set by the fan-out of `load_valid`, `slot_free` and `ob_ack`, whose worst paths also set the engine's sign-off setup slack (SE6); the band's global-route congestion is no lower than release 2.1's; the engine's register spread varies from 0.149 to 0.231 ns over the release's flow and seeds (E24 to E26s2), so the 0.235 ns target across both levels holds with little room on some seeds; the top's synthesis loss moves by up to 0.5 ns between layouts.
+Weaknesses seen and not listed as misses: the engine's placement and tree margins are set by the fan-out of `load_valid`, `slot_free` and `ob_ack`, whose worst paths also set the engine's sign-off setup slack (SE6); the band's global-route congestion fell on the release's tops but rose on three tops built on E22's views, and its tightest area stays over 100%; the engine's register spread varies from 0.149 to 0.231 ns over the release's flow and seeds (E24 to E26s2), so the 0.235 ns target across both levels holds with little room on some seeds; the top's synthesis loss moves by up to 0.5 ns between layouts.
 
 The test command builds all three levels and passed on a clean checkout of 6f13ed6 with an empty home folder in 21 minutes 54 seconds on 15 cores with nothing else running (run CI13, `runs/release_r22.rst`), within the aim of about 30 minutes; it rebuilt the final DEFs of S5, E26 and T18 exactly.
 The band over the engines is 450 um high, not the planned 350 um, because the first top overflowed at global routing under the landing stores (run H1); the engine's outline was derived again so that the top stays at 1.3:1.
