@@ -28,6 +28,11 @@ export MACRO_PLACEMENT_TCL = $(ROOT)/flow/clinker_tic_dual/macro_place.tcl
 export PDN_TCL             = $(ROOT)/flow/clinker_tic_dual/pdn.tcl
 export ROW_HALO_Y = 4.0
 
+# placement
+# The SRAM DOUT registers keep their legal places through every repair after the
+# global placement, as in the engine (flow/place.tcl).
+export SRAM_REG_FIXED = 1
+
 # scan: chain 16 on clk, 17 on fe_clk; 0 to 15 run inside the engines
 export SCAN_CHAINS    = 16 17
 export SCAN_FE_CHAINS = 17
@@ -58,6 +63,11 @@ export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 export ECO_ROUNDS      = 3
 export ECO_SKEW_ROUNDS = 8
 export ECO_SKEW_SLEW   = 0.15
+# The skew sizing brings the registers earlier after the tree's leads were set,
+# so the routed lead trim may shorten a branch by less than a delay cell: the last
+# cell gives way to a smaller one, or goes, with another added (flow/cts.tcl;
+# run E26: u_sample0 and u_sample1 led by 0.873 and 0.847 ns at slow).
+export SRAM_LEAD_EDIT_PAIRS = 1
 
 # boundary
 # A buffer at each engine pin on the top's side, so that the engine's views see a

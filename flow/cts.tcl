@@ -531,6 +531,21 @@ proc clinker::cts::choose {pin have buf chain lead} {
         foreach cell $delays {
             if {$cell ne [[$last getMaster] getName]} { lappend options [list [list master $last $cell]] }
         }
+        # Where the level asks for it (SRAM_LEAD_EDIT_PAIRS), the last delay cell
+        # also gives way to a smaller one, or goes, with another cell added: the
+        # delay cells step by 0.1 to 0.26 ns, so a pin whose registers the ECO's
+        # skew sizing brought earlier could not be brought earlier by less than a
+        # step (run E26: u_sample1 behind an sg13g2_dlygate4sd3_1, 0.847 ns).
+        if {[info exists ::env(SRAM_LEAD_EDIT_PAIRS)] && $::env(SRAM_LEAD_EDIT_PAIRS) eq "1"} {
+            set index [lsearch $delays [[$last getMaster] getName]]
+            set shorter [list [list remove $last]]
+            foreach cell [lrange $delays 0 [expr {$index < 0 ? [llength $delays] - 1 : $index - 1}]] {
+                lappend shorter [list master $last $cell]
+            }
+            foreach first $shorter {
+                foreach cell $delays { lappend options [list $first [list insert $cell]] }
+            }
+        }
     }
     set choice [list [expr {abs($have - $lead)}] {} $have]
     foreach option $options {

@@ -6,16 +6,12 @@ namespace eval clinker::place {
     variable held {}
 }
 
-proc clinker::place::hold_sram_registers {} {
-    variable held
-    set block [ord::get_db_block]
-    set gap [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-    set rows [expr {[info exists ::env(SRAM_REG_ROWS)] && $::env(SRAM_REG_ROWS) ne "" ? $::env(SRAM_REG_ROWS) : 2}]
-    set held {}
-    foreach inst [$block getInsts] {
+# Each SRAM DOUT pin that drives one register alone: {macro pin register ...},
+# macro by macro, pins in their order.
+proc clinker::place::sram_registers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        set mb [$inst getBBox]
-        set i 0
         foreach it [$inst getITerms] {
             if {![string match {*DOUT*} [[$it getMTerm] getName]]} continue
             set net [$it getNet]
@@ -27,24 +23,55 @@ proc clinker::place::hold_sram_registers {} {
             if {[llength $loads] != 1} continue
             set flop [[lindex $loads 0] getInst]
             if {![string match {sg13g2_*df*} [[$flop getMaster] getName]]} continue
-            set pb [$it getBBox]
-            set w [[$flop getMaster] getWidth]
-            set h [[$flop getMaster] getHeight]
-            # two rows, alternately, to leave the legalizer little to do (more
-            # where SRAM_REG_ROWS asks for them)
-            set row [expr {$i % $rows}]
-            if {[$pb yMin] - [$mb yMin] < [$mb yMax] - [$pb yMax]} {
-                set y [expr {[$mb yMin] - $gap - ($row + 1) * $h}]
-            } else {
-                set y [expr {[$mb yMax] + $gap + $row * $h}]
-            }
-            $flop setLocation [expr {([$pb xMin] + [$pb xMax]) / 2 - $w / 2}] $y
-            $flop setPlacementStatus FIRM
-            lappend held $flop
-            incr i
+            lappend found $inst $it $flop
         }
     }
+    return $found
+}
+
+proc clinker::place::hold_sram_registers {} {
+    variable held
+    set block [ord::get_db_block]
+    set gap [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set rows [expr {[info exists ::env(SRAM_REG_ROWS)] && $::env(SRAM_REG_ROWS) ne "" ? $::env(SRAM_REG_ROWS) : 2}]
+    set held {}
+    set last ""
+    foreach {inst it flop} [sram_registers] {
+        if {$inst ne $last} {
+            set mb [$inst getBBox]
+            set i 0
+            set last $inst
+        }
+        set pb [$it getBBox]
+        set w [[$flop getMaster] getWidth]
+        set h [[$flop getMaster] getHeight]
+        # two rows, alternately, to leave the legalizer little to do (more
+        # where SRAM_REG_ROWS asks for them)
+        set row [expr {$i % $rows}]
+        if {[$pb yMin] - [$mb yMin] < [$mb yMax] - [$pb yMax]} {
+            set y [expr {[$mb yMin] - $gap - ($row + 1) * $h}]
+        } else {
+            set y [expr {[$mb yMax] + $gap + $row * $h}]
+        }
+        $flop setLocation [expr {([$pb xMin] + [$pb xMax]) / 2 - $w / 2}] $y
+        $flop setPlacementStatus FIRM
+        lappend held $flop
+        incr i
+    }
     puts "place: [llength $held] SRAM DOUT registers held next to their pins"
+}
+
+# Once legalized, the DOUT registers keep their places through the repairs that
+# follow (SRAM_REG_FIXED): the timing repair after placement may still size them,
+# but its legalization moves the cells round them. Released, one of them went
+# 72 um along its row there, to 95 um from its pin (run E26).
+proc clinker::place::fix_sram_registers {} {
+    set count 0
+    foreach {inst it flop} [sram_registers] {
+        $flop setPlacementStatus FIRM
+        incr count
+    }
+    puts "place: $count SRAM DOUT registers fixed in their legal places"
 }
 
 # Registers whose D comes from an input port of the given patterns through at

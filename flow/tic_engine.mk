@@ -62,6 +62,11 @@ export ECO_ROUNDS = 3
 # 0.15 ns at the slow corner.
 export ECO_SKEW_ROUNDS = 8
 export ECO_SKEW_SLEW   = 0.15
+# The skew sizing brings the registers earlier after the tree's leads were set,
+# so the routed lead trim may shorten a branch by less than a delay cell: the last
+# cell gives way to a smaller one, or goes, with another added (flow/cts.tcl;
+# run E26: u_sample0 and u_sample1 led by 0.873 and 0.847 ns at slow).
+export SRAM_LEAD_EDIT_PAIRS = 1
 
 # estimates
 # The placement's clock estimate, fitted on the engine's own tree (make clock-tree,
@@ -71,12 +76,19 @@ export PLACE_PORT_ESTIMATE = 1
 # The load-data registers are held under their pins while the placer runs: with
 # sample0 between the pins and its data inputs, the ports' 40% went into a wire
 # round the store (run E8: load_data0[30], -0.002 ns at sign-off), where the
-# registers' own path to the store has the whole period.
-export PLACE_PORT_REGISTERS = load_data*
+# registers' own path to the store has the whole period. The timeslot registers
+# behind start_tsc likewise: free, they stood 1.24 mm south of their pins, and
+# the placement read their ports' paths 0.94 ns better than routed (E29s2,
+# start_tsc[0] to cfg_tsc[0], over the margin of 0.82 ns).
+export PLACE_PORT_REGISTERS = load_data* start_tsc*
 # The SRAM DOUT registers start in three rows under their pins, not two: in two,
 # the legalizer moved one of them 54 um along the row once the repair's cells
 # stood among them (E21; E21s2 56 um), against the plan's 50 um.
 export SRAM_REG_ROWS = 3
+# Once legalized they keep their places through every later repair, which may
+# still size them: placement's timing repair moved u_sample1.rdata[41] 72 um
+# south after they had been released, to 95 um from its pin (E26).
+export SRAM_REG_FIXED = 1
 
 # boundary
 # Each input drives one buffer at its pin and each output is driven by one at its

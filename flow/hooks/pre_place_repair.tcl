@@ -5,6 +5,10 @@ if {[info exists ::env(PNR_HOOK_SETTINGS)] && [file exists $::env(PNR_HOOK_SETTI
 
 # the timing repair after placement sees the built tree's loss, register by register
 source $::env(CLINKER_FLOW)/place.tcl
+# ... and the SRAM DOUT registers keep their legal places from here on (flow/place.tcl)
+if {[info exists ::env(SRAM_REG_FIXED)] && $::env(SRAM_REG_FIXED) eq "1"} {
+    clinker::place::fix_sram_registers
+}
 estimate_parasitics -placement
 clinker::place::clock_estimate clk $::env(RESULTS_DIR)/clock_estimate.sdc
 
