@@ -35,10 +35,15 @@ if {!$clock_tree_built} {
 # gate 0.8 ns down the tree, 1.6 ns ahead: until the tree is built they get that
 # lead as ideal latency, so that the paths into their enables are timed as they
 # will be. Without it the enable of the stores' gate hung at the end of a chain of
-# 20 slew buffers on rst_n, -0.335 ns once routed (E25).
+# 20 slew buffers on rst_n, -0.335 ns once routed (E25). The timer carries a
+# pin's ideal latency on to the sinks behind it, so the gates' outputs take none:
+# with the lead on their outputs too, the registers behind u_gate captured 1.6 ns
+# early and launched 1.6 ns early before the tree, and the placement's hold repair
+# put 2.6 ns of delay cells on cfg_tag[12] to ob_data[12] (E27: -1.12 ns routed).
 if {!$clock_tree_built} {
     set_clock_latency -2.4 [get_pins -quiet u_gate_mem.u_icg/CLK]
     set_clock_latency -1.6 [get_pins -quiet u_gate.u_icg/CLK]
+    set_clock_latency 0.0 [get_pins -quiet {u_gate_mem.u_icg/GCLK u_gate.u_icg/GCLK}]
 }
 
 # test pins in functional mode

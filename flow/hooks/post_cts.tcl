@@ -4,7 +4,7 @@
 # the same for a partition's clock pin at a top (MACRO_LEADS).
 unset_clock_latency [get_pins -quiet {*.u_mem/A_CLK *.u_mem/B_CLK}]
 if {[llength [get_pins -quiet {u_gate_mem.u_icg/CLK u_gate.u_icg/CLK}]]} {
-    unset_clock_latency [get_pins -quiet {u_gate_mem.u_icg/CLK u_gate.u_icg/CLK}]
+    unset_clock_latency [get_pins -quiet {u_gate_mem.u_icg/CLK u_gate.u_icg/CLK u_gate_mem.u_icg/GCLK u_gate.u_icg/GCLK}]
 }
 if {[info exists ::env(MACRO_LEADS)]} {
     set masters [lmap pair $::env(MACRO_LEADS) { lindex [split $pair :] 0 }]
