@@ -26,16 +26,20 @@ if {!$clock_tree_built} {
 # (scan_en: held at 1 for the whole shift)
 set_case_analysis 1 [get_ports scan_en]
 
-# port drivers, loads and the tester's 40% of the period
+# port drivers, loads and the outside's 50% of the period
+# The tester takes 40% at the top's ports, and the top's own gates and wires lie
+# between those and the engine's pins: rst_n passes the top's test_mode mux and
+# nine buffers, 2.2 ns at slow, and reached the engine at 45.6% of the period on
+# E26 and T18. The engine keeps 50% inside.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set outside [at_mean_arrival clk]
-set_input_delay  {*}$outside -max [expr {0.40 * $clk_period}] $inputs
+set_input_delay  {*}$outside -max [expr {0.50 * $clk_period}] $inputs
 set_input_delay  {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max [expr {0.40 * $clk_period}] $outputs
+set_output_delay {*}$outside -max [expr {0.50 * $clk_period}] $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # engine_id is tied at each instance of the top, 0 and 1, and selects the header's

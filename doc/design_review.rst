@@ -132,3 +132,52 @@ Each resolution stands in the plan, section "Two-engine derivative".
      - With two engines, the figure ``block_cycles`` that the goal of 8,000 cycles holds must cover the blocks of both engines.
      - The testbench prints one line ``FIGURE block_cycles`` with the largest value over both engines' blocks, and each engine's own value under another name (``engine0_block_cycles``, ``engine1_block_cycles``).
      - Bench run ``workload`` on ``clinker_tic_dual`` with both engines busy (7,456 cycles), held by the goal on ``bench_block_cycles`` (at most 8,000).
+
+Partition budget of ``start`` and ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 changed the budget of the engine's ``start`` and ``rst_n`` at the partition boundary (plan, section "Two-engine derivative", Partition boundary): from 60% of the period outside, counted from the engine's clock pin, with the hold 12% after the pin, to 29% outside counted from the mean register arrival, setup and hold alike.
+That change was reviewed from the requirements, the plan's partition and clocking sections and both levels' constraints by a review that took no part in it, on the layouts of release 2.2 (E26 and T18), working each case at the slow, typical and fast corners and in both modes.
+The engine's insertion from its clock pin to its mean register arrival, late, was 2.48 ns at slow, 1.59 ns at typical and 1.07 ns at fast, so that 29% from the mean ends 61%, 50% and 43% of the period after the pin.
+The findings B1 to B8 stand below; the one failing case, B6, is fixed in the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Case
+     - Resolution
+     - Covered by
+   * - B1
+     - Slow corner: the stores' clock gate stands at the engine's clock root, 2.36 ns ahead of the mean, and ``start`` and ``rst_n`` enable it. The top delivers ``rst_n`` 2.09 ns after the mean against the 2.29 ns it keeps (0.20 ns to spare, through the ``test_mode`` multiplexer and nine buffers), ``start`` 0.59 ns after it.
+     - Sound: the gate's setup holds at both levels and flat (+1.12 ns in the engine's sign-off, +1.44 ns flat). The fixed 2.4 ns insertion only moves the split; the gate would fail only with an insertion near 3.5 ns, above the plan's 3.0 ns.
+     - The engine's and the top's whole sign-off runs (SE7, ST7), and flat timing across the levels (FT7), which lists the worst path through each engine's ``start`` and ``rst_n``.
+   * - B2
+     - Fast and typical corners: 29% from the mean is 43% and 50% of the period from the pin. At fast the top delivers ``start`` 0.15 ns and ``rst_n`` 0.79 ns after the mean, against 2.29 ns.
+     - Sound: the engine's gate setup has +3.46 ns at fast and +2.61 ns at typical. Flat timing judges setup at slow only and has no typical session; the two levels' sign-offs judge both corners, and the review's own flat timing at typical agreed with the top's sign-off within 1 ps.
+     - SE7 and ST7 (setup at every corner); FT7 for fast (hold, with the worst setup through the two pins listed).
+   * - B3
+     - Hold of ``start`` and removal of ``rst_n`` at the engine's registers, and hold at both clock gates, at fast: the top's launching register sees the clock 0.06 ns before the engine's early mean.
+     - Sound: ``start`` still reaches the pin 0.13 ns after the mean and ``rst_n`` 0.69 ns after it (flat +0.308 and +0.961 ns on E26 and T18); the gates' edge comes 1.0 ns or more before the data.
+     - FT7 (hold and removal in both modes at slow and fast), SE7 and ST7.
+   * - B4
+     - A reset of one clock domain alone: the core reset's release, and ``fe_rst_n`` alone.
+     - Sound: the engine has no synchronizer of its own; its ``rst_n`` is the top's ``u_reset_sync.stage2``, released after two ``clk`` flip-flops, so its release is a clocked path with recovery and removal timed at both levels and flat (+1.34 ns at slow, +0.96 ns at fast). ``fe_rst_n`` reaches the engines only through its synchronizer and the dispatcher.
+     - FT7, SE7 and ST7 (recovery and removal); bench runs ``core_reset`` and ``fe_reset`` (clock-domain crossing checks of the top's sign-off).
+   * - B5
+     - The core reset's assertion opens both of the engine's clock gates asynchronously (enable ``busy | start | ~rst_n``); one that falls in a gate's latch window can shorten a clock pulse.
+     - Argued in the plan (section "Resets and modes"): the pulse reaches flip-flops that the same reset clears and stores and data that hold only the block in flight, which a core reset discards.
+     - No run: no timing check applies to the assertion of a reset.
+   * - B6
+     - Shift mode: with ``test_mode`` at 1 the top passes its raw ``rst_n`` port through its multiplexer and nine buffers, 2.2 ns at slow, so after the tester's 40% at the top's port it reached the engine at 45.6% of the 40 ns period, against the engine's 40%. The path itself had +16.4 ns.
+     - The engine's shift constraints and its sign-off entries give every port 50% outside, so that the top's own gates and wires between its ports and the engine's pins have 4 ns.
+     - SE7 (sdc and slack checks in the shift mode) and FT7's shift sessions.
+   * - B7
+     - The top's tree leads each engine's clock pin by the engine's insertion at slow; at fast the engines' registers see the edge 0.07 to 0.08 ns after the top's, and at typical 0.05 to 0.07 ns after, and no check judges the spread there.
+     - Open as a weakness: the spread target is judged at slow, where the tree is balanced; the paths across the boundary are judged at fast by the hold checks of flat timing and at every corner by the top's sign-off through the engines' views.
+     - FT7 (hold at fast), ST7.
+   * - B8
+     - The record of release 2.2 credited its per-port holds of ``start`` and ``rst_n`` to flat timing (FT6), whose files list only the five worst paths of each check and none through these pins; the figures were the top's sign-off figures with the engines as their views, which the review's own flat timing matched within 1 ps.
+     - The record says where its figures come from, and flat timing lists the worst setup and hold through each engine's ``start`` and ``rst_n`` at both instances, in every session, and fails a session where one has no timed path (``FLAT_THROUGH``).
+     - FT7.

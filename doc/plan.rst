@@ -341,6 +341,11 @@ The minimum reset length of 160 ns covers, for ``rst_n``: the core synchronizer 
 For ``fe_rst_n`` it covers the receiver's synchronizer and the core's view of the reset, which must settle on the frozen write pointer, about 60 ns.
 
 In ``test_mode`` the core reset synchronizer passes the raw reset and the clock gates' test enable is ``scan_en``.
+
+In the derivative each engine's ``rst_n`` is the top's synchronized core reset, and its assertion also opens both of the engine's clock gates (their enable is ``busy | start | ~rst_n``), so that every flip-flop behind them sees the reset with its clock running.
+The assertion is asynchronous to ``clk``, so one that falls in a gate's latch window at a rising edge can shorten that edge's pulse at ``gclk`` or ``gclk_mem``.
+Such a pulse reaches flip-flops that the same reset clears, and data flip-flops and stores that hold only the block in flight, which a core reset discards; the reset lasts at least 160 ns, long after any of them has settled.
+This is argued here and not checked: no timing check applies to the assertion of a reset.
 The scan mode ``shift`` runs both clock ports at 25 MHz.
 
 Floorplan
@@ -499,7 +504,7 @@ outputs, other than ``load_ready``              40%      60%      the mean clock
 ``scan_en``                                     --       --       static, 0 in functional operation
 =============================================== ======== ======== ================================================
 
-In the shift mode every port keeps 40% of the 40 ns period outside, as the flat block's ports do.
+In the shift mode the top's ports keep 40% of the 40 ns period outside, as the flat block's ports do, and the engine's ports 50%: between the tester's 40% and an engine pin lie the top's own gates and wires, 2.2 ns at slow on ``rst_n`` through the ``test_mode`` multiplexer and nine buffers (45.6% of the period at the engine's pin on E26 and T18).
 The budgets let each level close on its own.
 The real paths across the boundary are judged by the flat timing check (``make flat-timing``), which links the engine's routed netlist under the top at both instances, with the engine's parasitics at each, and times every mode at the slow and fast corners.
 

@@ -57,11 +57,13 @@ name = "load_ready"
 modes = ["func"]
 output_pct = [0.0, 70]
 
+# In the shift mode the tester's 40% ends at the top's ports, and the top's own
+# gates and wires to the engine's pins take up to 10% more (rst_n 2.2 ns at slow).
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 40]
-output_pct = [0.0, 40]
+input_pct = [0.0, 50]
+output_pct = [0.0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
