@@ -99,6 +99,23 @@ foreach {check delay} {setup max hold min} {
     }
 }
 
+# the worst path through each block's pins named in THROUGH, at each instance
+foreach block $blocks {
+    foreach name [expr {[info exists ::env(THROUGH)] ? $::env(THROUGH) : {}}] {
+        set pin [get_pins -quiet $block/$name]
+        foreach {check delay} {setup max hold min} {
+            set path [expr {$pin eq "" ? "" : [lindex [find_timing_paths -through $pin -path_delay $delay -sort_by_slack \
+                                                           -group_path_count 1 -endpoint_path_count 1] 0]}]
+            if {$path eq ""} {
+                puts $out [join [list through $check $block/$name none] \t]
+                continue
+            }
+            puts $out [join [list through $check $block/$name [format %.4f [get_property $path slack]] \
+                                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+        }
+    }
+}
+
 # latest rising arrival at every register of the clock, macros and clock gates aside
 set clock [get_clocks $::env(SPREAD_CLOCK)]
 set arrivals {}

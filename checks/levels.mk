@@ -42,6 +42,9 @@ FLAT_SESSIONS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)
 FLAT_NETLISTS  = $(ENGINE_BUILD)/final/$(LEVEL_BLOCK).v $(DUAL_BUILD)/final/$(LEVEL_TOP).v
 FLAT_ENGINE    = final/$(LEVEL_BLOCK).v $(foreach c,$(FLAT_CORNERS),views/$(LEVEL_BLOCK)_$(c).spef)
 FLAT_PATHS    ?= 5
+# engine pins whose worst setup and hold paths the report lists at both instances:
+# start and rst_n also enable the stores' clock gate at the engine's clock root
+FLAT_THROUGH  ?= start rst_n
 # wall seconds of one session, after which it counts as not finished
 FLAT_BUDGET_S ?= 1200
 # Loaded drivers that lack parasitics, in whole or in part, and still pass.
@@ -61,12 +64,12 @@ define flat_run
 	  echo "flat timing: $$mode mode at $$corner"; \
 	  env -u CLINKER_STAGE LIBS="$$libs" NETLISTS="$(FLAT_NETLISTS)" TOP=$(LEVEL_TOP) BLOCK=$(LEVEL_BLOCK) \
 	    TOP_SPEF=$(DUAL_BUILD)/views/$(LEVEL_TOP)_$$corner.spef BLOCK_SPEF=$(subst %,$$corner,$(2)) \
-	    SDC=$(ROOT)/constraints/$(LEVEL_TOP)_$$mode.sdc MODE=$$mode CORNER=$$corner PATHS=$(FLAT_PATHS) SPREAD_CLOCK=clk \
+	    SDC=$(ROOT)/constraints/$(LEVEL_TOP)_$$mode.sdc MODE=$$mode CORNER=$$corner PATHS=$(FLAT_PATHS) SPREAD_CLOCK=clk THROUGH="$(FLAT_THROUGH)" \
 	    OUT=$(1)/$$session.tsv timeout $(FLAT_BUDGET_S) $(PNR_CMD) $(CHECKS)/flat_timing.tcl > $(1)/$$session.log 2>&1 || tail -3 $(1)/$$session.log; \
 	done
 	python3 $(CHECKS)/levels.py timing --top $(LEVEL_TOP) \
 	  $(foreach s,$(FLAT_SESSIONS),--session $(subst _,:,$(s)):$(1)/$(s).tsv) $(foreach f,$(call flat_inputs,$(2)),--input $(f)) \
-	  --skew-limit $(TARGET_SKEW_clk) --unannotated-limit $(FLAT_UNANNOTATED) --out $(1)/flat_timing.rpt > $(1)/judge.log 2>&1; \
+	  --skew-limit $(TARGET_SKEW_clk) --unannotated-limit $(FLAT_UNANNOTATED) --through $(FLAT_THROUGH) --out $(1)/flat_timing.rpt > $(1)/judge.log 2>&1; \
 	  echo $$? > $(1)/status; tail -1 $(1)/judge.log
 endef
 
@@ -118,6 +121,20 @@ flat-timing-selftest:
 	    echo "selftest: the tenfold run's setup slack is not below the real one's"; exit 1; \
 	  else grep "^FAIL \(setup\|spread\)" $(FLAT_TENFOLD)/run/flat_timing.rpt; \
 	    echo "selftest: the check failed tenfold engine capacitance, as it must"; fi
+	@# and it must fail a session that has no path through one of the named pins
+	rm -rf $(FLAT_TENFOLD)/through && mkdir -p $(FLAT_TENFOLD)/through
+	for s in $(FLAT_SESSIONS); do cp $(FLAT)/$$s.tsv $(FLAT_TENFOLD)/through/; done
+	awk -F'\t' -v OFS='\t' '$$1 == "through" && !done { print $$1, $$2, $$3, "none"; done = 1; next } { print }' \
+	  $(FLAT)/func_slow.tsv > $(FLAT_TENFOLD)/through/func_slow.tsv
+	@if cmp -s $(FLAT)/func_slow.tsv $(FLAT_TENFOLD)/through/func_slow.tsv; then echo "selftest: no through line to remove"; exit 1; fi
+	@if python3 $(CHECKS)/levels.py timing --top $(LEVEL_TOP) \
+	    $(foreach s,$(FLAT_SESSIONS),--session $(subst _,:,$(s)):$(FLAT_TENFOLD)/through/$(s).tsv) \
+	    $(foreach f,$(call flat_inputs,$(ENGINE_BUILD)/views/$(LEVEL_BLOCK)_%.spef),--input $(f)) \
+	    --skew-limit $(TARGET_SKEW_clk) --unannotated-limit $(FLAT_UNANNOTATED) --through $(FLAT_THROUGH) \
+	    --out $(FLAT_TENFOLD)/through/flat_timing.rpt > $(FLAT_TENFOLD)/through/judge.log 2>&1; then \
+	  echo "selftest: the check passed a session without a path through a named pin"; exit 1; fi
+	@grep "^FAIL through" $(FLAT_TENFOLD)/through/flat_timing.rpt || { echo "selftest: it failed on something else"; exit 1; }
+	@echo "selftest: the check failed a session without a path through a named pin, as it must"
 
 # hold-buffer share of each level's standard-cell area, counted as checks/targets.py counts it
 hold_level = $(1):$(2)/final/$(1).def:$(2)/tech/hold_cells.txt

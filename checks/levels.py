@@ -32,7 +32,7 @@ def log_tail(path, count=3):
 # flat timing
 
 def read_session(path):
-    records = {"paths": {"setup": [], "hold": []}, "spef": [], "registers": {}, "references": []}
+    records = {"paths": {"setup": [], "hold": []}, "spef": [], "registers": {}, "references": [], "through": []}
     complete = False
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
@@ -55,6 +55,11 @@ def read_session(path):
                 records["registers"][fields[1]] = (count, float(fields[3]), fields[4], float(fields[5]), fields[6]) if count else (0,)
             elif kind == "no_arrival":
                 records["no_arrival"] = (int(fields[1]), fields[2:])
+            elif kind == "through":
+                if fields[1] not in ("setup", "hold"):
+                    raise ValueError(fields[1])
+                slack = None if fields[3] == "none" else float(fields[3])
+                records["through"].append((fields[1], fields[2], slack, fields[4:6] if slack is not None else []))
             elif kind == "reference":
                 records["references"].append((fields[1], fields[2], int(fields[3])))
             elif kind == "end":
@@ -77,7 +82,7 @@ def timing(args):
     results.add("inputs", not missing, f"{len(args.input)} netlists, parasitics and constraints"
                 + (": missing " + ", ".join(missing) if missing else ""))
 
-    paths, figures, spreads, references = [], [], [], []
+    paths, figures, spreads, references, throughs = [], [], [], [], []
     for mode, corner, path in sessions:
         label = f"{mode} {corner}"
         records = read_session(path) if os.path.isfile(path) else None
@@ -110,6 +115,16 @@ def timing(args):
 
         for clock, pin, cut in records["references"]:
             references.append(f"{label:10s} {clock:7s} {pin}  ({cut} block input loads cut)")
+
+        # the worst path through each named block pin, at each instance, both checks
+        wanted = {(check, f"{instance}/{name}") for instance in instances for name in args.through for check in ("setup", "hold")}
+        timed = {(check, pin) for check, pin, slack, ends in records["through"] if slack is not None}
+        for check, pin, slack, ends in records["through"]:
+            throughs.append(f"{check:5s} {label:10s} {pin:22s} " + (f"{slack:8.3f}  {ends[0]} -> {ends[1]}" if slack is not None else "    none"))
+        if args.through:
+            lost = sorted(wanted - timed)
+            results.add("through", not lost, f"{label}: {len(timed & wanted)} of {len(wanted)} block pins and checks with a timed path"
+                        + (f"; none through {lost[0][1]} ({lost[0][0]})" if lost else ""))
 
         checks = (["setup"] if corner == "slow" else []) + ["hold"]
         for check in checks:
@@ -154,6 +169,8 @@ def timing(args):
                      + (paths or ["none"]) + ["", "Latest rising clk arrival at slow, by level (ns): registers, earliest, "
                                               "latest, spread, earliest and latest pin"]
                      + (spreads or ["none"])
+                     + (["", "Worst paths through the blocks' pins (slack in ns; setup is judged at slow only)"] + (throughs or ["none"])
+                        if args.through else [])
                      + ["", "Port delays count from these registers, the top's own nearest its mean clock arrival"]
                      + (references or ["none"]) + ["", "Figures"] + (figures or ["none"]) + [""] + items)
     return results.verdict("FLAT TIMING", args.out)
@@ -269,6 +286,7 @@ def main():
     flat.add_argument("--input", action="append", default=[])
     flat.add_argument("--skew-limit", type=float, required=True)
     flat.add_argument("--unannotated-limit", type=int, required=True)
+    flat.add_argument("--through", nargs="*", default=[], help="block pins whose worst paths are reported, at every instance")
     flat.add_argument("--out", required=True)
 
     hold = commands.add_parser("hold-buffers")
