@@ -15,7 +15,8 @@ The flat block's final DEF is still S5's (0c017048, rebuilt by the flow of d0593
 In release 2.1 both ports held for 12% of the period after the engine's clock pin, while the top's registers that launch them see the clock with the engine's registers, 1.0 ns after the pin at fast and 2.5 ns at slow.
 Their hold now counts from the mean arrival at the registers, at every corner, as every other input's does (``at_mean_arrival``, which gives a reference pin once the tree is built), and their setup still counts from the pin for the stores' root clock gate.
 The reason stands in ``constraints/tic_engine_func.sdc``, the plan's budget table and the interface notes (section "Two-engine derivative", paragraph "Engine pins").
-The engine's sign-off entries for both ports now read ``input_pct = [0.0, 60]`` against the pin, and the command's ``sdc`` check passed them on E22 (22 of 22 items).
+In that first form the engine's sign-off entries for both ports read ``input_pct = [0.0, 60]`` against the pin, and the command's ``sdc`` check passed them on E22 (22 of 22 items).
+The release carries the later form below: both entries read ``input_pct = [0.0, 29]`` against the mean register arrival (``signoff/tic_engine.toml``), which SE6 and RE2.2 passed.
 
 E20 had the change in its first form, the setup set and the hold added.
 Its route still carried 2.5 ns of delay cells on ``start`` (``hold31064`` to ``hold31067``, four ``sg13g2_dlygate4sd*`` on the way to ``cfg_table[303]``), whose hold at fast had 1.445 ns to spare on the routed layout.
@@ -42,10 +43,12 @@ E25 routed with -0.309 ns at slow (the flow's ECO): the stores' gate enable hung
 Before the tree the two clock gates now take their lead over the registers as ideal latency, as the SRAM clock pins do (-2.4 ns on ``u_gate_mem``'s, which stands at the root, and -1.6 ns on ``u_gate``'s, 0.8 ns down the tree); timed so on E25's placement the gate's path reads -0.42 ns, and the placement's repair sees it.
 On E26 the stores' gate's worst enable path has +1.123 ns at slow and the registers' gate's +1.884 ns, both from ``start``.
 
-Flat timing across both levels on the release's layouts (FT6, E26 and T18) shows the real paths holding at every corner and mode (worst +0.050 ns at fast), and those through the two ports in particular:
+Flat timing across both levels on the release's layouts (FT6, E26 and T18) shows the real paths holding at the slow and fast corners in both modes (worst +0.050 ns at fast).
+FT6 lists only the five worst paths of each check, none of them through the two ports.
+The table below gives those ports' worst holds as the top's sign-off ST6 timed them with the engines as their views (a later flat run at the same corners matched them within 1 ps):
 
 ========================================================= ======= =======
-Worst hold, flat, functional mode (FT6 sessions), ns      fast    slow
+Worst hold, functional mode (ST6, engines by views), ns    fast    slow
 ========================================================= ======= =======
 ``u_dispatch.start[0]`` to ``u_engine0``                  +0.308  +1.033
 ``u_dispatch.start[1]`` to ``u_engine1``                  +0.359  +1.188
