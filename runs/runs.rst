@@ -337,5 +337,5 @@ CI13  test command, clean clone        CI, all levels --        --    --      --
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
-``layout_dual.png`` and ``layout_engine.png`` are the routed top and engine of T18 and E26, the top with the engines as their abstracts, drawn from the final DEFs by the flow's picture script (``make dual-pictures``, ``make engine-pictures``) and scaled down the same way.
+``layout_dual.png`` and ``layout_engine.png`` are the routed top and engine of T20 and E30, the top with the engines as their abstracts, drawn from the final DEFs by the flow's picture script (``make dual-pictures``, ``make engine-pictures``) and scaled down the same way.
 ``signoff.csv`` holds the figures of S5 and of the derivative's last whole runs at each level, written by the sign-off command with ``--record``.

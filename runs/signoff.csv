@@ -35,15 +35,15 @@ tic_engine,bench_block_cycles,7456
 tic_engine,bench_engine0_block_cycles,7456
 tic_engine,bench_engine1_block_cycles,7456
 tic_engine,bench_paced_block_cycles,8206
-tic_engine,cell_area_um2,1.4575e+06
+tic_engine,cell_area_um2,1.47418e+06
 tic_engine,core_area_um2,3.47888e+06
 tic_engine,die_area_um2,3.55927e+06
 tic_engine,excepted_endpoints,0
 tic_engine,exceptions,4
-tic_engine,hold_slack_ns,0.098493
+tic_engine,hold_slack_ns,0.095972
 tic_engine,period_ns,7.8125
-tic_engine,power_mw,86.4583
-tic_engine,setup_slack_ns,0.543262
-tic_engine,synth_cells,88987
+tic_engine,power_mw,86.7322
+tic_engine,setup_slack_ns,0.281223
+tic_engine,synth_cells,90779
 tic_engine,timed_endpoints,36686
-tic_engine,wire_length_um,5.25623e+06
+tic_engine,wire_length_um,5.5771e+06
