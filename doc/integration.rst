@@ -203,8 +203,8 @@ It is built in two levels: the engine ``tic_engine`` (1666.56 x 2135.70 um) is l
 The chip places the top as one macro and times it by its Liberty models, as it would the flat block.
 Its ports behave as those of ``clinker_tic`` built with two engines, except the scan ports, which are 18 wide (interface, section "Two-engine derivative").
 
-The layouts handed over are those of the engine's run E26 and the top's run T18, both built by commit 223c1ad (final DEF checksums a226994e and 536022af).
-The views were gathered and read back by run V8, and the models were measured against flat timing across the levels by run LM-D5, both by ``make handoff-dual`` on the same files.
+The layouts handed over are those of the engine's run E30 and the top's run T20, both built by commit 3e7beac (final DEF checksums 381b22c5 and c578682d).
+The views were gathered and read back by run V9, and the models were measured against flat timing across the levels by run LM-D6, both by ``make handoff-dual`` on the same files.
 The derivative is not signed off: its own misses stand in ``signoff/pending``, and the figures below describe the layouts as they are.
 
 Pins
@@ -225,7 +225,7 @@ Pins                                                                            
 The west pins lie in the band over ``u_engine0``, and the east pins between the engines' top edge (y 2158.38) and the keep-out.
 
 The engines' signal pins are buffered on both sides.
-E26 places a buffer in the rows at each of the engine's pins, and T18 drives each engine input from an ``sg13g2_buf_2`` and takes each engine output into an ``sg13g2_buf_8`` in the band's rows at the pin, all but ``scan_en`` and ``test_mode``, which stay on the top's own trees, and the tied ``engine_id``.
+E30 places a buffer in the rows at each of the engine's pins, and T20 drives each engine input from an ``sg13g2_buf_2`` and takes each engine output into an ``sg13g2_buf_8`` in the band's rows at the pin, all but ``scan_en`` and ``test_mode``, which stay on the top's own trees, and the tied ``engine_id``.
 The engine pins thus see stubs of 12 to 20 um of routed wire inside the engine and 10 to 23 um in the top.
 
 Power
@@ -248,19 +248,19 @@ The block claims 3% of each rail's static drop from its pins, shared as 2% insid
 =========================== ================ ================
 Static IR drop per rail      Used             Run
 =========================== ================ ================
-engine, from its pins       0.118%           SE6
-top, to the engines' pins   0.156%           ST6
-together                    0.274%           SE6, ST6 (``make levels-ir``)
+engine, from its pins       0.141%           SE7
+top, to the engines' pins   0.137%           ST7
+together                    0.277%           SE7, ST7 (``make levels-ir``)
 =========================== ================ ================
 
-The figures are those of the whole runs SE6 and ST6 on E26 and T18, the layouts handed over, each the larger of the two rails.
+The figures are those of the whole runs SE7 and ST7 on E30 and T20, the layouts handed over, each the larger of the two rails.
 
 Keep-out
 ~~~~~~~~
 
 The keep-out runs from (3093.60, 2311.98) to (3393.60, 2611.98) um in the block's coordinates, at the northeast corner of its core, and holds no cell, no macro and no Metal1 to Metal5 shape, as in the flat block.
 The final DEF's obstructions on Metal1 to Metal5 reach from the keep-out to the die's northeast corner, through the 22.68 um margin north of the core and the 20.16 um margin east of it.
-The abstract leaves Metal1 to Metal5 open over that same area, and its OVERLAP layer cuts the corner out of the block's outline (V8: no obstruction of those layers in the opening, and no shape of Metal1 to Metal5 or Via1 to Via4 there in the GDS).
+The abstract leaves Metal1 to Metal5 open over that same area, and its OVERLAP layer cuts the corner out of the block's outline (V9: no obstruction of those layers in the opening, and no shape of Metal1 to Metal5 or Via1 to Via4 there in the GDS).
 The rules of the flat block's keep-out apply unchanged: the chip places and routes the process monitor on Metal1 to Metal5 only, enters from the north or the east, and keeps off TopMetal1 and TopMetal2 over it.
 
 Clocks
@@ -271,22 +271,23 @@ Each engine's clock pin is taken off the top's tree ahead of the top's registers
 The chip's tree must allow for the mean register arrival below at the ``clk`` and ``fe_clk`` ports.
 
 ==================================================== ================== ================== ==================
-Figure (V8, T18 with E26 at both instances)          slow               typical            fast
+Figure (V9, T20 with E30 at both instances)          slow               typical            fast
 ==================================================== ================== ================== ==================
-``clk``, mean register arrival, 18,990 registers     3.364 ns           2.164 ns           1.467 ns
-``clk``, earliest to latest register                 3.261 to 3.442 ns  2.077 to 2.235 ns  1.369 to 1.542 ns
-``clk``, the top's 1,738 registers, mean             3.381 ns           2.109 ns           1.395 ns
-``fe_clk``, mean register arrival, 243 registers     1.588 ns           1.009 ns           0.686 ns
-``clk`` model, earliest to latest clock-tree arc     2.085 to 3.085 ns  1.336 to 2.008 ns  0.920 to 1.395 ns
-``fe_clk`` model, earliest to latest clock-tree arc  0.503 to 1.419 ns  0.317 to 0.905 ns  0.216 to 0.621 ns
+``clk``, mean register arrival, 18,990 registers     3.596 ns           2.291 ns           1.534 ns
+``clk``, earliest to latest register                 3.501 to 3.683 ns  2.206 to 2.370 ns  1.472 to 1.602 ns
+``clk``, the top's 1,738 registers, mean             3.583 ns           2.241 ns           1.496 ns
+``fe_clk``, mean register arrival, 243 registers     1.664 ns           1.052 ns           0.710 ns
+``clk`` model, earliest to latest clock-tree arc     2.297 to 3.315 ns  1.473 to 2.137 ns  1.014 to 1.452 ns
+``fe_clk`` model, earliest to latest clock-tree arc  0.580 to 1.496 ns  0.368 to 0.950 ns  0.254 to 0.648 ns
 ==================================================== ================== ================== ==================
 
 The arrivals are the latest rising arrival at every register of both levels, linked flat with each level's parasitics, and include the constraints' driving cell at the clock port (``make handoff-dual-arrival``).
 The models' arcs are read for the rising edge at a clock slew of 0 and leave that driver out.
-The engines' lead is set at slow, where the engines' registers come 0.02 ns before the top's on average, and at fast they come 0.08 ns after.
+The engines' lead is set at slow, where the engines' registers come 0.01 ns after the top's on average, and at fast they come 0.04 ns after.
 As in the flat block, the earliest clock pins are the SRAMs', and the models' clock-tree arcs count only where the chip's clock is propagated.
 Each SRAM clock pin is meant to lead the mean register arrival of its clock by 0.9 to 1.0 ns at slow.
-In E26 and T18 the engine's seven pins and the top's five lead by 0.847 to 0.967 ns (``make levels-sram-lead``), and two of the engine's miss that range: ``u_sample0`` leads by 0.873 ns and ``u_sample1`` by 0.847 ns.
+In E30 and T20 the engine's seven pins lead by 0.933 to 0.970 ns and the top's five by 0.935 to 0.955 ns (``make levels-sram-lead``).
+The same check finds the engines' clock pins leading by 2.770 and 2.807 ns, against the engine's insertion of 2.793 ns.
 
 Resets
 ~~~~~~
@@ -294,10 +295,10 @@ Resets
 Both resets keep the rules of the flat block: each is held low for at least 160 ns with both clocks running, may be released at any time, and is timed by the chip as asynchronous (a bound on the delay to the block's pin and no hold check).
 
 ============ ========== ==================================== ===============================================
-Reset        Active     Minimum assertion                    Wire to its synchronizers at slow (LM-D5)
+Reset        Active     Minimum assertion                    Wire to its synchronizers at slow (LM-D6)
 ============ ========== ==================================== ===============================================
-``rst_n``    low        160 ns with both clocks running      0.830 ns, against the bound of 7.8 ns
-``fe_rst_n`` low        160 ns with both clocks running      0.466 ns, against the bound of 7.8 ns
+``rst_n``    low        160 ns with both clocks running      0.991 ns, against the bound of 7.8 ns
+``fe_rst_n`` low        160 ns with both clocks running      0.488 ns, against the bound of 7.8 ns
 ============ ========== ==================================== ===============================================
 
 Test
@@ -315,24 +316,24 @@ Chains       Clock      Length                     Flip-flops
 17           ``fe_clk`` 243                        the top's ``fe_clk`` flip-flops
 ============ ========== ========================== ==========================================================
 
-The lengths are those of the layouts E26 and T18, 19,233 flip-flops in all.
+The lengths are those of the layouts E30 and T20, 19,233 flip-flops in all.
 The tester shifts every chain at 40 ns, as for the flat block.
 
 Port timing
 ~~~~~~~~~~~
 
 The port budgets and the driver and load that the constraints assume are those of the flat block (section "Port timing").
-The figures below are the flat side of LM-D5, the ports' timing at the pins against the clock edge at the clock pin, worst of each group.
+The figures below are the flat side of LM-D6, the ports' timing at the pins against the clock edge at the clock pin, worst of each group.
 
 =================================================== ================== ================== ==================
-Figure at the pins (LM-D5)                          slow               typical            fast
+Figure at the pins (LM-D6)                          slow               typical            fast
 =================================================== ================== ================== ==================
-``s_axis`` inputs, setup, hold                      -0.595, 0.986 ns   -0.378, 0.630 ns   -0.269, 0.428 ns
-``s_axis_tready``, clock to output                  2.310 to 2.559 ns  1.438 to 1.598 ns  0.958 to 1.060 ns
-``m_axis_tready``, setup, hold                      -1.061, 2.433 ns   -0.682, 1.528 ns   -0.482, 1.031 ns
-``m_axis`` outputs, clock to output                 3.464 to 4.018 ns  2.162 to 2.497 ns  1.437 to 1.650 ns
-``scan_in``, hold, ``clk`` and ``fe_clk`` chains    2.692, 0.989 ns    1.676, 0.634 ns    1.110, 0.434 ns
-``scan_out``, earliest clock to output, same        3.634, 1.938 ns    2.320, 1.210 ns    1.526, 0.806 ns
+``s_axis`` inputs, setup, hold                      -0.616, 1.014 ns   -0.402, 0.657 ns   -0.292, 0.452 ns
+``s_axis_tready``, clock to output                  2.329 to 2.613 ns  1.451 to 1.629 ns  0.961 to 1.078 ns
+``m_axis_tready``, setup, hold                      -1.059, 2.617 ns   -0.699, 1.645 ns   -0.498, 1.119 ns
+``m_axis`` outputs, clock to output                 3.610 to 4.207 ns  2.256 to 2.617 ns  1.509 to 1.738 ns
+``scan_in``, hold, ``clk`` and ``fe_clk`` chains    2.812, 1.134 ns    1.747, 0.723 ns    1.164, 0.489 ns
+``scan_out``, earliest clock to output, same        3.833, 2.008 ns    2.382, 1.262 ns    1.583, 0.845 ns
 =================================================== ================== ================== ==================
 
 The models follow the flat block's conventions: nominal delay arcs, setup and hold arcs carrying the block's 5% derates, no clock uncertainty.
@@ -341,14 +342,14 @@ Scan setup is therefore not in the models.
 It belongs to the shift mode, which keeps 40% of its 40 ns period outside the block for the scan ports, as the shift constraints give, and has no model.
 
 ``make liberty-match-dual`` times each model against both levels linked flat, port by port, with the constraints' port exceptions on both sides.
-In LM-D5 every stream and scan port agrees within 5 ps at each corner:
+In LM-D6 every stream and scan port agrees within 5 ps at each corner:
 
 ====== ======== =============== ====================================== ====================================
-Corner Checks   Over 5 ps       Worst (LM-D5)                          Scan ports, worst
+Corner Checks   Over 5 ps       Worst (LM-D6)                          Scan ports, worst
 ====== ======== =============== ====================================== ====================================
-slow   176      0               3.3 ps, ``m_axis_tdata[0]`` earliest   2.6 ps, ``scan_out[5]`` earliest
-fast   176      0               1.6 ps, ``m_axis_tdata[18]`` latest    1.5 ps, ``scan_out[5]`` earliest
-typ    176      0               2.6 ps, ``m_axis_tdata[0]`` earliest   2.2 ps, ``scan_out[5]`` earliest
+slow   176      0               2.3 ps, ``m_axis_tdata[18]`` earliest  0.9 ps, ``scan_out[6]`` earliest
+fast   176      0               1.6 ps, ``m_axis_tdata[18]`` earliest  1.2 ps, ``scan_out[5]`` earliest
+typ    176      0               2.1 ps, ``m_axis_tdata[23]`` earliest  1.7 ps, ``scan_out[5]`` earliest
 ====== ======== =============== ====================================== ====================================
 
 The checks count neither the scan ports' setup nor their latest clock to output, which the mode leaves untimed on both sides.
@@ -383,5 +384,5 @@ The engine's netlist and parasitics let a chip time the block flat: its netlist 
 Throughput
 ~~~~~~~~~~
 
-Each engine finishes a CS-3 block with three passes in at most 7,456 cycles of ``clk`` as the testbench measures it at the ports (SE6, ST6, both engines).
+Each engine finishes a CS-3 block with three passes in at most 7,456 cycles of ``clk`` as the testbench measures it at the ports (SE7, ST7, both engines).
 Two engines at 128 MHz then finish 2 x 128e6 / 7,456 = 34,300 blocks a second, against the 28,800 that 576 timeslots need.

@@ -597,7 +597,7 @@ Clocks across the levels
 
 Inside the engine the clock tree is built as in the flat block.
 The stores' clock gate stands at the clock root, the SRAM clock pins lead the engine's registers by 0.9 to 1.0 ns, and the ECO stage sets the lead on extracted wires.
-The engine's flow writes the mean clock insertion at its registers, at the slow corner on its final layout (about 2.6 ns).
+The engine's flow writes the mean clock insertion at its registers, at the slow corner on its final layout (2.793 ns on E30, 2.501 ns on E26).
 
 The top's tree takes each engine's ``clk`` pin as a sink that the clock must reach earlier than the top's registers by that insertion (``MACRO_LEADS`` in the flow's settings).
 The engines' registers and the top's then see the clock edge together, within the setup uncertainty of 0.235 ns.

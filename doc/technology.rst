@@ -274,30 +274,35 @@ The first tables of release 2.2 (engine 0.61, 0.61 and 0.48 ns from E21 and E21s
 =========== ======= ======== ======== ================================================= ======================================
 Stage       Clock   Engine   Top      Derivation: largest loss, spread                  Largest loss of the judges
 =========== ======= ======== ======== ================================================= ======================================
-synthesis   clk     0.82 ns  1.99 ns  engine: none, the placement's; top: 1.818 (T17)   engine -0.281 ns (E25); top 2.125
-                                      and 1.646 ns (T17s2)                               ns (T18), not covered
-placement   clk     0.82 ns  1.63 ns  engine: the tree's; top: 1.125 (T17) and 0.623    engine 0.709 (E25); top 0.678 ns
-                                      ns (T17s2)                                         (T18s2)
-clock tree  clk     0.82 ns  1.55 ns  engine: 0.523 (E24s2) and 0.229 ns (E24); top:    engine 0.637 (E25); top 0.537 ns
-                                      1.111 (T17) and 0.680 ns (T17s2)                   (T18)
-synthesis   fe_clk  --       0.71 ns  the placement's                                   top -0.700 ns (T18s2)
-placement   fe_clk  --       0.71 ns  the tree's                                        top 0.543 ns (T18)
-clock tree  fe_clk  --       0.71 ns  0.390 (T17) and 0.078 ns (T17s2), spread 0.312    top 0.366 ns (T18)
+synthesis   clk     0.82 ns  1.99 ns  engine: none, the placement's; top: 1.818 (T17)   engine 0.264 ns (E30); top 2.175 ns
+                                      and 1.646 ns (T17s2)                               (T20), not covered
+placement   clk     0.82 ns  1.63 ns  engine: the tree's; top: 1.125 (T17) and 0.623    engine 1.140 ns (E30), not covered;
+                                      ns (T17s2)                                         top 0.895 ns (T20s2)
+clock tree  clk     0.82 ns  1.55 ns  engine: 0.523 (E24s2) and 0.229 ns (E24); top:    engine 1.079 ns (E30), not covered;
+                                      1.111 (T17) and 0.680 ns (T17s2)                   top 0.816 ns (T20s2)
+synthesis   fe_clk  --       0.71 ns  the placement's                                   top -0.554 ns (T20)
+placement   fe_clk  --       0.71 ns  the tree's                                        top 0.467 ns (T20)
+clock tree  fe_clk  --       0.71 ns  0.390 (T17) and 0.078 ns (T17s2), spread 0.312    top 0.134 ns (T20s2)
                                       ns
 =========== ======= ======== ======== ================================================= ======================================
 
-The engine's judges are E25, E25s2, E26 and E26s2, and the top's T18 and T18s2, the layouts of the release and their second seeds.
-The top's table is not covered at synthesis on T18, the top of the release, whose synthesis loss moves by up to 0.5 ns from one layout to the next (1.646 to 2.319 ns on T14 to T18s2).
+The tables are those of release 2.2.
+Their judges are the layouts of release 2.3 and their second seeds, E30 and E30s2 for the engine and T20 and T20s2 for the top, measured by the correlation runs C-E30, C-E30s2, C-T20 and C-T20s2 (run record "SRAM clock leads, DOUT registers and the clock gates' pre-tree latency: runs E27 to E30 and T19 to T20", section "Correlation and stage margins").
+Release 2.2's engine table is not covered on E30 or E30s2.
+E30 loses 1.140 ns at placement and 1.079 ns after the tree, and E30s2 0.832 ns at placement, against 0.82 ns at every stage.
+The top's table is not covered at the synthesis stage of T20 or T20s2 (2.175 and 2.122 ns against 1.99 ns), a loss that moves by up to 0.5 ns from one layout to the next (1.646 to 2.319 ns on T14 to T18s2).
+Every other stage is covered at both levels, and so is every stage of ``fe_clk``.
 These paths set the figures now:
 
-- engine, placement and tree: the fan-out of ``load_valid``, ``slot_free`` and ``ob_ack`` from their pin buffers to the load-data and queue registers (``even_data0``, ``word_data1``, ``queue_data0``, ``u_ctrl.dec_busy``; 0.523 and 0.555 ns after the tree on E24s2 and E25s2), and on E25 a multiplier of the least-squares unit (``u_ls.lstar[0]`` to ``u_ls.mul[0].low[20]``, 0.709 ns at placement and 0.637 ns after the tree);
-- engine, synthesis: none, since synthesis reads every path slower than the route;
-- top, synthesis: the dispatcher's own paths across the band, which synthesis times without wire (``tag2_valid`` to the queue data registers, ``queue_read`` to the write data);
-- top, placement and tree on ``clk``: the dispatcher's table entries, held midway between the engines' pins while placed, from their write strobes (``table_write[7]`` to ``table_entries[475]``, T17), ``u_engine0/ob_req`` to the output store's data inputs and ``start_tsc`` into the engines (T18);
+- engine, placement and tree on E30: a multiplier of the least-squares unit (``u_ls.mul[6].high[22]`` and its neighbours), whose net runs from north of ``u_sample1`` to south of it at the store's east end and is routed round the store's west end, while placement and the tree time it straight;
+- engine, placement and tree on the other layouts: the fan-out of ``load_valid``, ``slot_free`` and ``ob_ack`` from their pin buffers to the load-data and queue registers (``even_data0``, ``word_data1``, ``queue_data0``, ``u_ctrl.dec_busy``), 0.523 ns after the tree on E24s2 and 0.832 ns at placement on E30s2 (``load_valid`` to ``even_data0[26]``);
+- engine, synthesis: none on E24 and E24s2, where synthesis read every path slower than the route, and on E30 the same multiplier net (0.264 ns, within the margin);
+- top, synthesis: the dispatcher's own paths across the band, which synthesis times without wire (``tag2_valid`` to the queue data registers, ``queue_read`` to the write data and the load data), and on T20s2 ``u_engine1/load_ready`` to the load data;
+- top, placement and tree on ``clk``: the dispatcher's table entries, held midway between the engines' pins while placed, from their write strobes (``table_write[7]`` to ``table_entries[475]``, T17), and each engine's ``load_ready`` to the dispatcher's load registers (``u_dispatch.load_pending``, ``load_data0`` and ``load_data1``, T20 and T20s2);
 - top, ``fe_clk``: the landing pointers to the landing stores, and the stream's data from ``s_axis_tdata`` into the receiver.
 
 Against release 2.1 the engine's margins fell from 1.36, 1.36 and 1.13 ns, since ``start`` no longer takes delay cells after the tree and placement times it with the tree's insertion, and the top's from 3.07, 1.75 and 1.75 ns on ``clk`` while ``fe_clk``'s fell from 1.08 to 0.71 ns.
-The windows still miss at both levels (961 and 959 of the worst 1,000 endpoints in E26 and E26s2, 933 and 914 in T18 and T18s2), and the top's table is over 10% off on Metal2 in T18s2; the correlation stays listed in ``signoff/pending``.
+The windows still miss at both levels (913 and 923 of the worst 1,000 endpoints in E30 and E30s2, 885 and 872 in T20 and T20s2), and the top's table is over 10% off on Metal2 in T20 and T20s2 (a fit of 0.735 of the table's capacitance on T20); the correlation stays listed in ``signoff/pending``.
 
 Another block on this kit regenerates the set-up with ``make tech``, which needs nothing but the installed kit, the platform and the committed factors.
 The cell lists, scan twins and tracks carry over unchanged.

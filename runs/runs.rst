@@ -334,6 +334,49 @@ RT2.2 release run of the top, clean    sign-off,      +0.910    0     +0.053  --
       clone (bc1c9b1)                  --release                                                  um2
 CI13  test command, clean clone        CI, all levels --        --    --      --            --    21 min 54 s             ``release_r22.rst``
       (6f13ed6), alone
+E27   engine, DOUT registers fixed,    final, views   -1.193    --    +0.037  --            0     leads 0.921-0.968 ns,   ``closure_d4.rst``
+      lead edits in pairs                                                                         gates' latency on
+                                                                                                  registers
+E27s2 engine, seed 2                   final, views   +0.060    --    +0.048  --            0     leads 0.920-0.972 ns    ``closure_d4.rst``
+E28   engine, gates' outputs at zero   final, views   -1.002    --    +0.011  --            0     65.2% placed, zero kept ``closure_d4.rst``
+      latency                                                                                     after the tree
+E28s2 engine, seed 2                   final, views   -0.820    --    +0.019  --            0     65.0% placed            ``closure_d4.rst``
+E29   engine, zero latency taken off   final, views   +0.661    0     +0.014  --            0     65.2% placed, margins   ``closure_d4.rst``
+      after the tree                                                                              covered, window 932
+E29s2 engine, seed 2                   final, views   +0.368    0     +0.091  --            0     65.0% placed, placement ``closure_d4.rst``
+                                                                                                  margin not covered,
+                                                                                                  window 982
+E30   engine, timeslot registers held  final, views   +0.222    0     +0.003  --            0     65.3% placed, margins   ``closure_d4.rst``
+      (3e7beac)                                                                                   not covered, window 913
+E30s2 engine, seed 2                   final, views   +0.293    0     +0.035  --            0     65.2% placed, placement ``closure_d4.rst``
+                                                                                                  margin not covered,
+                                                                                                  window 923
+E31s2 E30s2 with 6 threads, stopped    final          --        --    --      --            --    final DEF equal to      ``closure_d4.rst``
+                                                                                                  E30s2's
+T19   top on E29                       final, views   +0.759    0     +0.085  --            0     282 congested cells,    ``closure_d4.rst``
+                                                                                                  margins covered, window
+                                                                                                  875
+T19s2 top on E29, seed 2, stopped      placement      --        --    --      --            --    stopped                 ``closure_d4.rst``
+T20   top on E30 (3e7beac)             final, views   +0.621    0     +0.094  --            0     206 congested cells,    ``closure_d4.rst``
+                                                                                                  synthesis margin not
+                                                                                                  covered, window 885
+T20s2 top on E30, seed 2               final, views   +0.705    0     +0.001  --            0     314 congested cells,    ``closure_d4.rst``
+                                                                                                  synthesis margin not
+                                                                                                  covered, window 872
+FL1   flat block rebuilt by E30's flow final          --        --    --      --            --    final DEF S5's          ``closure_d4.rst``
+                                                                                                  (0c017048)
+FT7   flat timing across both levels,  own check      +0.281    0     +0.057  --            --    clk spread 0.182 ns     ``closure_d4.rst``
+      E30 and T20
+VM10  engine views against flat        own check      --        --    --      --            --    54 checks over 5 ps,    ``closure_d4.rst``
+      timing, E30 and T20                                                                         all pessimistic
+V9    hand-off views of E30 and T20    views, read    --        --    --      --            --    15 files, no fault      ``signoff_levels_5.rst``
+      (3e7beac)                        back
+LM-D6 top's models against both levels own check      --        --    --      --            --    2.3 ps at worst         ``signoff_levels_5.rst``
+      flat, E30 and T20
+SE7   engine of E30, whole sign-off    sign-off       +0.281    0     +0.096  --            0     103,904 placed,         ``signoff_levels_5.rst``
+      with --record (130e16e)                                                                     1,474,178 um2
+ST7   top of T20, whole sign-off with  sign-off       +0.552    0     +0.060  --            0     13,157 placed, 236,170  ``signoff_levels_5.rst``
+      --record (0140a62)                                                                          um2
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

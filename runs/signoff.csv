@@ -18,19 +18,19 @@ clinker_tic_dual,bench_block_cycles,7456
 clinker_tic_dual,bench_engine0_block_cycles,7456
 clinker_tic_dual,bench_engine1_block_cycles,7456
 clinker_tic_dual,bench_paced_block_cycles,8206
-clinker_tic_dual,cell_area_um2,236536
+clinker_tic_dual,cell_area_um2,236168
 clinker_tic_dual,core_area_um2,8.73485e+06
 clinker_tic_dual,die_area_um2,8.9941e+06
-clinker_tic_dual,excepted_endpoints,132
+clinker_tic_dual,excepted_endpoints,130
 clinker_tic_dual,exceptions,13
-clinker_tic_dual,hold_slack_ns,0.052697
+clinker_tic_dual,hold_slack_ns,0.059899
 clinker_tic_dual,max_delays_ns,7.8
 clinker_tic_dual,period_ns,7.8125
-clinker_tic_dual,power_mw,189.566
-clinker_tic_dual,setup_slack_ns,0.910075
-clinker_tic_dual,synth_cells,7746
-clinker_tic_dual,timed_endpoints,13128
-clinker_tic_dual,wire_length_um,2.40025e+06
+clinker_tic_dual,power_mw,190.236
+clinker_tic_dual,setup_slack_ns,0.551509
+clinker_tic_dual,synth_cells,7748
+clinker_tic_dual,timed_endpoints,13127
+clinker_tic_dual,wire_length_um,2.36287e+06
 tic_engine,bench_block_cycles,7456
 tic_engine,bench_engine0_block_cycles,7456
 tic_engine,bench_engine1_block_cycles,7456
