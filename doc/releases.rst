@@ -72,7 +72,7 @@ Release  Commit     Layouts      Flow of          Engine release run            
 2.0      298333e    E12, T5      20ce44d          RE2.0: SIGNOFF PASS, 30 checks        RT2.0: SIGNOFF PASS, 31 checks        no
 2.1      d7c87ee    E18, T12     b385a72          RE2.1: SIGNOFF PASS, 30 checks        RT2.1: SIGNOFF PASS, 31 checks        no
 2.2      bc1c9b1    E26, T18     223c1ad          RE2.2: SIGNOFF PASS, 30 checks        RT2.2: SIGNOFF PASS, 31 checks        no
-2.3      --         E30, T20     3e7beac          RE2.3: to follow                      RT2.3: to follow                      no
+2.3      ad725e2    E30, T20     3e7beac          RE2.3: SIGNOFF PASS, 30 checks        RT2.3: SIGNOFF PASS, 31 checks        no
 ======== ========== ============ ================ ===================================== ===================================== ===============
 
 The engine's checks count lock, record and goals; the top's add levels.
@@ -84,7 +84,8 @@ Release 2.3 closed on the release's own layouts the two own checks that release 
 The SRAM DOUT registers are fixed where the legalizer put them before any repair that follows the global placement, the routed lead trim may swap or remove a delay cell and add another in one edit, the registers behind ``start_tsc`` stand under their pins, and the engine's clock gates keep their pre-tree lead on their clock inputs only (release 2.2 had put every register behind ``u_gate`` 1.6 ns early before the tree).
 In the shift mode the engine keeps 50% of the period inside, since the top's own gates lie between the tester's 40% and the engine's pins.
 Its layouts are E30 and T20, built by the flow of commit 3e7beac, with the records of the runs that led to them, of the whole runs SE7 and ST7 (``signoff_levels_5.rst``) and of the hand-off views V9.
-The release runs RE2.3 and RT2.3 judge the commit that records SE7 and ST7, in a clean checkout with an empty home folder, the engine first, on layouts built in that checkout.
+It is commit ad725e2.
+The release runs (``release_r23.rst``) ran with an empty home folder, the engine first, on layouts built in that checkout, which gave E30's and T20's final DEFs exactly (381b22c5 and c578682d): RE2.3 SIGNOFF PASS with 30 checks, RT2.3 SIGNOFF PASS with 31, lock, record, goals and, at the top, levels included.
 ``check-place-levels``, ``levels-sram-lead`` and ``flat-timing`` pass on E30 and T20, and the first two on the engine's second seed E30s2.
 The derivative is not signed off: the correlation at both levels and the engine's views against flat timing (VM10) miss and stand in ``signoff/pending``, each after three attempts; the engine's stage margins of release 2.2 do not cover E30 or E30s2.
 

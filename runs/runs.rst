@@ -377,6 +377,10 @@ SE7   engine of E30, whole sign-off    sign-off       +0.281    0     +0.096  --
       with --record (130e16e)                                                                     1,474,178 um2
 ST7   top of T20, whole sign-off with  sign-off       +0.552    0     +0.060  --            0     13,157 placed, 236,170  ``signoff_levels_5.rst``
       --record (0140a62)                                                                          um2
+RE2.3 release run of the engine, clean sign-off,      +0.281    0     +0.096  --            0     103,904 placed,         ``release_r23.rst``
+      clone (ad725e2)                  --release                                                  1,474,178 um2
+RT2.3 release run of the top, clean    sign-off,      +0.552    0     +0.060  --            0     13,157 placed, 236,170  ``release_r23.rst``
+      clone (ad725e2)                  --release                                                  um2
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

@@ -14,7 +14,7 @@ Two products are built from this repository:
 | Product | Current release | Commit | Layouts | Signed off |
 | --- | --- | --- | --- | --- |
 | `clinker_tic` | 1.2 | 7b9303d | S5 | **yes**: SIGNOFF PASS in the whole run S5 and the release run R1.2, and every own check passes on S5 |
-| `clinker_tic_dual` | 2.3 | the commit that its release runs RE2.3 and RT2.3 judge (`doc/releases.rst`) | E30 (engine), T20 (top) | **no**: the sign-off command passes both levels (whole runs SE7 and ST7), but two of the project's own checks miss (section "Open") |
+| `clinker_tic_dual` | 2.3 | ad725e2 | E30 (engine), T20 (top) | **no**: SIGNOFF PASS in the whole runs SE7 and ST7 and the release runs RE2.3 and RT2.3 (`runs/release_r23.rst`), but two of the project's own checks miss (section "Open") |
 
 The release history, with each release's commit, layouts, release runs and verdicts, is in `doc/releases.rst`; each run's record is in `runs/`, and `runs/runs.rst` lists them all.
 
