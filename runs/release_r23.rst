@@ -54,3 +54,10 @@ Both release runs give SIGNOFF PASS, with the lock, the record, the goals and, a
 On these layouts ``check-place-levels``, ``levels-sram-lead`` and ``flat-timing`` pass (``closure_d4.rst``, ``signoff_levels_5.rst``), and the first two pass on the engine's second seed E30s2 as well.
 The derivative is not signed off: two own checks miss and stand in ``signoff/pending`` with their figures and causes, each after three attempts: the correlation at both levels (the engine's stage margins of release 2.2 not covering E30 or E30s2, the top's not covering its synthesis stage) and the engine's views against flat timing (VM10).
 The flat block ``clinker_tic`` stays release 1.2: this release's flow rebuilds S5's final DEF (checksum 0c017048, run FL1).
+
+
+Test command
+------------
+
+CI14 ran ``.ci/run`` on a clean clone of 70e115b, the release commit ad725e2 with the release runs recorded, with an empty home folder, no limits beside it and nothing else running: it passed in 23 minutes 4 seconds.
+Of its own checks only ``views-match`` failed, as ``signoff/pending`` lists it; ``check-place-levels``, ``levels-sram-lead`` and ``flat-timing`` passed, and it rebuilt the final DEFs of S5, E30 and T20 exactly (checksums 0c017048, 381b22c5 and c578682d).

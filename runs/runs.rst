@@ -381,6 +381,8 @@ RE2.3 release run of the engine, clean sign-off,      +0.281    0     +0.096  --
       clone (ad725e2)                  --release                                                  1,474,178 um2
 RT2.3 release run of the top, clean    sign-off,      +0.552    0     +0.060  --            0     13,157 placed, 236,170  ``release_r23.rst``
       clone (ad725e2)                  --release                                                  um2
+CI14  test command, clean clone        CI, all levels --        --    --      --            --    23 min 4 s              ``release_r23.rst``
+      (70e115b), alone
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.

@@ -81,7 +81,7 @@ Figures are from the whole sign-off runs SE7 (engine, layout E30, commit 130e16e
 | scan chains | every chain shifts | 18 chains, shifted through the flat netlist of both levels | E30, T20 |
 | scan ports in the functional mode | no functional path from `scan_in` | proved on the layout's netlists (`make scan-functional-dual`) | E30, T20 |
 | each level's netlist equal to its RTL | proved, with a self-test that finds a broken gate | both levels | E30, T20 |
-| flat block | unchanged | the final DEF rebuilt by the present flow is S5's (checksum 0c017048) | FL1 |
+| flat block | unchanged | the final DEF rebuilt by the present flow is S5's (checksum 0c017048) | FL1, CI14 |
 
 The derivative's RTL is frozen at commit f67c9e5, and its outlines are the locked die-area goals: the engine 1666.56 x 2135.70 um, the top 3413.76 x 2634.66 um.
 
@@ -107,4 +107,4 @@ The project needs the `signoff` command, the IHP SG13G2 kit, OpenROAD-flow-scrip
 Chip integration takes each product's pins, supplies, clock insertion, resets, scan chains and drop share from `doc/integration.rst`; the plan, interface, design review, technology set-up, model and verification are in `doc/`.
 
 The test command is `make ci` (run by `.ci/run`): model tests, generated cases, the testbench with coverage and mutants at every level, the flow to GDS at every level, the sign-off command's early and layout checks, and the project's own checks.
-The last measured run of it, CI13 on a clean clone of release 2.2 with an empty home folder, passed in 21 minutes 54 seconds on 15 cores with nothing else running, within the aim of about 30 minutes.
+CI14 ran it on a clean clone of 70e115b (release 2.3 with its release runs recorded) with an empty home folder and passed in 23 minutes 4 seconds on 15 cores with nothing else running, within the aim of about 30 minutes; it rebuilt the final DEFs of S5, E30 and T20 exactly (`runs/release_r23.rst`).
