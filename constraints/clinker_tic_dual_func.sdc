@@ -125,7 +125,7 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # rst_n and fe_rst_n are asynchronous inputs (released at any time, interface
 # "Resets"). In this mode each reaches only synchronizers: rst_n the clears of the
 # core reset synchronizer (u_reset_sync) and the first stage of its copy in the
-# front end; fe_rst_n the first stages of its synchronizers in both domains.
+# front end; fe_rst_n the first stage of its synchronizer in the front end.
 # Each is given the clock of its own domain with nothing outside, so that it is a
 # timed input; the bound below is what holds it: the wire to the synchronizers is
 # kept within one core period, and no hold is checked on an asynchronous edge.
@@ -137,9 +137,11 @@ set_false_path -hold -from [get_ports {rst_n fe_rst_n}]
 
 # The landing buffer's Gray-coded pointers cross between clk and fe_clk only into
 # the first stage of a tic_sync (u_read_sync in the front end, u_write_sync in the
-# core). Bound each crossing to one core period, clock latency aside, so the bits
-# stay within a Gray step of each other.
-set sync_first [get_pins {u_landing_fifo.u_read_sync.stage1*/D u_landing_fifo.u_write_sync.stage1*/D}]
+# core), and so does the receiver's drained flag (u_rx_drained_sync in the core),
+# which the dispatcher reads after the write pointer has settled. Bound each
+# crossing to one core period, clock latency aside, so the pointer bits stay
+# within a Gray step of each other.
+set sync_first [get_pins {u_landing_fifo.u_read_sync.stage1*/D u_landing_fifo.u_write_sync.stage1*/D u_rx_drained_sync.stage1*/D}]
 set_max_delay 7.8 -ignore_clock_latency -to $sync_first
 # (hold into the same synchronizer first stages: the launching clock is unrelated)
 set_false_path -hold -to $sync_first

@@ -71,17 +71,18 @@ set_output_delay {*}$outside -max [expr {0.40 * $fe_period}] $fe_out
 set_output_delay {*}$outside -min 0.0 $fe_out
 
 # crossings
-# The landing buffer's Gray-coded pointers cross between clk and fe_clk only into
-# the first stage of a tic_sync; the clocks stay unrelated in test too. Bound each
-# crossing to one core period, clock latency aside, as in the functional mode.
-set sync_first [get_pins {u_landing_fifo.u_read_sync.stage1*/D u_landing_fifo.u_write_sync.stage1*/D}]
+# The landing buffer's Gray-coded pointers and the receiver's drained flag cross
+# between clk and fe_clk only into the first stage of a tic_sync; the clocks stay
+# unrelated in test too. Bound each crossing to one core period, clock latency
+# aside, as in the functional mode.
+set sync_first [get_pins {u_landing_fifo.u_read_sync.stage1*/D u_landing_fifo.u_write_sync.stage1*/D u_rx_drained_sync.stage1*/D}]
 set_max_delay 7.8 -ignore_clock_latency -to $sync_first
 # (hold into the same synchronizer first stages: the launching clock is unrelated)
 set_false_path -hold -to $sync_first
 
-# Each reset pin reaches the other clock domain only at the first stage of a
-# tic_sync (fe_rst_n at u_fe_reset_core_sync, rst_n at u_core_reset_fe_sync), an
-# asynchronous crossing in test as in the functional mode. Setup stays timed at
-# the shift period; hold is not checked, since the pin's clock is unrelated.
-set reset_sync_first [get_pins {u_fe_reset_core_sync.stage1*/D u_core_reset_fe_sync.stage1*/D}]
+# rst_n reaches the front end only at the first stage of a tic_sync
+# (u_core_reset_fe_sync), an asynchronous crossing in test as in the functional
+# mode. Setup stays timed at the shift period; hold is not checked, since the
+# pin's clock is unrelated.
+set reset_sync_first [get_pins {u_core_reset_fe_sync.stage1*/D}]
 set_false_path -hold -from [get_ports {rst_n fe_rst_n}] -to $reset_sync_first

@@ -29,7 +29,8 @@ module clinker_tic_dual (
   wire core_rst_n;
   wire fe_rst_n_sync;
   wire rst_n_fe_sync;
-  wire fe_rst_n_core_sync;
+  wire rx_drained;
+  wire rx_drained_core_sync;
 
   tic_reset_sync u_reset_sync (
     .clk       (clk),
@@ -50,11 +51,6 @@ module clinker_tic_dual (
     .q   (rst_n_fe_sync)
   );
 
-  tic_sync #(.WIDTH(1)) u_fe_reset_core_sync (
-    .clk (clk),
-    .d   (fe_rst_n),
-    .q   (fe_rst_n_core_sync)
-  );
 
   // receiver
   wire        landing_full;
@@ -79,7 +75,15 @@ module clinker_tic_dual (
     .write1        (write1),
     .write_data0   (write_data0),
     .write_data1   (write_data1),
-    .commit        (commit)
+    .commit        (commit),
+    .drained       (rx_drained)
+  );
+
+  // the receiver's end of a front-end reset, seen in the core
+  tic_sync #(.WIDTH(1)) u_rx_drained_sync (
+    .clk (clk),
+    .d   (rx_drained),
+    .q   (rx_drained_core_sync)
   );
 
   // landing buffer
@@ -179,7 +183,7 @@ module clinker_tic_dual (
   tic_dispatch #(.ENGINES(2)) u_dispatch (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .fe_rst_n_sync   (fe_rst_n_core_sync),
+    .rx_drained      (rx_drained_core_sync),
     .available       (slot_available),
     .read_gray       (read_gray),
     .write_gray_seen (write_gray_seen),

@@ -3,7 +3,7 @@ module tic_dispatch #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         fe_rst_n_sync,
+  input  wire         rx_drained,
 
   input  wire         available,
   input  wire [9:0]   read_gray,
@@ -43,22 +43,24 @@ module tic_dispatch #(
   localparam R_STATUS = 3'd3;
   localparam R_CUT    = 3'd4;
 
-  // front-end reset release marks the cut
-  reg       fe_rst_n_prev;
+  // the receiver's drained flag (synchronized) rises after a front-end reset
+  // once every word taken before the reset is in the landing buffer; the write
+  // pointer seen then marks the cut
+  reg       drained_prev;
   reg       cut_pending;
   reg [9:0] cut_gray;
   reg       cut_taken;
 
-  wire fe_release = fe_rst_n_sync & ~fe_rst_n_prev;
+  wire fe_release = rx_drained & ~drained_prev;
   wire at_cut = cut_pending & (read_gray == cut_gray);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fe_rst_n_prev <= 1'b1;
+      drained_prev  <= 1'b1;
       cut_pending   <= 1'b0;
       cut_gray      <= 10'd0;
     end else begin
-      fe_rst_n_prev <= fe_rst_n_sync;
+      drained_prev  <= rx_drained;
       if (fe_release) begin
         cut_pending <= 1'b1;
         cut_gray    <= write_gray_seen;

@@ -14,11 +14,15 @@ module tic_rx (
   output reg         write1,
   output reg  [31:0] write_data0,
   output reg  [31:0] write_data1,
-  output reg         commit
+  output reg         commit,
+  output reg         drained
 );
 
   // no flop here has an asynchronous reset, because a reset in mid-cycle could
-  // tear a landing write or the write pointer. both resets arrive as levels
+  // tear a landing write or the write pointer. both resets arrive as levels.
+  // the core reset clears the word queue and the parser; the front-end reset
+  // only stops taking words, and the words already taken still go into the
+  // landing buffer before the packet they belong to is cut
   wire fe_reset = ~fe_rst_n_sync;
   wire core_reset = ~rst_n_sync;
   wire reset = fe_reset | core_reset;
@@ -63,7 +67,7 @@ module tic_rx (
     end
   end
 
-  wire push = beat & ~dropping & ~reset;
+  wire push = beat & ~dropping & ~core_reset;
 
   // word queue
   reg [31:0] queue_data [0:3];
@@ -85,7 +89,7 @@ module tic_rx (
   end
 
   always @(posedge fe_clk) begin
-    if (reset) begin
+    if (core_reset) begin
       queue_write <= 2'd0;
       queue_read  <= 2'd0;
       queue_count <= 3'd0;
@@ -98,12 +102,35 @@ module tic_rx (
     end
   end
 
-  // hold-off after a front-end reset
+  // cut after a front-end reset: once the reset is released and every word taken
+  // before it is in the landing buffer (a short packet's padding and status
+  // slot included), the parser leaves the packet it was in, and drained rises
+  // two edges after the last slot written, so that the dispatcher, which ends
+  // the cut packet at the write pointer it sees when drained rises, sees that
+  // slot's pointer first. the parser's state is checked too, since padding and
+  // status slots are written with an empty queue
+  reg  [2:0] state;
+  reg        cutting;
+  reg        cut_done;
+
+  wire settled = ~fe_reset & ~head_valid & ~beat & (state != PAD) & (state != STATUS);
+  wire cut_end = cutting & settled;
+
+  always @(posedge fe_clk) begin
+    if (fe_reset)
+      cutting <= 1'b1;
+    else if (settled)
+      cutting <= 1'b0;
+    cut_done <= ~cutting;
+    drained  <= cut_done & ~cutting;
+  end
+
+  // hold-off after a front-end reset, counted from the end of the cut
   reg       waiting;
   reg [2:0] wait_count;
 
   always @(posedge fe_clk) begin
-    if (fe_reset) begin
+    if (fe_reset | cutting) begin
       waiting    <= 1'b1;
       wait_count <= 3'd0;
     end else if (waiting) begin
@@ -122,7 +149,6 @@ module tic_rx (
   end
 
   // packet parser
-  reg  [2:0] state;
   reg  [1:0] packet_type;
   reg [10:0] word_count;
   reg        status_error;
@@ -152,7 +178,7 @@ module tic_rx (
     write_data0 = 32'd0;
     write_data1 = 32'd0;
     commit      = 1'b0;
-    if (!reset) begin
+    if (!core_reset) begin
       case (state)
         HEADER: begin
           if (head_valid & known_type) begin
@@ -194,7 +220,7 @@ module tic_rx (
   end
 
   always @(posedge fe_clk) begin
-    if (reset) begin
+    if (core_reset) begin
       state         <= HEADER;
       status_error  <= 1'b0;
       discard_after <= 1'b0;
@@ -241,6 +267,9 @@ module tic_rx (
             state <= HEADER;
         end
       endcase
+      // the source starts again with a header after a front-end reset
+      if (cut_end)
+        state <= HEADER;
     end
   end
 

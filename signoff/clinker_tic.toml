@@ -48,9 +48,14 @@ reason = "Gray-coded landing buffer pointers, each through a two-stage tic_sync"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rx.drained"]
+reason = "the receiver's drained flag, a level that rises two fe_clk edges after the last landing buffer write, through a two-stage tic_sync"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["rst_n", "fe_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches the other domain as a level through a two-stage tic_sync, and the front end through its own tic_sync"
+reason = "rst_n reaches the front end as a level through a two-stage tic_sync, and fe_rst_n reaches only the front end, through its own tic_sync"
 
 [[crossing]]
 scheme = "reset"
