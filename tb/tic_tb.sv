@@ -438,6 +438,13 @@ module tic_tb;
     return -1;
   endfunction
 
+  function automatic int pass_count_packet(input int c, input int value);
+    for (int p = case_packet_first[c]; p < case_packet_first[c] + case_packet_count[c]; p++)
+      if (packet_type(p) == TYPE_PASSES && packet_length[p] == 2 && int'(stream_word[packet_first[p] + 1][1:0]) == value)
+        return p;
+    return -1;
+  endfunction
+
   // tags
   function automatic logic [15:0] tag_of(input int b);
     return 16'(tag_base + b * TAG_STEP);
@@ -507,6 +514,18 @@ module tic_tb;
     load_case(c);
     send_packets(c, case_packet_first[c], case_packet_first[c] + case_packet_count[c] - 1);
   endtask
+
+  // block cut short by tlast
+  function automatic int send_short(input int p, input int payload_words);
+    int b;
+    b = send_packet(p, 0, 0);
+    send_count -= packet_length[p] - 1 - payload_words;
+    send_word[send_count - 1][32] = 1'b1;
+    block_full[b] = 1'b0;
+    block_force_mask[b] |= 32'(1) << ERROR_BIT;
+    block_force_value[b] |= 32'(1) << ERROR_BIT;
+    return b;
+  endfunction
 
   // clocks
   task automatic drive_clk();
@@ -940,6 +959,21 @@ module tic_tb;
       @(posedge fe_clk);
   endtask
 
+  // An engine finishes a block within 8,000 cycles of its start, so a design quiet for 12,000 with the
+  // block still open has lost it. The block is then counted as lost, so that the run ends at once.
+  task automatic wait_block_out(input int b, input string what);
+    while (block_state[b] != DONE && clk_cycles - last_progress < 12000)
+      @(posedge clk);
+    if (block_state[b] != DONE) begin
+      fail($sformatf("block %0d (%s block %0d, tag %04h), %s, never came out", b, case_name(block_case[b]), block_index(b),
+                     tag_of(b), what));
+      list_open_blocks();
+      block_state[b] = LOST;
+      open_blocks--;
+      blocks_lost++;
+    end
+  endtask
+
   task automatic wait_between_edges();
     #(fe_period * (0.1 + 0.8 * random_fraction()));
   endtask
@@ -1211,6 +1245,84 @@ module tic_tb;
     wait_idle();
   endtask
 
+  task automatic run_fe_reset_full();
+    int short_words;
+    int waiting;
+    int after;
+    int waited;
+    real release_at;
+
+    // a CS-3 block in every engine, then a short block
+    load_case(WORKLOAD);
+    send_packets(WORKLOAD, case_packet_first[WORKLOAD], case_block_packet(WORKLOAD, 0) - 1);
+    for (int e = 0; e < engines; e++)
+      void'(send_packet(case_block_packet(WORKLOAD, 2 + 2 * e), 0, 0));
+    short_words = random_range(1030, 1033);
+    void'(send_short(case_block_packet(WORKLOAD, 7), short_words));
+    waiting = send_packet(case_block_packet(WORKLOAD, 1), 0, 0);
+
+    // next header taken, landing buffer full
+    waited = 0;
+    while (!(block_taken[waiting] > 0 && source_blocked_run >= 16) && waited < 20000) begin
+      @(posedge fe_clk);
+      waited++;
+    end
+    wait_clk(random_range(150, 250));
+    release_at = release_time($realtime + 161.0, random_range(0, 7), random_range(0, 7), 8);
+    #(release_at - 160.0 - $realtime);
+    $display("%0.1f ns front-end reset: short block of %0d payload words, %0d words of block %0d taken, source held for %0d fe_clk cycles",
+             $realtime, short_words, block_taken[waiting], waiting, source_blocked_run);
+    check_coverage(block_taken[waiting] > 0 && block_taken[waiting] < BLOCK_WORDS && source_blocked_run >= 100,
+                   $sformatf("landing buffer not full behind the header of block %0d at the reset (%0d words taken, held %0d cycles)",
+                             waiting, block_taken[waiting], source_blocked_run));
+    pulse_block(1'b0, 1'b1, 160.0, case_block_packet(WORKLOAD, 3), after);
+    check_coverage(block_cut[waiting], $sformatf("block %0d was not cut", waiting));
+    wait_block_out(waiting, "cut by the front-end reset with its header taken");
+    wait_block_out(after, "sent after the front-end reset");
+    wait_idle();
+  endtask
+
+  task automatic run_fe_reset_passes();
+    int short_words;
+    int pass_last;
+    int after;
+    int waited;
+    logic [31:0] expected;
+    real release_at;
+
+    // pass count 2, a CS-3 block in every engine, then a short block
+    load_case(PASSES);
+    send_packets(PASSES, case_packet_first[PASSES], case_block_packet(PASSES, 0) - 1);
+    send_packets(PASSES, pass_count_packet(PASSES, 2), pass_count_packet(PASSES, 2));
+    for (int e = 0; e < engines; e++)
+      void'(send_packet(case_block_packet(PASSES, 5), 0, 0));
+    short_words = random_range(1029, 1032);
+    void'(send_short(case_block_packet(PASSES, 4), short_words));
+
+    // pass count 3, taken whole
+    send_packets(PASSES, pass_count_packet(PASSES, 3), pass_count_packet(PASSES, 3));
+    pass_last = send_count - 1;
+    waited = 0;
+    while (send_next <= pass_last && waited < 20000) begin
+      @(posedge fe_clk);
+      waited++;
+    end
+    wait_clk(random_range(150, 250));
+    release_at = release_time($realtime + 161.0, random_range(0, 7), random_range(0, 7), 8);
+    #(release_at - 160.0 - $realtime);
+    $display("%0.1f ns front-end reset after %0d payload words of the short block and the pass count packet", $realtime,
+             short_words);
+    check_coverage(send_next > pass_last && !source_in_packet, "pass count packet not taken before the front-end reset");
+    check_coverage(words_out == 0, $sformatf("%0d words out before the front-end reset, so an engine could take the short block",
+                                             words_out));
+    pulse_block(1'b0, 1'b1, 160.0, case_block_packet(PASSES, 8), after);
+    expected = expected_header(after);
+    if (expected[20:19] != 2'd3 || !expected[LOADED_BIT])
+      fail($sformatf("reference for block %0d is not a configured three-pass block: %s", after, header_text(expected)));
+    wait_block_out(after, "sent after the front-end reset");
+    wait_idle();
+  endtask
+
   task automatic run_sweep();
     int b;
     int kind;
@@ -1279,12 +1391,8 @@ module tic_tb;
     int apart;
     int together;
     int header_word;
-    int pass_packet [4] = '{-1, -1, -1, -1};
     load_case(PASSES);
     config_first = case_packet_first[PASSES];
-    for (int p = config_first; p < config_first + case_packet_count[PASSES]; p++)
-      if (packet_type(p) == TYPE_PASSES && pass_packet[stream_word[packet_first[p] + 1][1:0]] < 0)
-        pass_packet[stream_word[packet_first[p] + 1][1:0]] = p;
     three = case_block_packet(PASSES, 8);
     two = case_block_packet(PASSES, 5);
     send_packets(PASSES, config_first, case_block_packet(PASSES, 0) - 1);
@@ -1292,9 +1400,9 @@ module tic_tb;
     together = 0;
     for (int pair = 0; pair < 6; pair++) begin
       gap = pair == 0 ? 0 : base_gap + pair - 1;
-      send_packets(PASSES, pass_packet[3], pass_packet[3]);
+      send_packets(PASSES, pass_count_packet(PASSES, 3), pass_count_packet(PASSES, 3));
       long_block = send_packet(three, 0, 0);
-      send_packets(PASSES, pass_packet[2], pass_packet[2]);
+      send_packets(PASSES, pass_count_packet(PASSES, 2), pass_count_packet(PASSES, 2));
       header_word = send_count;
       short_block = send_packet(two, 0, 0);
       send_gap[header_word] = gap;
@@ -1359,6 +1467,8 @@ module tic_tb;
       "malformed": run_malformed();
       "core_reset": run_core_reset();
       "fe_reset": run_fe_reset();
+      "fe_reset_full": run_fe_reset_full();
+      "fe_reset_passes": run_fe_reset_passes();
       "sweep": run_sweep();
       "paced": run_paced();
       default: fail($sformatf("unknown test %s", test_name));
