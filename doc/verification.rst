@@ -81,10 +81,10 @@ The following rules are checked at every clock edge of every run.
 =========================================== ===========================================================================
 Rule                                        Check
 =========================================== ===========================================================================
-``s_axis_tready`` after a reset falls       low from the fourth ``fe_clk`` edge after ``rst_n`` or ``fe_rst_n`` falls, for as long as that reset is held
+``s_axis_tready`` after a reset falls       low from the fourth ``fe_clk`` edge after ``rst_n`` or ``fe_rst_n`` falls, for as long as that reset is held (the simulation has no setup window at a synchronizer's first stage, so the fourth edge that the interface allows is never needed)
 ``m_axis_tvalid`` during a core reset       low at every ``clk`` edge while ``rst_n`` is low
 ``m_axis`` hold                             ``tvalid``, ``tdata`` and ``tlast`` unchanged at the edge after one where ``tvalid`` was high and ``tready`` low
-gaps inside a packet                        ``tvalid`` low for at most one edge at a time between two words of a packet, two with two engines
+gaps inside a packet                        ``tvalid`` low for at most one edge at a time between two words of a packet, with one engine or two
 known outputs                               ``s_axis_tready``, ``m_axis_tvalid`` and, while valid, ``m_axis_tdata`` and ``m_axis_tlast`` are 0 or 1 after the first release (four-state simulation)
 end of run                                  every expected packet out, no packet unfinished, ``m_axis_tvalid`` low and ``s_axis_tready`` high
 progress                                    a run fails after 40,000 ``clk`` cycles without a word taken on either port while work is left, and after ``+max_cycles`` cycles in all
@@ -122,7 +122,7 @@ paced        six pairs of CS-3 blocks from the passes case, three passes on engi
 
 A fault inside one engine shows only in the blocks that run on it, which is why the schemes run sends its cases, both impulse cases included, to both engines.
 In the workload run the two engines take 7,456 cycles at most each.
-Every one of the twelve runs passes on ``clinker_tic_dual`` in Verilator and in the project's four-state simulator.
+Every one of the eighteen runs passes on ``clinker_tic_dual`` in Verilator and in the project's four-state simulator.
 ``make xprop-dual`` runs the four-state reset check on ``clinker_tic_dual`` with two cut blocks, the second on engine 1, and its self-test takes the reset from engine 1.
 
 Block cycles
@@ -140,18 +140,20 @@ The clock period of ``clk`` comes from ``+period_ns``, and ``fe_clk`` runs at 9.
 ``+seed=N`` sets the clock phases, the tags, the reset times and the sink's pattern.
 Each run begins with both resets held low together for 200 ns (160 ns in the sweep).
 
-============ ============================== =========================== ========================================
-Run          Plus-arguments                 Interface rule              What is checked
-============ ============================== =========================== ========================================
-workload     ``+test=workload``             engines and throughput      the workload case at full rate, with blocks queued in the landing buffer while every engine is busy. It prints ``block_cycles`` and gives the activity for power.
-schemes      ``+test=schemes``              configuration, passes       passes, single_cs1 to single_cs3, both saturation cases and strong_interferer back to back, so that configuration packets arrive while earlier blocks are in the engines, then impulses and tail_impulses, each once on each engine after the design is idle
-backpressure ``+test=backpressure +seed=N`` output stream               passes, single_cs3 and single_cs1 with ``m_axis_tready`` random at 50 % and stalls of 2,000 to 6,000 cycles. The landing buffer must fill. The first packet is held after its header for 20,000 cycles, two and a half block times, so that every engine reaches the last decoder pass of a later block while its output slot is still full and must wait there (plan, section "Engine schedule"). Each engine must have at least two blocks open when the hold ends.
-malformed    ``+test=malformed``            length errors, loaded flags the malformed case
-core_reset   ``+test=core_reset +seed=N``   core reset                  a core reset in the third workload block (at least two blocks lost, and the next block, without configuration, reports loaded 0), one inside an output packet, and one with the input idle, followed in the first cycle by a configured case
-fe_reset     ``+test=fe_reset +seed=N``     front-end reset             front-end resets, with the source, of a block waiting in a full landing buffer, of a block in a part-filled buffer with every engine busy (no word may be taken before an engine is free for it), of a block with the engines idle, and of a table packet (the next block reports loaded 0)
-sweep        ``+test=sweep +seed=N``        reset length and release    16 rounds of a core, a front-end and a combined reset of 160 ns, during a block's transfer or its processing, released in a different eighth of the ``fe_clk`` and ``clk`` periods each time and followed by a block offered in the first cycle
-paced        ``+test=paced``                engines and throughput      a paced block against the same block sent without gaps
-============ ============================== =========================== ========================================
+=============== ================================= =========================== ========================================
+Run             Plus-arguments                    Interface rule              What is checked
+=============== ================================= =========================== ========================================
+workload        ``+test=workload``                engines and throughput      the workload case at full rate, with blocks queued in the landing buffer while every engine is busy. It prints ``block_cycles`` and gives the activity for power.
+schemes         ``+test=schemes``                 configuration, passes       passes, single_cs1 to single_cs3, both saturation cases and strong_interferer back to back, so that configuration packets arrive while earlier blocks are in the engines, then impulses and tail_impulses, each once on each engine after the design is idle
+backpressure    ``+test=backpressure +seed=N``    output stream               passes, single_cs3 and single_cs1 with ``m_axis_tready`` random at 50 % and stalls of 2,000 to 6,000 cycles. The landing buffer must fill. The first packet is held after its header for 20,000 cycles, two and a half block times, so that every engine reaches the last decoder pass of a later block while its output slot is still full and must wait there (plan, section "Engine schedule"). Each engine must have at least two blocks open when the hold ends.
+malformed       ``+test=malformed``               length errors, loaded flags the malformed case
+core_reset      ``+test=core_reset +seed=N``      core reset                  a core reset in the third workload block (at least two blocks lost, and the next block, without configuration, reports loaded 0), one inside an output packet, and one with the input idle, followed in the first cycle by a configured case
+fe_reset        ``+test=fe_reset +seed=N``        front-end reset             front-end resets, with the source, of a block waiting in a full landing buffer, of a block in a part-filled buffer with every engine busy (no word may be taken before an engine is free for it), of a block with the engines idle, and of a table packet (the next block reports loaded 0)
+fe_reset_full   ``+test=fe_reset_full +seed=N``   front-end reset             a CS-3 block in every engine, then a block ending after 1,030 to 1,033 payload words, which fills the landing buffer, and at once the next block, of which one to four words are taken before ``s_axis_tready`` falls; a front-end reset 150 to 250 ``clk`` cycles later, with the source, must leave that block one output packet with the error flag
+fe_reset_passes ``+test=fe_reset_passes +seed=N`` front-end reset             pass count 2, a CS-3 block in every engine, a block ending after 1,029 to 1,032 payload words, then a pass-count packet of value 3 taken whole; after a front-end reset 150 to 250 ``clk`` cycles later, with the source, the next block must run three passes and report the configuration loaded
+sweep           ``+test=sweep +seed=N``           reset length and release    16 rounds of a core, a front-end and a combined reset of 160 ns, during a block's transfer or its processing, released in a different eighth of the ``fe_clk`` and ``clk`` periods each time and followed by a block offered in the first cycle
+paced           ``+test=paced``                   engines and throughput      a paced block against the same block sent without gaps
+=============== ================================= =========================== ========================================
 
 The sweep run is meant to start from a random state of the design, set by the simulator's own option for random initial values.
 ``+rounds=N`` changes the number of rounds and ``+verbose`` prints every block taken, every packet out and every reset release.

@@ -876,7 +876,7 @@ module tic_tb;
         fail($sformatf("m_axis changed while stalled: valid %b word %09h, held word %09h", m_axis_tvalid,
                        {m_axis_tlast, m_axis_tdata}, hold_word));
       output_gap = output_active && m_axis_tvalid !== 1'b1 ? output_gap + 1 : 0;
-      if (output_gap > engines && !core_fell && rst_n)
+      if (output_gap > 1 && !core_fell && rst_n)
         fail($sformatf("m_axis_tvalid low for %0d cycles inside packet %s after word %0d", output_gap, header_text(output_header),
                        output_count - 1));
       if (released_once && rst_n && ($isunknown(m_axis_tvalid) || (m_axis_tvalid && $isunknown({m_axis_tlast, m_axis_tdata}))))
