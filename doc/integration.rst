@@ -384,5 +384,6 @@ The engine's netlist and parasitics let a chip time the block flat: its netlist 
 Throughput
 ~~~~~~~~~~
 
-Each engine finishes a CS-3 block with three passes in at most 7,456 cycles of ``clk`` as the testbench measures it at the ports (SE7, ST7, both engines).
-Two engines at 128 MHz then finish 2 x 128e6 / 7,456 = 34,300 blocks a second, against the 28,800 that 576 timeslots need.
+In the testbench's sustained workload, whose blocks wait in the landing buffer and then load faster than the stream, each engine finishes a CS-3 block with three passes in at most 7,456 cycles of ``clk`` as measured at the ports (ST8, both engines).
+A CS-3 block with three passes sent at stream rate to an idle engine takes 7,699 cycles (the paced run's block sent without gaps, ST8), within the 8,000 that the rate needs.
+Two engines at 128 MHz then finish at least 2 x 128e6 / 7,699 = 33,200 blocks a second, against the 28,800 that 576 timeslots need.

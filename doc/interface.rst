@@ -126,16 +126,19 @@ Bits        Output header field
 Output packets leave in the order in which the engines finish them, which need not be the order of the blocks: the tag identifies the block.
 When two engines have a finished packet waiting, the one that finished first is sent first, and engine 0's on a tie.
 No word is sent twice or skipped, whatever ``m_axis_tready`` does.
-``m_axis_tvalid`` can fall for a cycle between two words of a packet, because the engines' writes into the output buffer take priority over the transmitter's reads.
+``m_axis_tvalid`` can fall for one cycle at a time between two words of a packet, because the engines' writes into the output buffer take priority over the transmitter's reads.
 
 Engines and throughput
 ----------------------
 
 The parameter ``ENGINES`` of ``clinker_tic`` gives the number of engines, 1 (the default, as built) or 2, which process blocks independently.
 A block starts on an idle engine as soon as its header has been read from the landing buffer, the lowest-numbered idle engine being chosen.
+An engine counts as idle for a block that starts from the second ``clk`` cycle after it writes the header word of its output packet.
 When every engine is busy, the block waits in the landing buffer, which holds 512 slots of two words, and ``s_axis_tready`` falls once it is full.
+The receiver takes no word in the cycle in which it writes a packet's status slot, nor while it pads a short packet (one slot a cycle), so ``s_axis_tready`` can also fall for those cycles.
 An engine takes at most 8,000 ``clk`` cycles from the start of a block sent without gaps to the last word of its output packet written into the output buffer, with three passes (the plan derives the schedule).
 A source that sends a block's words more slowly lengthens the first pass by at most the same time.
+A block packet that ends early is padded at one slot per ``fe_clk`` cycle, and a block cut by ``fe_rst_n`` is filled at one slot per ``clk`` cycle, before the next packet is read, so the next block's ``block_cycles`` can exceed 8,000 by up to 624 ``fe_clk`` cycles.
 
 The testbench measures the figure ``block_cycles`` at the ports: for each block, the ``clk`` cycles from the later of its header transfer on ``s_axis`` and the previous output packet of the same engine to the first word of its own output packet on ``m_axis``, with ``m_axis_tready`` high.
 The measurement includes the receiver's clock crossing and the transmitter's start, a few cycles in all.
@@ -155,17 +158,20 @@ Reset                    Effect
                          In the front-end domain the reset's level clears the write pointer and holds ``s_axis_tready`` low.
                          If the receiver was inside a packet when the level arrived, it discards the words of that packet up to its ``tlast``; otherwise it takes the next header as usual.
                          Blocks in the engines and in the landing buffer are lost without an output packet.
-``fe_rst_n`` (front end) Clears the receiver, which then starts at the next word as a header, and holds ``s_axis_tready`` low.
+``fe_rst_n`` (front end) Stops the receiver taking words and holds ``s_axis_tready`` low.
                          The landing buffer's write pointer and its contents are kept.
-                         The packet that the reset cut is ended at the last slot written before the reset: a cut block is processed, with zero samples after the cut, and its output header carries the error flag, and a cut configuration packet is applied up to the cut, the entries after it keeping their values, and clears its loaded flag.
+                         Every word taken before ``s_axis_tready`` falls, including those taken after ``fe_rst_n`` fell, is kept: the receiver holds at most four such words, and writes them into the landing buffer as it frees room, completing each packet whose ``tlast`` is among them (a short one with its padding).
+                         The packet that these words end inside is then cut at the last slot written; a packet's words fill its slots in pairs, so the first word of a pair whose second word never came is dropped.
+                         A cut block is processed, with zero samples after the cut, and its output header carries the error flag, and a cut configuration packet is applied up to the cut, the entries after it keeping their values, and clears its loaded flag.
                          Blocks already complete in the landing buffer or in the engines finish normally.
-                         After the reset the receiver accepts no word until the landing buffer is empty.
+                         The receiver then starts at the next word as a header, and accepts none until the landing buffer is empty.
 Both                     The design starts empty, as after power-up.
 ======================== ======================================================================
 
 Each reset must be held low for at least 160 ns, with both clocks running, and may be released at any time relative to either clock.
 This covers the two-stage synchronizer of each domain, the pointer clear in the front-end domain and its return through the pointer synchronizer.
-``s_axis_tready`` falls at most three ``fe_clk`` edges after ``fe_rst_n`` falls, and at most three after ``rst_n`` falls; words taken before it falls belong to the cut packet.
+``s_axis_tready`` falls at most four ``fe_clk`` edges after ``fe_rst_n`` falls, and at most four after ``rst_n`` falls.
+After the release of ``rst_n``, or of both resets, ``s_axis_tready`` rises within 12 ``fe_clk`` edges, and after ``fe_rst_n`` alone within 12 ``fe_clk`` edges of the later of its release and the landing buffer becoming empty.
 
 The stream source must be reset with ``fe_rst_n``: it abandons the packet it was sending and starts again with a header.
 A source that kept ``tvalid`` high with a word from the middle of the cut packet would have that word taken as a header.

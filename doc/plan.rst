@@ -333,12 +333,13 @@ Resets and modes
 
 Core flip-flops reset asynchronously and leave reset synchronously through ``tic_reset_sync``.
 The front-end domain has no asynchronous reset on any flip-flop that feeds the write pointer or the landing buffers' port A, because a reset edge in mid-cycle could load part of a pointer update or disturb a RAM write.
-It is cleared synchronously from ``fe_rst_n`` through ``tic_sync``.
+``fe_rst_n`` reaches it through ``tic_sync`` and only stops the receiver taking words: the words already taken still go into the landing buffer, and the receiver then ends the packet they stop inside and raises its drained flag, which the dispatcher sees through another ``tic_sync`` and which marks the cut at the write pointer it sees then.
+The core reset's level, through its own ``tic_sync``, clears the receiver and the write pointer.
 Each reset pin clears only its own domain; the other domain sees it as a synchronized level and reacts at its own clock edge.
 The interface document gives each reset's effect at the ports.
 
 The minimum reset length of 160 ns covers, for ``rst_n``: the core synchronizer (two ``clk`` cycles), the level's synchronizer into ``fe_clk`` (three ``fe_clk`` edges), the write pointer clear (one edge) and its return through the Gray synchronizer (three ``clk`` edges), 75 ns in all.
-For ``fe_rst_n`` it covers the receiver's synchronizer and the core's view of the reset, which must settle on the frozen write pointer, about 60 ns.
+For ``fe_rst_n`` it covers the receiver's synchronizer, three ``fe_clk`` edges, about 30 ns; the core does not see ``fe_rst_n`` itself, and the drained flag rises two ``fe_clk`` edges after the last write, so the pointer it marks has settled.
 
 In ``test_mode`` the core reset synchronizer passes the raw reset and the clock gates' test enable is ``scan_en``.
 
@@ -632,6 +633,7 @@ Throughput
 ~~~~~~~~~~
 
 Two engines finish about 2 x 128e6 / ``block_cycles`` blocks a second.
-576 timeslots need 28,800 blocks a second, so ``block_cycles``, the largest over both engines' blocks, must stay at most 8,000 (2 x 128e6 / 8,000 = 32,000).
+576 timeslots need 28,800 blocks a second, so ``block_cycles``, the largest over both engines' blocks that follow a packet without a length error or a cut, must stay at most 8,000 (2 x 128e6 / 8,000 = 32,000).
+A block behind a short or cut block packet can take up to 624 ``fe_clk`` cycles more, while the short block is padded or the cut one filled (interface, section "Engines and throughput"); the short or cut block itself takes no more stream time than a full one, so the rate of blocks holds.
 The testbench's workload run on ``clinker_tic_dual`` measures at most 7,456 cycles on each engine (verification, section "Two engines"), about 34,300 blocks a second.
 It reports one ``block_cycles`` figure, the largest over both engines, with each engine's own under another name (design review, D4).
