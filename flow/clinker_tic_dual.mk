@@ -68,6 +68,10 @@ export ECO_SKEW_SLEW   = 0.15
 # cell gives way to a smaller one, or goes, with another added (flow/cts.tcl;
 # run E26: u_sample0 and u_sample1 led by 0.873 and 0.847 ns at slow).
 export SRAM_LEAD_EDIT_PAIRS = 1
+# The engines' clock pins hang on long branches, which extraction can find slower
+# than the global routes foretold, with no delay cell on them to take out: the
+# routed trim then lengthens the register tree instead (run T21).
+export SRAM_LEAD_TREE = 1
 
 # boundary
 # A buffer at each engine pin on the top's side, so that the engine's views see a

@@ -487,14 +487,17 @@ proc clinker::cts::settle {default_lead window folder} {
         global_route -start_incremental
         set todo $off
         set edits_made 0
+        set stuck {}
         for {set pass 0} {$pass < 3 && [dict size $todo]} {incr pass} {
             set branches [branches]
             set edited 0
             dict for {pin have} $todo {
                 lassign [dict get $branches $pin] root buf chain
-                lassign [choose $pin $have $buf $chain [lead_of $pin $default_lead]] edits expected
+                set lead [lead_of $pin $default_lead]
+                lassign [choose $pin $have $buf $chain $lead] edits expected
                 puts [format "cts: %s leads by %.3f ns; %s foretells %.3f ns" $pin $have [describe $edits] $expected]
                 dict set foretold $pin $expected
+                if {$lead != $default_lead && $lead - $expected > $window} { dict set stuck $pin [expr {$lead - $expected}] }
                 if {![llength $edits]} continue
                 apply $buf $edits
                 incr edited
@@ -509,6 +512,24 @@ proc clinker::cts::settle {default_lead window folder} {
                 if {abs($placed - $expected) > 0.01} { dict set todo $pin $placed }
             }
         }
+        # Where the level asks for it (SRAM_LEAD_TREE), a partition's clock pin
+        # that its own branch can bring no nearer than the window short of its
+        # lead is met by lengthening the register tree behind the port by the
+        # least of those shortfalls; the SRAM pins, which then lead by as much
+        # more, are set back in the rounds that follow (run T21: both engine pins
+        # 0.11 and 0.14 ns short with no edit left on their branches).
+        if {[info exists ::env(SRAM_LEAD_TREE)] && $::env(SRAM_LEAD_TREE) eq "1" && [dict size $stuck]} {
+            set need [tcl::mathfunc::min {*}[dict values $stuck]]
+            set root [lindex [dict get [branches] [lindex [dict keys $stuck] 0]] 0]
+            lassign [lengthen_tree [port_of $root] $need] edit gain
+            puts [format "cts: partition pins short by %s ns with no edit left; register tree %s, %.3f ns later" \
+                      [join [lmap value [dict values $stuck] { format %.3f $value }] ", "] $edit $gain]
+            if {$edit ne "unchanged"} {
+                incr edits_made
+                global_connect
+                detailed_placement
+            }
+        }
         global_route -end_incremental
         dont_touch set_dont_touch
         if {!$edits_made} break
@@ -516,6 +537,49 @@ proc clinker::cts::settle {default_lead window folder} {
         set violations [detailed_route_num_drvs]
     }
     return [lindex $best 1]
+}
+
+# The edit of the delay cells between the clock port and the register tree that,
+# timed in place, makes the registers later by nearest need (ns): a delay cell
+# added in front of the tree, or one of the tree's cells made another. Returns
+# {description gain}, with "unchanged" where no edit comes nearer than none.
+proc clinker::cts::lengthen_tree {port need} {
+    set block [ord::get_db_block]
+    set net [$port getNet]
+    set tree [lmap iterm [loads $net] {
+        set inst [$iterm getInst]
+        expr {[serves_srams $inst] && ![string match sram_clk_tree_* [$inst getName]] ? [continue] : $iterm}
+    }]
+    set probe [lindex [registers $net] 0]
+    if {$probe eq ""} { error "cts: no register behind [$port getName]" }
+    set before [arrival $probe]
+    set cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set choice [list $need unchanged 0.0 {}]
+    foreach cell $cells {
+        set new [insert $cell $net $tree [driver_location [list port [$port getName]]] sram_clk_tree_]
+        set gain [expr {[arrival $probe] - $before}]
+        remove $new
+        if {abs($gain - $need) < [lindex $choice 0]} { set choice [list [expr {abs($gain - $need)}] "$cell added" $gain [list insert $cell]] }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match sram_clk_tree_* [$inst getName]]} continue
+        set was [[$inst getMaster] getName]
+        foreach cell $cells {
+            if {$cell eq $was} continue
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            set gain [expr {[arrival $probe] - $before}]
+            $inst swapMaster [[ord::get_db] findMaster $was]
+            if {abs($gain - $need) < [lindex $choice 0]} {
+                set choice [list [expr {abs($gain - $need)}] "[$inst getName] ($was) made $cell" $gain [list master $inst $cell]]
+            }
+        }
+    }
+    lassign [lindex $choice 3] what target cell
+    switch $what {
+        insert { insert $target $net $tree [driver_location [list port [$port getName]]] sram_clk_tree_ }
+        master { $target swapMaster [[ord::get_db] findMaster $cell] }
+    }
+    lrange $choice 1 2
 }
 
 # The edits of one branch that, timed in place, bring the pin nearest the lead:

@@ -228,7 +228,7 @@ $(ECO)/$(LEVEL).def: $(STAMPS)/eco
 	  MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) ECO_ROUNDS=$(call config_value,ECO_ROUNDS) \
 	  CLOCK_ROUTING_LAYERS=$(call config_value,CLOCK_ROUTING_LAYERS) \
 	  ECO_SKEW_ROUNDS=$(call config_value,ECO_SKEW_ROUNDS) ECO_SKEW_SLEW=$(call config_value,ECO_SKEW_SLEW) \
-	  SRAM_LEAD_EDIT_PAIRS=$(call config_value,SRAM_LEAD_EDIT_PAIRS) \
+	  SRAM_LEAD_EDIT_PAIRS=$(call config_value,SRAM_LEAD_EDIT_PAIRS) SRAM_LEAD_TREE=$(call config_value,SRAM_LEAD_TREE) \
 	  $(PNR_CMD) $(ROOT)/flow/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
 	env $(ECO_ENV) IN_DB=$$(cat $(ECO)/rounds/best) FILL_CELLS="$(TECH_FILL_CELLS)" DRC_REPORT=$(ECO)/drc.rpt \
 	  LEAD_REPORT=$(ECO)/sram_lead.txt OUT_DB=$(ECO)/$(LEVEL).odb \
