@@ -224,13 +224,11 @@ correlation: $(CORRELATION_INPUTS)
 	$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt)
 
 # The set-up's factors refitted to this extraction, for flow/layer_rc_fit.tsv, or
-# a level's own table where its routing is denser than the flat block's;
-# LAYER_RC_FIT_WITH names other layouts' fitted factors to average with it.
+# a level's own table where its routing is denser than the flat block's.
 LAYER_RC_FIT_OUT = $(ROOT)/flow/$(if $(filter clinker_tic,$(LEVEL)),,$(LEVEL)/)layer_rc_fit.tsv
-LAYER_RC_FIT_WITH ?=
 layer-rc-fit: $(CORRELATION_INPUTS)
 	$(call need,$(ROUTE_DB),routed database)
-	-$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt) $(foreach f,$(LAYER_RC_FIT_WITH),--fit-with $(f)) > /dev/null
+	-$(call correlate,$(B)/tech/layer_rc.tcl,$(CORRELATION)/correlation.rpt) > /dev/null
 	$(call need,$(CORRELATION)/correlation_layer_rc_fit.tsv,fitted factors)
 	@mkdir -p $(dir $(LAYER_RC_FIT_OUT))
 	cp $(CORRELATION)/correlation_layer_rc_fit.tsv $(LAYER_RC_FIT_OUT)
