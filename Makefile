@@ -96,7 +96,8 @@ LEVEL_CPUS ?= 6-11
 level_signoff = taskset -c $(2) signoff run signoff/$(1).toml
 LEVEL_CHECKS = check-place-levels-selftest scan-shift-dual scan-shift-dual-selftest \
                scan-functional-dual xprop-dual xprop-dual-selftest
-LEVEL_LISTED = check-place-levels equiv-levels flat-timing levels-sram-lead levels-hold-buffers views-match
+LEVEL_LISTED = check-place-levels equiv-levels flat-timing levels-sram-lead levels-hold-buffers views-match \
+               tic_engine-correlation clinker_tic_dual-correlation
 
 .PHONY: ci-levels ci-levels-rtl levels-early levels-own-checks levels-signoff
 

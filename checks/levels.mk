@@ -264,3 +264,10 @@ views-match-selftest:
 	elif grep -F 'FAIL func slow setup u_engine0/$(VIEWS_MATCH_TIED_PIN):' $(VIEWS_MATCH)/selftest/tied/views_match.rpt; then \
 	  echo "selftest: the check failed the changed arc at the tied pin, as it must"; \
 	else echo "selftest: the changed tied arc was not seen"; grep '^FAIL\|^TIED' $(VIEWS_MATCH)/selftest/tied/views_match.rpt; exit 1; fi
+
+# Each level's correlation of the flow's estimates with its extraction (window,
+# wire table and stage margins), run in the level's own build folder and known
+# by the level's name in signoff/pending.
+.PHONY: tic_engine-correlation clinker_tic_dual-correlation
+tic_engine-correlation clinker_tic_dual-correlation: %-correlation:
+	$(MAKE) --no-print-directory correlation LEVEL=$* FLOW_BUILD=$(LEVEL_BUILD_$*)
