@@ -71,12 +71,6 @@
       "+test=core_reset +seed=4",
       "+test=fe_reset",
       "+test=fe_reset +seed=6",
-      "+test=fe_reset_full",
-      "+test=fe_reset_full +seed=3",
-      "+test=fe_reset_full +seed=4",
-      "+test=fe_reset_passes",
-      "+test=fe_reset_passes +seed=3",
-      "+test=fe_reset_passes +seed=4",
       "+test=sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=sweep +seed=7",
       "+test=paced"

@@ -71,12 +71,6 @@
       "+test=core_reset +seed=4 +engines=2",
       "+test=fe_reset +engines=2",
       "+test=fe_reset +seed=6 +engines=2",
-      "+test=fe_reset_full +engines=2",
-      "+test=fe_reset_full +seed=3 +engines=2",
-      "+test=fe_reset_full +seed=4 +engines=2",
-      "+test=fe_reset_passes +engines=2",
-      "+test=fe_reset_passes +seed=3 +engines=2",
-      "+test=fe_reset_passes +seed=4 +engines=2",
       "+test=sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +engines=2",
       "+test=sweep +seed=7 +engines=2",
       "+test=paced +engines=2"

@@ -122,7 +122,7 @@ paced        six pairs of CS-3 blocks from the passes case, three passes on engi
 
 A fault inside one engine shows only in the blocks that run on it, which is why the schemes run sends its cases, both impulse cases included, to both engines.
 In the workload run the two engines take 7,456 cycles at most each.
-Every one of the eighteen runs passes on ``clinker_tic_dual`` in Verilator and in the project's four-state simulator.
+Every one of the twelve runs passes on ``clinker_tic_dual`` in Verilator and in the project's four-state simulator.
 ``make xprop-dual`` runs the four-state reset check on ``clinker_tic_dual`` with two cut blocks, the second on engine 1, and its self-test takes the reset from engine 1.
 
 Block cycles
@@ -148,9 +148,9 @@ schemes         ``+test=schemes``                 configuration, passes       pa
 backpressure    ``+test=backpressure +seed=N``    output stream               passes, single_cs3 and single_cs1 with ``m_axis_tready`` random at 50 % and stalls of 2,000 to 6,000 cycles. The landing buffer must fill. The first packet is held after its header for 20,000 cycles, two and a half block times, so that every engine reaches the last decoder pass of a later block while its output slot is still full and must wait there (plan, section "Engine schedule"). Each engine must have at least two blocks open when the hold ends.
 malformed       ``+test=malformed``               length errors, loaded flags the malformed case
 core_reset      ``+test=core_reset +seed=N``      core reset                  a core reset in the third workload block (at least two blocks lost, and the next block, without configuration, reports loaded 0), one inside an output packet, and one with the input idle, followed in the first cycle by a configured case
-fe_reset        ``+test=fe_reset +seed=N``        front-end reset             front-end resets, with the source, of a block waiting in a full landing buffer, of a block in a part-filled buffer with every engine busy (no word may be taken before an engine is free for it), of a block with the engines idle, and of a table packet (the next block reports loaded 0)
-fe_reset_full   ``+test=fe_reset_full +seed=N``   front-end reset             a CS-3 block in every engine, then a block ending after 1,030 to 1,033 payload words, which fills the landing buffer, and at once the next block, of which one to four words are taken before ``s_axis_tready`` falls; a front-end reset 150 to 250 ``clk`` cycles later, with the source, must leave that block one output packet with the error flag
-fe_reset_passes ``+test=fe_reset_passes +seed=N`` front-end reset             pass count 2, a CS-3 block in every engine, a block ending after 1,029 to 1,032 payload words, then a pass-count packet of value 3 taken whole; after a front-end reset 150 to 250 ``clk`` cycles later, with the source, the next block must run three passes and report the configuration loaded
+fe_reset        ``+test=fe_reset +seed=N``        front-end reset             front-end resets, with the source, of a block waiting in a full landing buffer, of a block in a part-filled buffer with every engine busy (no word may be taken before an engine is free for it), of a block with the engines idle, and of a table packet (the next block reports loaded 0). The fe_reset_full and fe_reset_passes cases then run four times each, by turns, so that every short block length of both is used once (1,030 to 1,033 and 1,029 to 1,032 payload words). The seed sets the order of the lengths, and the release phase of each reset is drawn anew.
+fe_reset_full   ``+test=fe_reset_full +seed=N``   front-end reset             a CS-3 block in every engine, then a block ending after 1,030 to 1,033 payload words, which fills the landing buffer, and at once the next block, of which one to four words are taken before ``s_axis_tready`` falls; a front-end reset 150 to 250 ``clk`` cycles later, with the source, must leave that block one output packet with the error flag. Run alone, it takes one length from the seed, which helps debugging.
+fe_reset_passes ``+test=fe_reset_passes +seed=N`` front-end reset             pass count 2, a CS-3 block in every engine, a block ending after 1,029 to 1,032 payload words, then a pass-count packet of value 3 taken whole; after a front-end reset 150 to 250 ``clk`` cycles later, with the source, the next block must run three passes and report the configuration loaded. Run alone, it takes one length from the seed.
 sweep           ``+test=sweep +seed=N``           reset length and release    16 rounds of a core, a front-end and a combined reset of 160 ns, during a block's transfer or its processing, released in a different eighth of the ``fe_clk`` and ``clk`` periods each time and followed by a block offered in the first cycle
 paced           ``+test=paced``                   engines and throughput      a paced block against the same block sent without gaps
 =============== ================================= =========================== ========================================

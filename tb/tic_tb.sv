@@ -1177,6 +1177,7 @@ module tic_tb;
     int packet;
     int cut_at;
     int free_cycle;
+    int rotation;
     int open_list [$];
 
     // block waiting in a full landing buffer, one more block behind it
@@ -1243,10 +1244,16 @@ module tic_tb;
     send_packets(WORKLOAD, case_packet_first[WORKLOAD], case_block_packet(WORKLOAD, 0) - 1);
     packet = send_packet(case_block_packet(WORKLOAD, 3), 0, 0);
     wait_idle();
+
+    // full landing buffer, each short block length once in both cases
+    rotation = random_range(0, 3);
+    for (int i = 0; i < 4; i++) begin
+      fe_reset_full_case(1030 + (rotation + i) % 4);
+      fe_reset_passes_case(1029 + (rotation + i) % 4);
+    end
   endtask
 
-  task automatic run_fe_reset_full();
-    int short_words;
+  task automatic fe_reset_full_case(input int short_words);
     int waiting;
     int after;
     int waited;
@@ -1257,7 +1264,6 @@ module tic_tb;
     send_packets(WORKLOAD, case_packet_first[WORKLOAD], case_block_packet(WORKLOAD, 0) - 1);
     for (int e = 0; e < engines; e++)
       void'(send_packet(case_block_packet(WORKLOAD, 2 + 2 * e), 0, 0));
-    short_words = random_range(1030, 1033);
     void'(send_short(case_block_packet(WORKLOAD, 7), short_words));
     waiting = send_packet(case_block_packet(WORKLOAD, 1), 0, 0);
 
@@ -1272,6 +1278,8 @@ module tic_tb;
     #(release_at - 160.0 - $realtime);
     $display("%0.1f ns front-end reset: short block of %0d payload words, %0d words of block %0d taken, source held for %0d fe_clk cycles",
              $realtime, short_words, block_taken[waiting], waiting, source_blocked_run);
+    $display("release %0.3f ns after fe_clk and %0.3f ns after clk", phase_of(release_at, fe_start, fe_period),
+             phase_of(release_at, clk_start, clk_period));
     check_coverage(block_taken[waiting] > 0 && block_taken[waiting] < BLOCK_WORDS && source_blocked_run >= 100,
                    $sformatf("landing buffer not full behind the header of block %0d at the reset (%0d words taken, held %0d cycles)",
                              waiting, block_taken[waiting], source_blocked_run));
@@ -1282,21 +1290,21 @@ module tic_tb;
     wait_idle();
   endtask
 
-  task automatic run_fe_reset_passes();
-    int short_words;
+  task automatic fe_reset_passes_case(input int short_words);
     int pass_last;
     int after;
     int waited;
+    int words_before;
     logic [31:0] expected;
     real release_at;
 
     // pass count 2, a CS-3 block in every engine, then a short block
+    words_before = words_out;
     load_case(PASSES);
     send_packets(PASSES, case_packet_first[PASSES], case_block_packet(PASSES, 0) - 1);
     send_packets(PASSES, pass_count_packet(PASSES, 2), pass_count_packet(PASSES, 2));
     for (int e = 0; e < engines; e++)
       void'(send_packet(case_block_packet(PASSES, 5), 0, 0));
-    short_words = random_range(1029, 1032);
     void'(send_short(case_block_packet(PASSES, 4), short_words));
 
     // pass count 3, taken whole
@@ -1312,15 +1320,25 @@ module tic_tb;
     #(release_at - 160.0 - $realtime);
     $display("%0.1f ns front-end reset after %0d payload words of the short block and the pass count packet", $realtime,
              short_words);
+    $display("release %0.3f ns after fe_clk and %0.3f ns after clk", phase_of(release_at, fe_start, fe_period),
+             phase_of(release_at, clk_start, clk_period));
     check_coverage(send_next > pass_last && !source_in_packet, "pass count packet not taken before the front-end reset");
-    check_coverage(words_out == 0, $sformatf("%0d words out before the front-end reset, so an engine could take the short block",
-                                             words_out));
+    check_coverage(words_out == words_before, $sformatf("%0d words out before the front-end reset, so an engine could take the short block",
+                                                        words_out - words_before));
     pulse_block(1'b0, 1'b1, 160.0, case_block_packet(PASSES, 8), after);
     expected = expected_header(after);
     if (expected[20:19] != 2'd3 || !expected[LOADED_BIT])
       fail($sformatf("reference for block %0d is not a configured three-pass block: %s", after, header_text(expected)));
     wait_block_out(after, "sent after the front-end reset");
     wait_idle();
+  endtask
+
+  task automatic run_fe_reset_full();
+    fe_reset_full_case(random_range(1030, 1033));
+  endtask
+
+  task automatic run_fe_reset_passes();
+    fe_reset_passes_case(random_range(1029, 1032));
   endtask
 
   task automatic run_sweep();
