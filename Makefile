@@ -75,7 +75,8 @@ handoff-dual:
 	$(ENGINE_FLOW) views
 	$(DUAL_FLOW) final
 	$(DUAL_FLOW) views
-	$(MAKE) --no-print-directory handoff-dual-readback liberty-match-dual
+	$(MAKE) --no-print-directory handoff-dual-readback
+	$(call listed,liberty-match-dual,liberty-match-dual)
 
 # The derivative's levels, each in a build folder of its own: the engine, then
 # the top of two engines, which reads the engine's views.
