@@ -34,7 +34,7 @@ clinker_tic_dual,wire_length_um,2.36287e+06
 tic_engine,bench_block_cycles,7456
 tic_engine,bench_engine0_block_cycles,7456
 tic_engine,bench_engine1_block_cycles,7456
-tic_engine,bench_paced_block_cycles,8206
+tic_engine,bench_paced_block_cycles,8207
 tic_engine,cell_area_um2,1.47418e+06
 tic_engine,core_area_um2,3.47888e+06
 tic_engine,die_area_um2,3.55927e+06
@@ -42,7 +42,7 @@ tic_engine,excepted_endpoints,0
 tic_engine,exceptions,4
 tic_engine,hold_slack_ns,0.095972
 tic_engine,period_ns,7.8125
-tic_engine,power_mw,86.7322
+tic_engine,power_mw,86.7286
 tic_engine,setup_slack_ns,0.281223
 tic_engine,synth_cells,90779
 tic_engine,timed_endpoints,36686
