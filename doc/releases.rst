@@ -15,7 +15,20 @@ Release      Commit     Layout       Release run     Verdict                    
 1.0          c48d99e    S2           R1.0            SIGNOFF PASS, 30 checks    no (correlation)
 1.1          db23028    S4           R1.1c           SIGNOFF PASS               no (correlation)
 1.2          7b9303d    S5           R1.2            SIGNOFF PASS, 30 checks    **yes**
+1.3          8fe426c    S6           not run         whole run S6: SIGNOFF PASS no (correlation)
 ============ ========== ============ =============== ========================== ===============
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 carries the receiver that keeps the words it has taken across a front-end reset (commit 2ec8150); release 1.2 could lose a packet whose header the receiver held when ``fe_rst_n`` fell while the landing buffer was full, and a configuration packet lost so stayed reported as loaded.
+Its layout is S6, built at 2ec8150 and again, exactly (final DEF checksum 8ef9b74d), at de86bff by the flow and wire table of S5; the records are in ``closure_d5.rst``.
+It is commit 8fe426c.
+The whole run S6 (``closure_d5.rst``) gave SIGNOFF PASS with 29 checks: setup +0.849 ns, hold +0.023 ns, IR drop 0.17%, 108.9 mW, 110,263 placed cells, DRC and LVS clean; every own check passes on S6 but the correlation.
+No release run was made in a clean checkout for this release: the whole run S6 ran in the work tree on the layout that commit builds, and the test command's run CI15 rebuilt S6's final DEF exactly in a clean clone.
+The release is not signed off: the project's own correlation check misses on the per-layer wire table (Metal2 0.799, Metal3 1.176 of the table's capacitance on S6), with the window (1,000 of 1,000) and the stage margins met; two other tables were tried, S7 and S8, and missed too, because the joint per-layer fit moves Metal2 by more than the 10% bar from one layout to the next while the nets that lie on Metal2 read the same on every layout (``signoff/pending``).
+
+Weaknesses seen and not listed as misses: the worst hold, +0.023 ns over the 0.05 ns uncertainty, is the shift mode's ``fe_rst_n`` into ``u_fe_reset_sync.stage1`` at fast, lighter than before since ``fe_rst_n`` now reaches only the front end's synchronizer; the per-layer check judges a joint least-squares fit, which the four layouts S5 to S8 show to be unstable by about 15% on Metal2.
 
 Release 1.2
 ~~~~~~~~~~~
@@ -59,12 +72,12 @@ Its release runs were R1.1 (``release_r11.rst``), R1.1b (``release_r11b.rst``) a
 Two-engine derivative
 ---------------------
 
-The derivative went through a first full pass (runs H1 to H3, ``levels_h1.rst``, whole runs SE2 and ST2 in ``signoff_levels_1.rst``), through closure (runs E1 to E13 and T1 to T6, ``closure_d1.rst``, release 2.0), through the boundary and margin work of release 2.1 (runs E14 to E19 and T7 to T12, ``closure_d2.rst``), through the margins' causes of release 2.2 (runs E20 to E26 and T13 to T18, ``closure_d3.rst``) and through the SRAM leads and DOUT registers of release 2.3 (runs E27 to E30 and T19 to T20, ``closure_d4.rst``).
-Its RTL is frozen at commit f67c9e5: the engine takes ``engine_id`` as an input and declares its eight scan ports, and ``clinker_tic_dual`` connects the flat block's units with two engines; no RTL changed after it.
+The derivative went through a first full pass (runs H1 to H3, ``levels_h1.rst``, whole runs SE2 and ST2 in ``signoff_levels_1.rst``), through closure (runs E1 to E13 and T1 to T6, ``closure_d1.rst``, release 2.0), through the boundary and margin work of release 2.1 (runs E14 to E19 and T7 to T12, ``closure_d2.rst``), through the margins' causes of release 2.2 (runs E20 to E26 and T13 to T18, ``closure_d3.rst``), through the SRAM leads and DOUT registers of release 2.3 (runs E27 to E30 and T19 to T20, ``closure_d4.rst``) and through the receiver change of release 2.4 (runs T21 and T22, ``closure_d5.rst``).
+Its RTL was frozen at commit f67c9e5: the engine takes ``engine_id`` as an input and declares its eight scan ports, and ``clinker_tic_dual`` connects the flat block's units with two engines; the engine has not changed since, and the top's receiver changed at commit 2ec8150 (release 2.4).
 The outlines, derived in the plan (section "Two-engine derivative", Outlines), are die-area goals of the locked limits: the engine 1666.56 x 2135.70 um (3,559,272 um2), the top 3413.76 x 2634.66 um (8,994,097 um2).
 The band over the engines is 450 um high, not the planned 350 um, because the first top overflowed at global routing under the landing stores (run H1); the engine's outline was derived again so that the top stays at 1.3:1.
 
-In every 2.x release the flat block's layout stayed S5's (its final DEF, rebuilt by that release's flow, has checksum 0c017048), so release 1.2 stood beside it.
+In releases 2.0 to 2.3 the flat block's layout stayed S5's (its final DEF, rebuilt by that release's flow, has checksum 0c017048), so release 1.2 stood beside it; release 2.4 comes with release 1.3.
 
 ======== ========== ============ ================ ===================================== ===================================== ===============
 Release  Commit     Layouts      Flow of          Engine release run                    Top release run                       Signed off
@@ -73,9 +86,22 @@ Release  Commit     Layouts      Flow of          Engine release run            
 2.1      d7c87ee    E18, T12     b385a72          RE2.1: SIGNOFF PASS, 30 checks        RT2.1: SIGNOFF PASS, 31 checks        no
 2.2      bc1c9b1    E26, T18     223c1ad          RE2.2: SIGNOFF PASS, 30 checks        RT2.2: SIGNOFF PASS, 31 checks        no
 2.3      ad725e2    E30, T20     3e7beac          RE2.3: SIGNOFF PASS, 30 checks        RT2.3: SIGNOFF PASS, 31 checks        no
+2.4      8fe426c    E30, T22     a2c3f50          not run                               not run                               no
 ======== ========== ============ ================ ===================================== ===================================== ===============
 
 The engine's checks count lock, record and goals; the top's add levels.
+
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 carries the receiver that keeps the words it has taken across a front-end reset (commit 2ec8150), in the top; the engine is E30, unchanged.
+Its top is T22, built at a2c3f50: T21, the first top of the new receiver, came out of routing with both engine clock pins short of the engine's insertion and nothing left to trim on their branches, and the routed trim may now lengthen the top's register tree instead (``SRAM_LEAD_TREE``), which set the pins at 2.791 and 2.765 ns and the clock spread across the levels at 0.199 ns (``closure_d5.rst``).
+It is commit 8fe426c.
+The whole runs (``closure_d5.rst``) gave SIGNOFF PASS at both levels: SE9 on E30 with 29 checks (setup +0.281 ns, hold +0.096 ns, IR 0.141%, 86.7 mW) and ST9 on T22 with 30, levels and goals included (setup +0.480 ns, hold +0.018 ns, IR 0.167%, 190.2 mW; both levels together 0.308%).
+No release runs were made in a clean checkout for this release: the whole runs ran in the work tree on the layouts that commit builds, and the test command's run CI15 rebuilt E30's and T22's final DEFs exactly in a clean clone.
+The derivative is not signed off: the correlation at both levels, the engine's views against flat timing (VM11) and the top's models against both levels flat (LM-D7, one port 6.2 ps pessimistic) miss and stand in ``signoff/pending``.
+
+Weaknesses seen and not listed as misses: the top's worst setup through an engine pin, ``rst_n`` into ``u_engine1``'s stores' clock gate, fell from +0.588 to +0.480 ns with the 0.127 ns that the longer register tree adds, and the budgets of ``start`` and ``rst_n`` still count a fixed 2.4 ns of engine insertion against E30's 2.793 ns; the top's worst hold is the shift mode's ``fe_rst_n`` into its synchronizer at fast, +0.018 ns; the routed trim times its tree edit in place before routing and chose an ``sg13g2_buf_1`` at the head of the register tree; the weaknesses of release 2.3 stand.
 
 Release 2.3
 ~~~~~~~~~~~

@@ -117,6 +117,50 @@ T22's final DEF has the checksum 327f34f8.
 On T22 ``make flat-timing`` passes (setup +0.281 ns, hold +0.302 ns at slow, +0.085 ns at fast and +0.014 ns in the shift mode at fast), ``make levels-sram-lead`` passes 14 of 14 items, ``make check-place-levels`` passes, and ``make levels-own-checks`` ends with only its listed misses: ``views-match`` (run VM11: 46 checks over 5 ps, all with the views the more pessimistic, 5.6 to 23.9 ps, on the pins of VM10) and both levels' correlation (C-E30 as above; C-T22 981 in the window, the Metal2 table over 10% at 0.766, the synthesis stage's loss 2.213 ns against 1.99).
 The top's worst setup through an engine pin is ``u_reset_sync.stage2`` to ``u_engine1``'s stores' clock gate, +0.480 ns: the tree lengthened by 0.127 ns comes off it.
 
+Sign-off
+--------
+
+The whole runs ran in the work tree at commit 8fe426c, each on the layout that commit builds, with ``--record``.
+
+S6, the flat block, ``signoff run signoff/clinker_tic.toml --record``, 62 minutes on 10 CPUs, of which the DRC took 61:
+
+::
+
+  PASS  lock, design, size, bench, placement, structure, antenna, grid, crossings, coverage, equiv,
+        parasitics, electrical, slack, corners, macros, exceptions, constrained, clocks, sdc, power,
+        gatesim, routing, mutants, ir, lvs, rtl, drc, goals
+  figures: setup_slack_ns=0.848823 hold_slack_ns=0.022584 placed_cells=110263 synth_cells=97720
+           power_mw=108.856 ir_drop_pct=0.16725 lines_percent=98.72 branches_percent=98.02
+           mutants_percent=93.3 control_mutants_percent=80.0 bench_block_cycles=7456 bench_paced_block_cycles=8207
+  SIGNOFF PASS clinker_tic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path is ``u_engine0.u_eq.u_irc.y_pos[0]`` to ``res_q[7]`` (+0.849 ns), and the worst hold the shift mode's ``fe_rst_n`` into ``u_fe_reset_sync.stage1`` at fast (+0.023 ns).
+A first S6 run, started beside the top's, was killed by the kernel when the two runs' DRC decks ran out of memory, and was run again alone.
+
+SE8, the engine on E30, 48 minutes on 6 CPUs: SIGNOFF PASS with 29 checks, every figure as SE7's (setup +0.281 ns, hold +0.096 ns, IR 0.141%, 86.7 mW) but the paced block, which now takes 8,207 cycles.
+While SE8 ran, a make target rebuilt the engine's final stage from its unchanged database: the same DEF (381b22c5), but a GDS and SPEF files written anew.
+The top's run ST8 then stopped at LVS, since the engine's GDS was no longer the one SE8 had judged (``nothing shows that this macro is clean``), and the engine was judged again on the present files as SE9.
+
+SE9, the engine on E30 with the present files, 62 minutes beside S6 on 5 CPUs and then on 15: SIGNOFF PASS with 29 checks, every figure as SE8's (setup +0.281 ns, hold +0.096 ns, IR 0.141%, 86.7 mW, coverage 99.1% and 98.7%, mutants 27 of 30 and 16 of 20, 103,904 placed cells).
+
+ST9, the top on T22 with the engines as E30's views, after SE9, 34 minutes on 15 CPUs, of which the DRC took 31:
+
+::
+
+  PASS  lock, size, design, structure, placement, crossings, antenna, grid, parasitics, bench, equiv,
+        electrical, slack, corners, rtl, clocks, constrained, sdc, exceptions, gatesim, macros, coverage,
+        power, routing, ir, lvs, mutants, drc, levels, goals
+  figures: setup_slack_ns=0.479777 hold_slack_ns=0.017656 placed_cells=12893 power_mw=190.199
+           ir_drop_pct=0.167 lines_percent=98.78 branches_percent=98.12 mutants_percent=86.7
+           control_mutants_percent=80.0 bench_block_cycles=7456 bench_paced_block_cycles=8207
+  SIGNOFF PASS clinker_tic_dual: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its worst setup is ``u_reset_sync.stage2`` to ``u_engine1/rst_n`` (+0.480 ns), and its worst hold the shift mode's ``fe_rst_n`` into ``u_fe_reset_sync.stage1`` at fast (+0.018 ns); its levels check read SE9's report.
+``make levels-ir`` gives 0.141% in the engine and 0.167% at the top, 0.308% together against 3%.
+In the bench of ST9 the paced run's block sent without gaps, a CS-3 block with three passes sent at stream rate to an idle engine, took 7,699 cycles, and the workload 7,456 at most on each engine.
+
+The test command ran as CI15 on a clean clone of 8fe426c with an empty home folder and passed (exit 0) in 44 minutes 3 seconds, beside S6 and SE9; it rebuilt the final DEFs of S6, E30 and T22 exactly (8ef9b74d, 381b22c5, 327f34f8), and of its own checks only the listed ones failed (``views-match``, both levels' correlation and the flat block's).
+
 Pictures
 --------
 

@@ -383,8 +383,54 @@ RT2.3 release run of the top, clean    sign-off,      +0.552    0     +0.060  --
       clone (ad725e2)                  --release                                                  um2
 CI14  test command, clean clone        CI, all levels --        --    --      --            --    23 min 4 s              ``release_r23.rst``
       (70e115b), alone
+C-S5  S5 rebuilt at 795700b,           own check      --        --    --      --            --    window 1,000, Metal2    ``closure_d5.rst``
+      correlation                                                                                 0.939, Metal3 1.073
+S6    receiver keeps taken words       sign-off       +0.849    0     +0.023  --            0     110,263 placed,         ``closure_d5.rst``
+      (2ec8150, de86bff), flat, whole                                                             1,613,239 um2
+      sign-off with --record (8fe426c)
+C-S6  S6, correlation                  own check      --        --    --      --            --    window 1,000; Metal2    ``closure_d5.rst``
+                                                                                                  0.799, Metal3 1.176
+                                                                                                  (miss)
+S7    S6 with the mean of S5's and     GDS            --        --    --      --            --    flow +0.91 ns; not      ``closure_d5.rst``
+      S6's layer fits (6e0eece)                                                                   taken
+C-S7  S7, correlation                  own check      --        --    --      --            --    window 999; Metal2      ``closure_d5.rst``
+                                                                                                  0.833, Metal3 1.101
+                                                                                                  (miss)
+S8    S6 with S6's layer fit (8becf96) GDS            --        --    --      --            --    flow +0.93 ns; not      ``closure_d5.rst``
+                                                                                                  taken
+C-S8  S8, correlation                  own check      --        --    --      --            --    window 999; Metal2      ``closure_d5.rst``
+                                                                                                  0.867 (miss)
+T21   top of the new receiver on E30's GDS            +0.587    0     +0.018  --            --    engine leads 2.681,     ``closure_d5.rst``
+      views (2ec8150)                                                                             2.656 ns (miss)
+C-T21 T21, correlation                 own check      --        --    --      --            --    window 951              ``closure_d5.rst``
+T22   T21's route, routed trim         GDS            +0.480    0     +0.018  --            --    final DEF 327f34f8      ``closure_d5.rst``
+      lengthens the register tree
+      (a2c3f50)
+C-T22 T22, correlation                 own check      --        --    --      --            --    window 981              ``closure_d5.rst``
+FT8   flat timing across both levels,  own check      +0.281    0     +0.014  --            --    clk spread 0.199 ns     ``closure_d5.rst``
+      E30 and T22
+VM11  engine views against flat        own check      --        --    --      --            --    46 checks over 5 ps,    ``closure_d5.rst``
+      timing, E30 and T22                                                                         all pessimistic
+V10   hand-off views of S6             views, read    --        --    --      --            --    models within 2.7 ps    ``closure_d5.rst``
+                                       back
+V11   hand-off views of E30 and T22    views, read    --        --    --      --            --    no fault                ``closure_d5.rst``
+                                       back
+LM-D7 top's models against both levels own check      --        --    --      --            --    6.2 ps at worst (miss)  ``closure_d5.rst``
+      flat, E30 and T22
+SE8   engine of E30, whole sign-off    sign-off       +0.281    0     +0.096  --            0     103,904 placed,         ``closure_d5.rst``
+      with --record (2ec8150)                                                                     1,474,178 um2
+SE9   engine of E30, files written     sign-off       +0.281    0     +0.096  --            0     103,904 placed,         ``closure_d5.rst``
+      anew, whole sign-off with                                                                   1,474,178 um2
+      --record (8fe426c)
+ST8   top of T22, whole sign-off       stopped at LVS --        --    --      --            --    engine's GDS not the    ``closure_d5.rst``
+      (8fe426c)                                                                                   one judged
+ST9   top of T22, whole sign-off with  sign-off       +0.480    0     +0.018  --            0     12,893 placed, 235,662  ``closure_d5.rst``
+      --record (8fe426c)                                                                          um2
+CI15  test command, clean clone        CI, all levels --        --    --      --            --    44 min 3 s              ``closure_d5.rst``
+      (8fe426c), beside S6 and SE9
 ===== ================================ ============== ========= ===== ======= ============= ===== ======================= ========================
 
 ``layout.png`` is the routed layout of S5, whose final DEF is C24's, drawn by ``make pictures`` and scaled down to 640 pixels and 256 colors with ImageMagick's ``convert -resize 640x -colors 256``.
 ``layout_dual.png`` and ``layout_engine.png`` are the routed top and engine of T20 and E30, the top with the engines as their abstracts, drawn from the final DEFs by the flow's picture script (``make dual-pictures``, ``make engine-pictures``) and scaled down the same way.
-``signoff.csv`` holds the figures of S5 and of the derivative's last whole runs at each level, written by the sign-off command with ``--record``.
+``layout_s6.png`` and ``layout_t22.png`` are the routed flat block of S6 and top of T22, drawn the same way (``make pictures``, ``make dual-pictures``) and scaled down the same way.
+``signoff.csv`` holds the figures of the last whole runs at each level (S6 and the derivative's), written by the sign-off command with ``--record``.

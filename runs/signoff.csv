@@ -1,36 +1,36 @@
 name,figure,value
 clinker_tic,bench_block_cycles,7456
-clinker_tic,bench_paced_block_cycles,8206
-clinker_tic,cell_area_um2,1.62365e+06
+clinker_tic,bench_paced_block_cycles,8207
+clinker_tic,cell_area_um2,1.61324e+06
 clinker_tic,core_area_um2,4.42271e+06
 clinker_tic,die_area_um2,4.60767e+06
-clinker_tic,excepted_endpoints,98
+clinker_tic,excepted_endpoints,97
 clinker_tic,exceptions,11
-clinker_tic,hold_slack_ns,0.073799
+clinker_tic,hold_slack_ns,0.022584
 clinker_tic,max_delays_ns,7.8
 clinker_tic,period_ns,7.8125
-clinker_tic,power_mw,109.311
-clinker_tic,setup_slack_ns,0.761246
-clinker_tic,synth_cells,97787
-clinker_tic,timed_endpoints,47163
-clinker_tic,wire_length_um,5.60178e+06
+clinker_tic,power_mw,108.856
+clinker_tic,setup_slack_ns,0.848823
+clinker_tic,synth_cells,97720
+clinker_tic,timed_endpoints,47174
+clinker_tic,wire_length_um,5.48878e+06
 clinker_tic_dual,bench_block_cycles,7456
 clinker_tic_dual,bench_engine0_block_cycles,7456
 clinker_tic_dual,bench_engine1_block_cycles,7456
-clinker_tic_dual,bench_paced_block_cycles,8206
-clinker_tic_dual,cell_area_um2,236168
+clinker_tic_dual,bench_paced_block_cycles,8207
+clinker_tic_dual,cell_area_um2,235662
 clinker_tic_dual,core_area_um2,8.73485e+06
 clinker_tic_dual,die_area_um2,8.9941e+06
-clinker_tic_dual,excepted_endpoints,130
+clinker_tic_dual,excepted_endpoints,131
 clinker_tic_dual,exceptions,13
-clinker_tic_dual,hold_slack_ns,0.059899
+clinker_tic_dual,hold_slack_ns,0.017656
 clinker_tic_dual,max_delays_ns,7.8
 clinker_tic_dual,period_ns,7.8125
-clinker_tic_dual,power_mw,190.236
-clinker_tic_dual,setup_slack_ns,0.551509
-clinker_tic_dual,synth_cells,7748
-clinker_tic_dual,timed_endpoints,13127
-clinker_tic_dual,wire_length_um,2.36287e+06
+clinker_tic_dual,power_mw,190.199
+clinker_tic_dual,setup_slack_ns,0.479777
+clinker_tic_dual,synth_cells,7758
+clinker_tic_dual,timed_endpoints,13139
+clinker_tic_dual,wire_length_um,2.37049e+06
 tic_engine,bench_block_cycles,7456
 tic_engine,bench_engine0_block_cycles,7456
 tic_engine,bench_engine1_block_cycles,7456
