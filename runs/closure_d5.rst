@@ -9,8 +9,8 @@ The change and the bench
 ------------------------
 
 The receiver held up to four taken words in its queue and input register while a full landing buffer stopped its parser, and the front-end reset cleared them: a packet whose header was among them left no trace.
-The bench has two new runs, ``fe_reset_full`` and ``fe_reset_passes`` (verification plan, section "Runs"), each at seeds 1, 3 and 4, with one engine and with two.
-On the simulator with the receiver as it was before the change every one of the twelve new lines failed, for example:
+The bench has two new cases, ``fe_reset_full`` and ``fe_reset_passes`` (verification plan, section "Runs"), first run as six lines of their own at seeds 1, 3 and 4 with one engine and with two.
+On the simulator with the receiver as it was before the change every one of those twelve lines failed, for example:
 
 ::
 
@@ -20,8 +20,9 @@ On the simulator with the receiver as it was before the change every one of the 
     ERROR block 2 (passes block 8) header a753518f: ... passes 2 error 0 loaded 1 llrs 334,
           expected ... passes 3 error 0 loaded 1 llrs 334
 
-With the change all 18 lines of each product pass on the simulator and in Verilator, and with the port rule on ``m_axis_tvalid`` narrowed to one cycle (commit b597f2d) as well.
-The sign-off's bench runs them again (S6, ST8 below).
+The sign-off command allows twelve bench runs, and its design check failed the eighteen lines (``bench/runs: 18 runs (at most 12)``, in the first S6 and ST8 runs), so the fe_reset run now ends with both cases four times each, one short-block length each time (commit d879a32), and the lists are the twelve lines they were.
+Both fe_reset lines fail on the receiver before the change with one engine and with two, in every repetition, and with the change all twelve lines of each product pass on the simulator and in Verilator, with the port rule on ``m_axis_tvalid`` narrowed to one cycle (commit b597f2d) as well.
+The sign-off's bench runs them again (S6, ST9 below).
 
 The engine is not changed: the flow rebuilt E30's final DEF exactly (checksum 381b22c5), and ``make tic_engine-correlation`` on it gives C-E30's figures again (913 of the worst 1,000 endpoints in the window, placement and tree losses 1.140 and 1.079 ns against 0.82).
 
@@ -135,7 +136,7 @@ S6, the flat block, ``signoff run signoff/clinker_tic.toml --record``, 62 minute
   SIGNOFF PASS clinker_tic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The worst setup path is ``u_engine0.u_eq.u_irc.y_pos[0]`` to ``res_q[7]`` (+0.849 ns), and the worst hold the shift mode's ``fe_rst_n`` into ``u_fe_reset_sync.stage1`` at fast (+0.023 ns).
-A first S6 run, started beside the top's, was killed by the kernel when the two runs' DRC decks ran out of memory, and was run again alone.
+Two earlier S6 runs did not finish: the first was stopped once its design check had failed the bench's eighteen lines, and the second, beside the top's run, was killed by the kernel when the two runs' DRC decks ran out of memory together; S6 then ran with the machine shared only with SE9 and CI15.
 
 SE8, the engine on E30, 48 minutes on 6 CPUs: SIGNOFF PASS with 29 checks, every figure as SE7's (setup +0.281 ns, hold +0.096 ns, IR 0.141%, 86.7 mW) but the paced block, which now takes 8,207 cycles.
 While SE8 ran, a make target rebuilt the engine's final stage from its unchanged database: the same DEF (381b22c5), but a GDS and SPEF files written anew.
