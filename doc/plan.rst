@@ -395,13 +395,13 @@ A delay cell moves the lead by 0.1 ns or more, as much as the band, so the pin b
 Every edit there lies behind the landing buffer and is timed in place before it is routed, and routing it again touches only short nets by the pin.
 
 Each scan chain is reordered by clock-tree leaf after the tree is built, over its whole length from ``scan_in`` to ``scan_out``.
-A chain keeps its flops and its ends, so the lengths of the stitch stand: 15 chains of 690 or 691 flops on ``clk`` and one of 243 on ``fe_clk``.
+A chain keeps its flops and its ends, so the lengths of the stitch stand: 15 chains of 690 or 691 flops on ``clk`` and one of 246 on ``fe_clk`` (S6).
 A flop that gets a new predecessor takes that flop's output directly, the buffers and delay cells of the replaced link are removed, and hold repair after the tree adds delay cells where the built tree needs them.
 
 ``scan_en`` is static in both modes (case analysis holds it at 0 in ``func`` and at 1 in ``shift``), so its buffer tree is sized by the electrical limits alone.
 The constraints add no limits of their own to Liberty's, which are a transition of 2.51 ns on the standard cells' pins, 0.3 pF on an ``sg13g2_buf_1`` output and a fanout of 8.
 An ``sg13g2_buf_1`` with eight scan-enable pins of 4.4 fF and their wire drives 55 fF on average in run K2, a fifth of its capacitance limit, so the fanout limit binds.
-The 10,605 scan flops therefore need 10,605 / 8 = 1,326 leaf buffers (rounded up), and the levels above them 166, 21 and 3, whose three top buffers the port drives together with the clock gates' test enables: 1,516 buffers in four levels.
+The 10,608 scan flops therefore need 10,608 / 8 = 1,326 leaf buffers, and the levels above them 166, 21 and 3 (rounded up), whose three top buffers the port drives together with the clock gates' test enables: 1,516 buffers in four levels, as S6 builds them.
 Each buffer is the smallest that holds the transition at its loads to 1.25 ns, half the limit, and the tree is kept from repair.
 In run K2 the worst transition at a scan-enable pin is 1.25 ns, and the tree's delay of 5.0 ns at the slow corner is an eighth of the 40 ns shift period.
 

@@ -198,7 +198,7 @@ The figures stand in ``CLOCK_UNSHARED`` in the flow's settings, and ``make clock
 On the release layout S5 the registers' estimates run from 0.052 to 0.198 ns (median 0.089 ns over 10,361 registers), and the estimate lies within -0.034 to +0.047 ns of the measured loss for 95% of the worst paths within one gate's tree, and 4 to 8 ps under it for the read-data paths, whose tree is 0.1 ns longer than C17's.
 The estimate comes from the tree's geometry and its measured delays, not from the endpoints that missed the window.
 A term that were the same for every endpoint would be a margin, and the placement has none beyond its stage margin.
-The ``fe_clk`` tree has three levels and 243 registers, and gets no estimate.
+The ``fe_clk`` tree has three levels and 246 registers (S6), and gets no estimate.
 
 Stage margins
 -------------

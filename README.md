@@ -16,7 +16,7 @@ Two products are built from this repository:
 | `clinker_tic` | 1.3 | 8fe426c | S6 | **no**: SIGNOFF PASS in the whole run S6 (29 checks), but the project's own correlation check misses on the per-layer wire table (section "Open") |
 | `clinker_tic_dual` | 2.4 | 8fe426c | E30 (engine), T22 (top) | **no**: SIGNOFF PASS in the whole runs SE9 (engine, 29 checks) and ST9 (top, 30 checks, levels and goals included), but four of the project's own checks miss (section "Open") |
 
-Both products carry the receiver that keeps the words it has taken across a front-end reset (interface, section "Resets"); releases 1.2 and 2.3 lost a packet whose header the receiver held when `fe_rst_n` fell.
+At a front-end reset both products keep every word the receiver took before `s_axis_tready` fell, and end the packet it cuts at the last slot written (interface, section "Resets").
 The release history, with each release's commit, layouts, release runs and verdicts, is in `doc/releases.rst`; each run's record is in `runs/`, and `runs/runs.rst` lists them all.
 
 ## `clinker_tic`, release 1.3
@@ -42,7 +42,7 @@ Figures are from the whole sign-off run S6 (layout S6, built at commit 2ec8150 a
 | stage margins cover route loss | each stage, `clk` and `fe_clk` | placement 0.43 ns for 0.332 (`fe_clk` 1.03 for 0.741), clock tree 0.39 ns for 0.297 (`fe_clk` 0.98 for 0.350) | C-S6 |
 | routed netlist equal to the RTL | proved | proved in two steps, 64 s and 5 s on one thread | S6 |
 | keep-out | no cell, macro or Metal1-5 shape | none, obstructions kept in the final DEF and open in the abstract | S6, V10 |
-| scan chains | every chain shifts | 16 chains (690, 691 and 243 flops) | S6 |
+| scan chains | every chain shifts | 16 chains: 15 of 690 or 691 flops on `clk`, one of 246 on `fe_clk`; 10,608 flops | S6 |
 | Liberty models against the flat block | within 5 ps | 2.1, 1.5, 2.7 ps at slow, fast, typical | V10 |
 | DRC, LVS | clean, no waiver | clean, clean | S6 |
 | coverage | 90% lines and branches | 98.7%, 98.0% | S6 |
